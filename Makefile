@@ -20,7 +20,7 @@ SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all synth floorplan place cts route final early model bench check-floorplan check-floorplan-cases tx-skew clock-report \
-	vt-mix scan-shift reset-xsim image signoff ci
+	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
 
@@ -30,9 +30,10 @@ synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_2_yosys.v: $(RTL)
 	$(ORFS) do-yosys-canonicalize do-yosys
 
-# Copy the constraints in, so that an SDC change reloads the netlist without a new synthesis.
+# Copy the constraints in, so that an SDC change reloads the netlist without a new synthesis. The flow's copy
+# leaves scan_en free, so that placement buffers it and every repair session sees the shift paths.
 $(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC)
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	{ echo "set ::rvc_scan_en_free 1"; cat $(SDC); } > $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	grep -E "cells$$|Chip area" $(FLOW_WORK)/reports/asap7/rvc/$(VARIANT)/synth_stat.txt
 
@@ -60,8 +61,10 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sc
 # clock tree, with repair at both corners in its last hook
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+# The tree stage repairs the functional mode; flow/shift_hold.tcl then repairs hold on the scan inputs in shift.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl constraints/rvc_shift.sdc
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # routing, global then detailed, with antenna repair and filler cells
 route: $(RESULTS)/5_route.odb
@@ -69,8 +72,14 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's database is kept, so that the timing ECO can run again on it alone.
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco.tcl
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, report and GDS
 final: $(RESULTS)/6_final.gds
@@ -111,6 +120,15 @@ scan-shift:
 
 reset-xsim:
 	scripts/reset_xsim.sh
+
+# The TX lane multicycle and false paths rest on this proof. It must pass on the RTL, reach its covers and
+# fail on the broken lane in tests/cases, and sby returns nonzero on any other outcome, a time-out included.
+PROOF_WORK = build/proof
+
+tx-edge-proof:
+	FLOW_HOME=$(FLOW_HOME) sby -f -d $(PROOF_WORK)/tx_lane_edge_rtl tests/tx_lane_edge.sby rtl
+	FLOW_HOME=$(FLOW_HOME) sby -f -d $(PROOF_WORK)/tx_lane_edge_reach tests/tx_lane_edge.sby reach
+	FLOW_HOME=$(FLOW_HOME) sby -f -d $(PROOF_WORK)/tx_lane_edge_fall_on_rise tests/tx_lane_edge.sby fall_on_rise
 
 # picture of the routed design
 image:

@@ -60,12 +60,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)pre_cts.tcl
 # The tree builder's latency balancing treats the clock gates like macros and strings up to 15 delay buffers
 # in front of them. -no_insertion_delay stops that, and post_cts.tcl balances the gated branches instead.
-# Clusters of 30 sinks within 60 um and a BUFx24 root take one level out of the register tree (15 ps).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -apply_ndr none \
-	-no_insertion_delay -root_buf BUFx24_ASAP7_75t_L -sink_clustering_size 30 -sink_clustering_max_diameter 60
+# Clusters of 30 sinks within 60 um and a BUFx24 root took one level out of the register tree (15 ps), but
+# left 49 leaf pins at 68.6 ps of slew at TT in run 4 (limit 60), so a cluster spans 50 um at most. The tree's
+# buffers are SLVT: in LVT the tree had 354.5 ps of insertion at SS (limit 350).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none \
+	-no_insertion_delay -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export RVC_SDC = $(SDC_FILE)
+export RVC_SHIFT_SDC = constraints/rvc_shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

@@ -265,7 +265,7 @@ dict for {net_name members} $groups {
     lappend runs [list $net_name [lmap member [lrange $members $first [expr {$first + 7}]] {lindex $member 0}]]
   }
 }
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set moved 0
 set index 0
 foreach run $runs {
@@ -287,7 +287,9 @@ foreach run $runs {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set feed [odb::dbNet_create $block "clock_gate_feed_$index"]
+  # The net's name differs from the buffer's, because a netlist has one name space for both. Run 4 named them
+  # alike, and sign-off found the 15 feed nets without parasitics.
+  set feed [odb::dbNet_create $block "clock_gate_feed_net_$index"]
   $feed setSigType CLOCK
   [$buffer findITerm A] connect [$block findNet $net_name]
   [$buffer findITerm Y] connect $feed

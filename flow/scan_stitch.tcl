@@ -286,6 +286,16 @@ proc scan_place {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# Return the point inside the core nearest a port's pin, in database units
+proc scan_pin_point {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $row_height), [$core xMax] - $row_height)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $row_height), [$core yMax] - $row_height)}]
+  return [list $x $y]
+}
+
 # stitch every chain
 set dbu [$block getDbUnitsPerMicron]
 set summary {}
@@ -302,6 +312,13 @@ foreach entry $chains {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $in_port connect $net
   }
+
+  # A buffer beside the pin takes the port, which global placement found without loads and left unbuffered.
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  scan_connect $in_buffer A $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  scan_connect $in_buffer Y $net
+  scan_place $in_buffer {*}[scan_pin_point $in_port]
   set previous ""
   set wire 0
 
@@ -375,10 +392,7 @@ foreach entry $chains {
   set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   scan_connect $port_buffer A $net
   scan_connect $port_buffer Y $port_net
-  set pin [[lindex [$out_port getBPins] 0] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $row_height), [$core yMax] - $row_height)}]
-  scan_place $port_buffer $pin_x $pin_y
+  scan_place $port_buffer {*}[scan_pin_point $out_port]
 
   set length [expr {[llength $order] + [llength $falling_part]}]
   set first [expr {[llength $order] ? [lindex $order 0] : [lindex $falling_part 0]}]

@@ -36,6 +36,7 @@ step model-tests python3 -m pytest -q tests/test_model.py
 step bench verdict build/signoff-ci-bench --only lock,design,bench,mutants -j 8
 step reset-sim scripts/reset_xsim.sh
 step reset-sim-cases bash -c '! scripts/reset_xsim.sh --skip rst_cfg_n --work build/scan/reset_skip'
+step tx-edge-proof make tx-edge-proof
 step place make place
 step supply env ODB=build/flow/results/asap7/rvc/base/3_place.odb openroad -no_init -exit -no_splash scripts/check_supply.tcl
 step supply-cases bash -c '! env ODB=build/flow/results/asap7/rvc/base/3_place.odb EDIT=tests/cases/supply_cut.tcl openroad -no_init -exit -no_splash scripts/check_supply.tcl'

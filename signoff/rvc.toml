@@ -23,13 +23,22 @@ sdc = ["constraints/rvc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rvc_shift.sdc"]
 
-# Scan ports in func, where scan_en at 0 deselects every scan input. They keep the LLC ports' budget
-# against the core clock, so that their paths stay timed.
+# Scan ports in func, where scan_en at 0 deselects every scan input. The inputs keep the LLC ports' budget
+# against the core clock, so that their paths stay timed. Every chain ends on a falling-edge TX flop, which
+# launches half a cycle in, so scan_out, strobed only in shift, is held to a capture at the port itself.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.0]
+
+# The clk_cfg divider flop is clocked from near the root of the clk_core tree, ahead of the registers, so that
+# clk_cfg, which it drives through its gate, its scan mux and a tree of its own, stays within 420 ps of the
+# pin. Its only port path is the clock output clk_cfg_out, which carries clk_cfg itself and is timed as a
+# generated clock.
+[[timing.offset]]
+name = ["u_clkrst.divider_q"]
+reason = "clk_cfg source, clocked early to keep the clk_cfg tree within its insertion limit; its port is the clock output clk_cfg_out"
 
 # Functional ports in shift, where the tester drives and strobes them on clk_core like the scan ports.
 # The specification gives them no shift budget, so they take the scan ports' own.
