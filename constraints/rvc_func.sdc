@@ -101,8 +101,8 @@ set_input_delay {*}$core_outside -max 400 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 # Every chain ends on a falling-edge TX flop in the north rows, which launches half a cycle in, and scan_out
 # sits on the south edge. The port is strobed only in shift, so in this mode it is held to a capture at the
-# port itself: the data must arrive by the next rising edge.
-set_output_delay {*}$core_outside -max 0 $scan_outputs
+# port, with 50 ps for the tester's capture flop.
+set_output_delay {*}$core_outside -max 50 $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
 # TX lanes

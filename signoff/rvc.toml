@@ -25,12 +25,12 @@ sdc = ["constraints/rvc_shift.sdc"]
 
 # Scan ports in func, where scan_en at 0 deselects every scan input. The inputs keep the LLC ports' budget
 # against the core clock, so that their paths stay timed. Every chain ends on a falling-edge TX flop, which
-# launches half a cycle in, so scan_out, strobed only in shift, is held to a capture at the port itself.
+# launches half a cycle in, so scan_out, strobed only in shift, is held to a capture flop at the port.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.050]
 
 # The clk_cfg divider flop is clocked from near the root of the clk_core tree, ahead of the registers, so that
 # clk_cfg, which it drives through its gate, its scan mux and a tree of its own, stays within 420 ps of the

@@ -34,6 +34,7 @@ module rvc_die_model (
   bit inject_ctl_mismatch = 0;
   bit corrupt_train_ack = 0;
   int flood_count = 0;
+  int flood_group = 0;
 
   // state of the stacked die
   typedef struct {
@@ -75,6 +76,10 @@ module rvc_die_model (
   tag_rec_t tags[128];
   int serial_next = 1;
   bit serial_cancelled[int];
+
+  // probe and cancel flits seen for each line
+  int probes_of[line_t];
+  int cancels_of[line_t];
 
   typedef struct {
     int first;
@@ -362,6 +367,7 @@ module rvc_die_model (
     e.due = next_due();
     service_q.push_back(e);
     counts.tx_probes++;
+    probes_of[a] = probes_of.exists(a) ? probes_of[a] + 1 : 1;
     probe_flit_edge_of[a] = cyc;
     if (measure_latency) begin
       int lat;
@@ -390,6 +396,7 @@ module rvc_die_model (
     tags[tag].cancelled = 1;
     serial_cancelled[tags[tag].serial] = 1;
     counts.tx_cancels++;
+    cancels_of[tags[tag].addr] = cancels_of.exists(tags[tag].addr) ? cancels_of[tags[tag].addr] + 1 : 1;
     if (!tags[tag].served) begin
       queue_single(RX_CANCEL_ACK, tag);
       counts.cancel_acks++;
@@ -518,6 +525,11 @@ module rvc_die_model (
     end
   endfunction
 
+  // probe flits for a line that no cancel followed
+  function automatic int uncancelled_of(line_t a);
+    return (probes_of.exists(a) ? probes_of[a] : 0) - (cancels_of.exists(a) ? cancels_of[a] : 0);
+  endfunction
+
   function automatic bit idle();
     return service_q.size() == 0 && single_q.size() == 0 && hit_q.size() == 0 && hit_next < 0 && backlog() == 0;
   endfunction
@@ -634,13 +646,13 @@ module rvc_die_model (
       d1 = '0;
       c0 = 2'b00;
       c1 = rx_idle_seq[g];
-      if (g == 0 && flood_count > 0) begin
+      if (g == flood_group && flood_count > 0) begin
         flood_count--;
         d0 = rnd();
         d1 = rnd();
         c0 = 2'b11;
-        rx_idle_seq[0] = rx_idle_seq[0] + 2'd1;
-        c1 = rx_idle_seq[0];
+        rx_idle_seq[g] = rx_idle_seq[g] + 2'd1;
+        c1 = rx_idle_seq[g];
       end else if (!rx_quiet && flood_count == 0 && rx_ptr[g] < rx_out.size() && rx_ptr[g] <= rx_ptr[1-g] && rx_credit[g] > 0) begin
         rx_slot_t s;
         s = rx_out[rx_ptr[g]];

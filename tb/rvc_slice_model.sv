@@ -33,6 +33,10 @@ module rvc_slice_model (
   stream_e stream = STREAM_OFF;
   line_t stride_next;
   bit evict_stream = 0;
+  int stream_pct = 100;
+  int stream_sets[$];
+  logic [15:0] stream_tags = 16'hFFFE;
+  line_t alias_sources[$];
 
   // request queues
   line_t evict_q[$];
@@ -45,6 +49,7 @@ module rvc_slice_model (
   bit evict_active = 0;
   int evict_beat = 0;
   line_t evict_line;
+  line_t evict_junk;
   logic [1:0] evict_framing = 2'b00;
   bit probe_active = 0;
   line_t probe_line;
@@ -176,7 +181,15 @@ module rvc_slice_model (
     line_t a;
     for (int tries = 0; tries < 64; tries++) begin
       if (stream == STREAM_RANDOM) a = random_line(rnd_below(SETS));
-      else begin
+      else if (stream == STREAM_ALIAS) begin
+        rng_state = xorshift(rng_state);
+        a = alias_from_seed(alias_sources[rnd_below(alias_sources.size())], rng_state);
+        if (!lines.exists(a)) return a;
+        continue;
+      end else if (stream == STREAM_SETS) begin
+        a = random_line(stream_sets[rnd_below(stream_sets.size())]);
+        if (!stream_tags[partial_tag(a)]) continue;
+      end else begin
         a = stride_next;
         stride_next = stride_next + 42'd4;
       end
@@ -218,11 +231,13 @@ module rvc_slice_model (
       a = owned_q.pop_front();
       if (lines[a].state == ST_SLICE && lines[a].outstanding == 0 && !(probe_active && probe_line == a)) evict_q.push_back(a);
     end
-    if (!hold && stream != STREAM_OFF && !probe_active && probe_q.size() == 0) begin
+    if (!hold && stream != STREAM_OFF && !probe_active && probe_q.size() == 0 && (stream_pct >= 100 || chance(stream_pct))) begin
       line_t a;
       a = stream_address();
-      touch_line(a);
-      probe_q.push_back(a);
+      if (!lines.exists(a) || lines[a].state != ST_SLICE) begin
+        touch_line(a);
+        probe_q.push_back(a);
+      end
     end
 
     if (!evict_active && !hold && evict_q.size() > 0) begin
@@ -232,6 +247,7 @@ module rvc_slice_model (
         fail($sformatf("bench: eviction of line %h that the slice does not own", a));
       void'(evict_q.pop_front());
       evict_line = a;
+      evict_junk = {rnd(), rnd()};
       evict_active = 1;
       evict_beat = 0;
       evict_framing = framing_next;
@@ -255,7 +271,8 @@ module rvc_slice_model (
     end
 
     evict_valid = evict_active;
-    evict_addr = evict_active ? evict_line : '0;
+    // the address is read on the first beat only, so the second carries another
+    evict_addr = !evict_active ? '0 : (evict_beat == 0) ? evict_line : evict_junk;
     evict_last = evict_active ? ((evict_beat == 1) ^ evict_framing[evict_beat]) : 1'b0;
     evict_data = evict_active ? lines[evict_line].data[256*evict_beat+:256] : '0;
     probe_valid = probe_active;

@@ -756,6 +756,23 @@ module rvc_tb;
     return a;
   endfunction
 
+  // a fresh line in a given set whose partial tag is not in avoid
+  function automatic line_t fresh_in_set(input int set, input logic [15:0] avoid);
+    line_t a;
+    a = random_line(set);
+    while (lines.exists(a) || avoid[partial_tag(a)]) a = random_line(set);
+    own_line(a);
+    return a;
+  endfunction
+
+  // a fresh line that the mirror is known to filter
+  function automatic line_t fresh_filtered();
+    line_t a;
+    a = random_line(rnd_below(SETS));
+    while (lines.exists(a) || !u_slice.filter_miss_safe(a)) a = random_line(rnd_below(SETS));
+    return a;
+  endfunction
+
   function automatic line_t fresh_alias(line_t a);
     line_t b;
     b = alias_of(a);
@@ -974,19 +991,32 @@ module rvc_tb;
     line_t a;
     longint at_edge;
     u_die.latency = 6;
-    install_fresh(40, ls);
+    install_fresh(120, ls);
 
-    for (int j = 0; j <= 16; j++) begin
-      int hits_before;
-      a = ls[j];
-      hits_before = hits_of(a);
-      probe_now(a);
-      wait_probe_flit(a, -1, at_edge);
-      wait_until_edge(at_edge + 4 + j);
-      probe_now(a);
-      for (int k = 0; k < 4; k++) probe_now(fresh_alias(ls[20 + (j + k) % 20]));
-      settle(600, "answer racing a matching probe");
-      if (hits_of(a) == hits_before) fail($sformatf("line %h in the stacked die got no hit", a));
+    // The second probe waits on the first exactly when its own link probe is withdrawn or
+    // cancelled, and then it gets the first one's hit. Fillers just ahead of it move it
+    // through the low probe entries.
+    for (int fill = 0; fill < 6; fill++) begin
+      info($sformatf("answer racing a matching probe, %0d fillers ahead of it", fill));
+      for (int j = 0; j <= 16; j++) begin
+        int hits_before;
+        int flits_before;
+        int flits;
+        a = ls[17 * fill + j];
+        hits_before = hits_of(a);
+        flits_before = u_die.uncancelled_of(a);
+        probe_now(a);
+        wait_probe_flit(a, -1, at_edge);
+        wait_until_edge(at_edge + 4 + j - fill);
+        for (int k = 0; k < fill; k++) probe_now(fresh_alias(ls[102 + (j + k) % 18]));
+        probe_now(a);
+        for (int k = 0; k < 4; k++) probe_now(fresh_alias(ls[102 + (j + k + 9) % 18]));
+        settle(600, "answer racing a matching probe");
+        flits = u_die.uncancelled_of(a) - flits_before;
+        if (hits_of(a) - hits_before != ((flits == 1) ? 2 : 1))
+          fail($sformatf("two probes for line %h in the stacked die got %0d hits, with %0d link probes left uncancelled",
+                         a, hits_of(a) - hits_before, flits));
+      end
     end
 
     for (int j = 1; j <= 4; j++) begin
@@ -1075,6 +1105,32 @@ module rvc_tb;
       settle(600, "same-line probes, fast die");
       if (hits_of(a) != hits_before + 2) fail("same-line probes with a fast die did not both hit");
     end
+
+    // Entries are taken lowest first, and misses held behind a stalled return port keep
+    // the ones below, so the pair moves up one entry a round.
+    info("same-line probes in every probe entry");
+    u_die.latency = 30;
+    install_fresh(44, ls);
+    for (int entry = 0; entry < 42; entry++) begin
+      int hits_before;
+      int waited;
+      a = ls[entry];
+      hits_before = hits_of(a);
+      u_slice.ret_ready_pct = 0;
+      for (int k = 0; k < entry; k++) probe_now(fresh_filtered());
+      probe_now(a);
+      probe_now(a);
+      waited = 0;
+      while (lines[a].outstanding < 2) begin
+        next_cycle();
+        waited++;
+        if (waited > 200) fail($sformatf("same-line probes behind %0d held misses not taken", entry));
+      end
+      u_slice.ret_ready_pct = 100;
+      settle(800, "same-line probes in a high entry");
+      if (hits_of(a) != hits_before + 2)
+        fail($sformatf("same-line probes behind %0d held misses: %0d hits, expected 2", entry, hits_of(a) - hits_before));
+    end
     strict_followers = 0;
     wait_quiet(2000, "after the same-line cases");
     check_counters(1, "after the same-line cases");
@@ -1108,6 +1164,51 @@ module rvc_tb;
     end
     info($sformatf("%0d of 8 probes followed a committed install on the link", committed));
     if (committed == 0) fail("no probe met a committed install, the case was not exercised");
+    wait_quiet(2000, "after the install order cases");
+
+    // A stream of link probes starves the installs, so the lines ahead keep the lower
+    // eviction entries and the line under test takes the next one. The stream then slows
+    // the line's own install, and its probe is sent while the install is half sent.
+    info("probes behind a half-sent install, in every eviction entry");
+    u_slice.alias_sources = ls;
+    for (int entry = 0; entry < EVICT_LINES - 1; entry++) begin
+      line_t ahead[$];
+      line_t a;
+      int waited;
+      u_slice.stream_pct = 100;
+      u_slice.stream = STREAM_ALIAS;
+      cycles(8);
+      for (int k = 0; k < entry; k++) begin
+        ahead.push_back(fresh_owned());
+        u_slice.req_evict(ahead[k]);
+      end
+      a = fresh_owned();
+      u_slice.req_evict(a);
+      wait_accepted(a);
+      u_slice.stream = STREAM_OFF;
+      waited = 0;
+      while (entry > 0 && !install_first_edge_of.exists(ahead[entry - 1])) begin
+        next_cycle();
+        waited++;
+        if (waited > 400) fail($sformatf("installs ahead of eviction entry %0d not sent", entry));
+      end
+      u_slice.stream_pct = 70;
+      u_slice.stream = STREAM_ALIAS;
+      waited = 0;
+      while (!install_first_edge_of.exists(a)) begin
+        next_cycle();
+        waited++;
+        if (waited > 400) fail($sformatf("install of line %h not started", a));
+      end
+      u_slice.req_probe_first(a);
+      cycles(12);
+      u_slice.stream = STREAM_OFF;
+      settle(2000, "probe behind a half-sent install");
+      expect_hit(a, "probe behind a half-sent install");
+      if (!install_edge_of.exists(a) || probe_flit_edge_of[a] <= install_edge_of[a])
+        fail($sformatf("probe for line %h was not sent behind its install", a));
+    end
+    u_slice.stream_pct = 100;
     wait_quiet(2000, "after the install order cases");
     check_counters(1, "after the install order cases");
   endtask
@@ -1163,7 +1264,77 @@ module rvc_tb;
     settle(4000, "after the return port stall");
     u_slice.ret_ready_pct = 100;
     wait_quiet(2000, "after the full tables");
+    mirror_buffer_full();
     check_counters(1, "after the full tables");
+  endtask
+
+  // Mirror updates wait while a probe stream reads their bank in every cycle. Each probe
+  // reads the row of the waiting updates, so no row read waits and no probe slot is taken.
+  task automatic mirror_buffer_full();
+    int row_set;
+    int late_set;
+    int other_set;
+    logic [15:0] used_tags;
+    line_t bank_lines[$];
+    line_t other;
+    line_t wrap[$];
+    u_die.latency = 8;
+    row_set = rnd_below(SETS);
+    late_set = rnd_below(SETS);
+    while (bank_of(late_set) != bank_of(row_set) || (late_set >> 3) == (row_set >> 3)) late_set = rnd_below(SETS);
+    other_set = rnd_below(SETS);
+    while (bank_of(other_set) == bank_of(row_set)) other_set = rnd_below(SETS);
+
+    // two lines for the row of the stream, and a third in another row of its bank
+    used_tags = 16'h0001;
+    for (int i = 0; i < 3; i++) begin
+      bank_lines.push_back(fresh_in_set((i == 0) ? row_set : (i == 1) ? (row_set ^ 5) : late_set, used_tags));
+      used_tags[partial_tag(bank_lines[i])] = 1'b1;
+    end
+    other = fresh_in_set(other_set, 16'h0001);
+
+    info($sformatf("mirror write buffer full, probes on sets %0d and %0d in bank %0d", row_set, row_set ^ 5, bank_of(row_set)));
+    u_slice.stream_sets.delete();
+    u_slice.stream_sets.push_back(row_set);
+    u_slice.stream_sets.push_back(row_set ^ 5);
+    u_slice.stream_tags = ~used_tags;
+    u_slice.ret_ready_pct = 100;
+    u_slice.stream = STREAM_SETS;
+    cycles(30);
+    u_slice.lost_slots = 0;
+    u_slice.slot_cycles = 0;
+    u_slice.measure_slots = 1;
+    u_slice.req_evict(bank_lines[0]);
+    u_slice.req_evict(other);
+    u_slice.req_evict(bank_lines[1]);
+    u_slice.req_evict(bank_lines[2]);
+    cycles(150);
+    u_slice.measure_slots = 0;
+    info($sformatf("%0d of %0d probe cycles refused", u_slice.lost_slots, u_slice.slot_cycles));
+    if (u_slice.slot_cycles < 140) fail($sformatf("probe stream offered in only %0d of 150 cycles", u_slice.slot_cycles));
+    if (u_slice.lost_slots != 0)
+      fail($sformatf("probe_ready low in %0d cycles while every probe read the row of the waiting mirror updates", u_slice.lost_slots));
+    u_slice.stream = STREAM_OFF;
+    u_slice.stream_sets.delete();
+    u_slice.stream_tags = 16'hFFFE;
+    wait_quiet(2000, "after the row stream");
+    foreach (bank_lines[i]) probe_now(bank_lines[i]);
+    settle(600, "lines installed behind the row stream");
+    foreach (bank_lines[i]) expect_hit(bank_lines[i], "line installed behind the row stream");
+
+    // Sixteen more lines bring the round-robin pointer back to the way of the line in the
+    // other bank, which the last one replaces.
+    info($sformatf("set %0d filled past its ways", other_set));
+    for (int i = 0; i < WAYS; i++) begin
+      wrap.push_back(fresh_in_set(other_set, 16'h0001 | (16'h1 << partial_tag(other))));
+      u_slice.req_evict(wrap[i]);
+    end
+    wait_installed(wrap, 1200);
+    probe_now(wrap[WAYS - 1]);
+    probe_now(other);
+    settle(600, "set filled past its ways");
+    expect_hit(wrap[WAYS - 1], "line that replaced a way");
+    wait_quiet(2000, "after the mirror write buffer cases");
   endtask
 
   // link errors in both directions, error report and training again
@@ -1259,6 +1430,24 @@ module rvc_tb;
     cycles(12);
     rd(REG_ERR, err);
     if (!err[ERR_RX_RESET]) fail($sformatf("ERR %h after the RX resets, RX_RESET not set", err));
+    recover_link(err);
+
+    // Training realigns the groups, so this overflow is recovered without an RX reset.
+    info("RX FIFO overflow on group 1, group 0 held");
+    u_slice.random_traffic = 1;
+    cycles(200);
+    u_slice.random_traffic = 0;
+    wait_quiet(3000, "before the overflow");
+    ref_disturb("RX FIFO overflow on group 1");
+    u_die.set_quiet(1);
+    u_die.flood_group = 1;
+    u_die.flood_count = 14;
+    read_err(err, 600);
+    if (!err[ERR_OVERFLOW] || (err & ~32'h2C) != 0) fail($sformatf("overflow on group 1: ERR %h, expected OVERFLOW", err));
+    while (u_die.flood_count > 0) next_cycle();
+    cycles(20);
+    u_die.flood_group = 0;
+    u_die.set_quiet(0);
     recover_link(err);
 
     for (int beat = 0; beat < 2; beat++) begin

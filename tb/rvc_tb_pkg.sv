@@ -146,6 +146,11 @@ package rvc_tb_pkg;
     return int'(a[10:0]);
   endfunction
 
+  // mirror bank of a set, set[1:0] ^ set[3:2] ^ set[5:4]
+  function automatic int bank_of(int set);
+    return (set & 3) ^ ((set >> 2) & 3) ^ ((set >> 4) & 3);
+  endfunction
+
   function automatic line_data_t data_from_seed(longint unsigned seed);
     /* verilator no_inline_task */
     line_data_t d;
@@ -267,7 +272,7 @@ package rvc_tb_pkg;
   bit last_hit[line_t];
   int hit_count[line_t];
 
-  typedef enum int {STREAM_OFF, STREAM_RANDOM, STREAM_STRIDE} stream_e;
+  typedef enum int {STREAM_OFF, STREAM_RANDOM, STREAM_STRIDE, STREAM_SETS, STREAM_ALIAS} stream_e;
 
   // line reference
   typedef enum int {ST_MEM, ST_SLICE, ST_EVICTING, ST_BLOCK} line_state_e;
