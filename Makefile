@@ -78,7 +78,10 @@ $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	cp $(RESULTS)/5_2_route.odb $@
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco.tcl
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	ECO_MODE=func ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_eco_func.odb \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
+	ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_2_route.odb \
+		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, report and GDS

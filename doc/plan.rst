@@ -390,11 +390,12 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The flow derives the outline from the synthesized area at 54% utilization
-and an aspect ratio of 1.5. Flow synthesis of an earlier RTL at
-``PROBE_DEPTH`` 64 reported 18,336 um2, 9,034 um2 of it in macros, which
-gives the outline below. These areas rest on the kit's typical-only SRAM
-abstracts, so they are estimates.
+The outline is fixed at RTL freeze (RTL commit cc8e955). Flow synthesis of
+that RTL gives 66,166 cells and 18,434 um2, 9,034 um2 of it in the eight
+macros. The flow takes the core from that area at 54% utilization and an
+aspect ratio of 1.5, and adds a margin of about 2 um on every side. The macro
+areas rest on the kit's typical-only SRAM abstracts, so the outline is an
+estimate in that respect.
 
 .. list-table::
    :header-rows: 1
@@ -402,16 +403,17 @@ abstracts, so they are estimates.
    * - Item
      - Size
    * - Die
-     - 155.3 x 230.9 um
+     - 155.683 x 231.525 um, 36,044.5 um2
    * - Core
-     - 151.2 x 226.5 um, 34,251 um2
+     - 151.578 x 227.340 um, 34,459.7 um2, from (2.052, 2.160)
    * - Margin, core to die
-     - about 2 um on every side
+     - 2.052 um west and east, 2.160 um south and about 2.0 um north
    * - Starting utilization
      - 54%
 
-The outline is provisional. It is fixed at RTL freeze, which has not been
-declared.
+The figures are read from the floorplan database of run 5. Later RTL changes
+need a reason from a report, a review or a failing test, and a change that
+moves the synthesized area moves the outline with it.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -646,9 +648,9 @@ The specification limits static IR drop to 3% of the supply on each rail
 each other macro at full load. That is 4 x 3 + 4 x 2 = 20 mW of macro power.
 The cells are planned at 10 mW. The clock pins of about 14,100 flops take
 about 2.6 mW at 0.63 V and 1 GHz, the clock tree about as much again, and
-62,700 cells at 10% activity and 1 fF each about 2.5 mW, leaving room for
+66,200 cells at 10% activity and 1 fF each about 2.5 mW, leaving room for
 leakage and the DDR lanes. The total of about 30 mW is about 48 mA on each
-rail. The 35,860 um2 die lies under about 22 sites of the 40 um bump grid,
+rail. The 36,045 um2 die lies under about 22 sites of the 40 um bump grid,
 which alternate between the supplies, so each supply bump carries about
 4.4 mA on average. A mirror bank alone draws 4.8 mA, so the south band is
 the most heavily loaded part of the grid. The workload run gives the real

@@ -1,26 +1,47 @@
 # Timing ECO on the routed database
 
+# ECO_MODE is func or shift, and ECO_INPUT and ECO_OUTPUT name the databases in the results folder.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_route_drt.odb 5_1_grt.sdc
+set mode $::env(ECO_MODE)
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# time the functional mode on extracted parasitics
-# The committed constraints are read again with the tree built, and scan_en left free as in every repair of
-# the flow, so that the chain links keep their hold checks. The TX lanes stay out of repair, as in
-# post_cts.tcl, because with both corners loaded their forwarded clocks' latency mixes the corners.
+# read the mode's constraints
+# The committed constraints are read again with the tree built. In func, scan_en is left free as in every
+# repair of the flow, so that the chain links keep their hold checks, and the TX lanes stay out of repair, as
+# in post_cts.tcl, because with both corners loaded their forwarded clocks' latency mixes the corners. In
+# shift, only the scan inputs are repaired, for hold, because the flops take nothing else in that mode.
 set ::clock_tree_built 1
-set ::rvc_scan_en_free 1
-read_sdc $::env(RVC_SDC)
-set_propagated_clock [all_clocks]
-set_false_path -to [get_ports {tx0_* tx1_*}]
+if {$mode eq "func"} {
+  set ::rvc_scan_en_free 1
+  read_sdc $::env(RVC_SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -to [get_ports {tx0_* tx1_*}]
+} elseif {$mode eq "shift"} {
+  read_sdc $::env(RVC_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set other_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+      lappend other_pins $pin
+    }
+  }
+  set_false_path -hold -to $other_pins
+  set_false_path -hold -to [all_outputs]
+} else {
+  utl::error FLW 970 "eco.tcl: ECO_MODE must be func or shift, not '$mode'"
+}
+
+# time on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco.tcl: before repair"
+puts "eco.tcl: $mode, before repair"
 report_worst_slack -max
 report_worst_slack -min
-report_tns
+report_tns -max
+report_tns -min
 
 # record the cells before repair
 set before [dict create]
@@ -30,7 +51,9 @@ foreach inst [$block getInsts] {
 
 # repair setup, then hold, on the routed nets
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
@@ -60,20 +83,23 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco.tcl: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco.tcl: $mode, $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 # route the touched nets
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_${mode}_drc.rpt \
   -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
-  utl::error FLW 971 "eco.tcl: the design has unrouted nets after the ECO"
+  utl::error FLW 971 "eco.tcl: $mode, the design has unrouted nets after the ECO"
 }
 
 # time again
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "eco.tcl: after repair"
+puts "eco.tcl: $mode, after repair"
 report_worst_slack -max
 report_worst_slack -min
-report_tns
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+report_tns -max
+report_tns -min
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
