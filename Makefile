@@ -19,7 +19,7 @@ RTL = $(wildcard rtl/*.sv)
 SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all synth floorplan place cts route final early model bench check-floorplan check-floorplan-cases tx-skew clock-report \
+.PHONY: all synth floorplan place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew clock-report \
 	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
@@ -90,6 +90,17 @@ final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
 	$(ORFS) SKIP_REPORT_METRICS=0 do-finish
 	$(ORFS) do-gds
+
+# hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both modes
+VIEWS = build/views
+
+views: final
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_WC CORNERS=WC
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_BC CORNERS=BC
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/rvc.lef \
+		$(RESULTS)/rvc_WC.lib $(RESULTS)/rvc_BC.lib constraints/rvc_func.sdc constraints/rvc_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # checks on the placed design, which never start a flow run
 early:

@@ -56,7 +56,11 @@ if {!([info exists ::rvc_scan_en_free] && $::rvc_scan_en_free)} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+# The hand-off timing views are written without driving cells, because write_timing_model would count the
+# driver into every arc, and the chip level sets its own.
+if {!([info exists ::rvc_timing_view] && $::rvc_timing_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]
 set llc_inputs [get_ports {evict_valid evict_addr* evict_data* evict_last probe_valid probe_addr* probe_id* ret_ready}]

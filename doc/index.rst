@@ -13,4 +13,5 @@ named ``rvc``.
    tx_lanes
    scan
    integration
+   verification
    design_review

@@ -466,6 +466,10 @@ module rvc_tb;
     rd_slverr(12'hFFC);
     wr_slverr(12'h018);
     wr_slverr(12'h100);
+
+    // addresses that are not word aligned are not listed, even inside a register
+    rd_slverr(12'h00B);
+    wr_slverr(12'h009);
     wr(REG_ID, 32'h0);
     rd_check(REG_ID, ID_VALUE, "ID after a write");
     wr(REG_PARAM, 32'hFFFF_FFFF);
@@ -1107,11 +1111,11 @@ module rvc_tb;
     end
 
     // Entries are taken lowest first, and misses held behind a stalled return port keep
-    // the ones below, so the pair moves up one entry a round.
+    // nearly all of the ones below, so the pair moves up through the table.
     info("same-line probes in every probe entry");
     u_die.latency = 30;
-    install_fresh(44, ls);
-    for (int entry = 0; entry < 42; entry++) begin
+    install_fresh(46, ls);
+    for (int entry = 0; entry < 44; entry++) begin
       int hits_before;
       int waited;
       a = ls[entry];
@@ -1205,7 +1209,7 @@ module rvc_tb;
       u_slice.stream = STREAM_OFF;
       settle(2000, "probe behind a half-sent install");
       expect_hit(a, "probe behind a half-sent install");
-      if (!install_edge_of.exists(a) || probe_flit_edge_of[a] <= install_edge_of[a])
+      if (!install_edge_of.exists(a) || !probe_flit_edge_of.exists(a) || probe_flit_edge_of[a] <= install_edge_of[a])
         fail($sformatf("probe for line %h was not sent behind its install", a));
     end
     u_slice.stream_pct = 100;

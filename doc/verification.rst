@@ -1,0 +1,187 @@
+Paignton-RVC verification
+=========================
+
+The testbench ``rvc_tb`` drives ``rvc`` through three models. The slice model
+offers evictions and probes on the ``evict_`` and ``probe_`` ports and checks
+every answer on ``ret_`` against its own record of each line. The stacked-die
+model decodes the TX lanes, serves probes and installs in link order from a
+sparse 2048 x 16 array, and sends its answers on both RX lane groups, each on
+its own forwarded clock. The AXI4-Lite master makes every register access on
+``clk_cfg_out``. The checks come from the interface document and the plan,
+never from the RTL.
+
+Every run starts the same way. It checks the register reset values and
+decode, offers traffic while the link is down, sets ``CTRL.LINK_EN`` and
+offers a probe during the mirror clear. After its scenario it waits until
+every probe is answered and the buffers are empty. Most runs also compare the
+event counters with the bench's own counts after each phase.
+
+Running the bench
+-----------------
+
+The twelve runs are listed in the ``bench`` section of ``design.json``. You
+run them all with::
+
+    signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
+
+A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
+choices. The ``.cmd`` file beside each run's log repeats that run. Each run
+ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first rule that
+broke.
+
+``+test=contract`` is not a listed run. It breaks the slice contract on
+purpose and must end with ``BENCH FAIL`` from the slice model's contract
+check.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Checks
+   * - Slice
+     - * Every answer carries the id of an outstanding probe.
+       * A hit is two beats with the data of the line's latest eviction, and
+         a miss is one beat of zeros.
+       * A line that must be in the block is answered hit, and a line that
+         cannot be there is answered miss.
+       * An offered answer stays unchanged until ``ret_ready``.
+       * ``evict_ready`` is high for every second beat, and for a first beat
+         while the eviction buffer has room.
+       * No ready or valid output is high in core reset.
+       * The second beat of every eviction carries a different address,
+         which the block must ignore.
+   * - Stacked die
+     - * Every TX flit has a good CRC and the next sequence count, and both
+         groups carry the same control bits.
+       * The forwarded clocks are high in the first half of each cycle.
+       * A probe tag is reused only after its answer, and at most 32 probes
+         wait in the die.
+       * The way mask of each probe matches a model of the mirror, and each
+         install goes to the way that the round-robin predictor gives.
+       * An install carries the evicted data, and no probe of a line reaches
+         the die ahead of that line's install.
+   * - Registers
+     - * Reset values, write strobes, read-only registers and write-one-to-clear
+         ``ERR``.
+       * ``SLVERR`` with zero data on unlisted and unaligned addresses.
+       * ``cfg_irq`` against ``ERR`` and ``IRQ_EN``.
+       * Every counter against the bench's count of its events.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Scenario
+   * - ``workload``
+     - Evictions at full rate (``install_cycles_per_line``), random and
+       256-byte stride miss streams beside full-rate evictions
+       (``probe_lost_slots``), then mixed traffic. Its activity gives power.
+   * - ``latency``
+     - Uncontended probe and cancel latencies (``probe_flit_latency``,
+       ``cancel_flit_latency``), probes behind committed installs, and local
+       hits on evictions.
+   * - ``race_grant``
+     - Local hits on a live probe and on a pending eviction in each cycle
+       around the probe's grant, and probes in each cycle around the commit
+       of their line, with the die answering after 0, 3 and 40 cycles.
+   * - ``race_free``
+     - A second probe of a line meets the first one's answer in each cycle
+       from before its match to after its resolve, and sits in each of the
+       probe entries 1 to 6. It must get the first probe's hit exactly when
+       its own link probe was withdrawn or cancelled. Local hits race the
+       release of an eviction entry.
+   * - ``same_line``
+     - Probes of one line 1 to 3 cycles apart, three at once, on a pending
+       eviction, on a line the die misses, and with a fast die. A same-line
+       pair then takes each probe entry up to 42, above misses held behind a
+       stalled return port, and both probes must hit.
+   * - ``link_errors``
+     - Each link error bit from its own cause, an RX FIFO overflow on group 0
+       cleared with RX resets, an overflow on group 1 alone cleared by
+       training, eviction framing errors on either beat, and a train
+       acknowledgment with a CRC error. Each error is checked in ``ERR`` and
+       ``cfg_irq``, and the link trains again.
+   * - ``reset_core``
+     - Core reset in mid-traffic with hit returns in flight, and again inside
+       the mirror clear. An eviction and a probe are offered across the
+       release.
+   * - ``reset_cfg``
+     - Register reset in mid-traffic, with the ``cfg_`` outputs held low and
+       a read offered across the release.
+   * - ``reset_rx``
+     - Each RX group reset alone in mid-traffic, ``ERR.RX_RESET`` and
+       training again.
+   * - ``full_tables``
+     - More link probes than return-buffer lines, a full eviction buffer and
+       a stalled return port. Then mirror updates wait under a probe stream
+       that reads their bank in every cycle. Every probe reads the row of the
+       waiting updates, so no probe slot may be taken, and every line must
+       hit afterwards. Last, a set is filled past its 16 ways.
+   * - ``install_order``
+     - Probes behind other probes must not pass the committed install of
+       their line. Then, in each eviction entry from 0 to 30, a probe meets
+       its line's install half sent, while link probes starve the installs.
+   * - ``random``
+     - Phases of random die latency, interleave, eviction, probe, duplicate
+       and ``ret_ready`` rates, with ``LINK_EN`` cleared in mid-traffic and
+       inside the mirror clear.
+
+Together the runs simulate about 69 us of core time, which took 7.5 s of
+wall time on the build machine.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all runs, and draws 30
+mutants over the RTL and 20 in its control logic. The figures below come from
+``signoff run signoff/rvc.toml --only lock,design,bench,coverage`` and
+``--only lock,design,bench,mutants`` on the current RTL and bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Result
+   * - Lines covered
+     - 90%
+     - 99.3%
+   * - Branches covered
+     - 90%
+     - 97.7%
+   * - Mutants caught
+     - 26 of 30
+     - 27 of 30
+   * - Control mutants caught
+     - 14 of 20
+     - 18 of 20
+
+No run catches the following mutants, and no short test reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``clk_core`` input of an RX clock mux stuck at 1
+     - The input is selected only in shift, and every run holds
+       ``scan_mode`` at 0.
+   * - First stage of an RX reset synchronizer stuck at 1
+     - The release comes one RX clock earlier. The stages guard against
+       metastability, which a zero-delay simulation does not show.
+   * - Probe-table write enable stuck at 1
+     - The extra writes go to the preselected free entry, which the next
+       allocation writes again. The entry margin keeps a free entry in every
+       cycle.
+   * - RX FIFO write enable of group 1 kept on when full
+     - An overflow is still reported, and the link goes down and discards
+       the FIFO contents before any of them is used.
+   * - TX probe slot 20 loaded by every probe
+     - Slot 20 holds a probe only when 21 probes wait in the arbiter, which
+       the 32 return-buffer lines and the probe rate do not allow in any run.
