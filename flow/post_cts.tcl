@@ -121,7 +121,7 @@ foreach group {0 1} {
 
 # Read the constraints again with the tree built, so that clocks propagate and the port budgets count from
 # the tree's mean arrival. The forwarded clocks' pre-tree latency goes first.
-unset_clock_latency -source [get_clocks {tx_fclk0 tx_fclk1}]
+unset_clock_latency -source [get_clocks tx_fclk*]
 set ::clock_tree_built 1
 read_sdc $::env(RVC_SDC)
 estimate_parasitics -placement

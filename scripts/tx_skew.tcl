@@ -86,6 +86,51 @@ proc group_rows {group lanes} {
   return $rows
 }
 
+# Return the output terminal that drives a net
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Return the clock nets of the two launch flops behind a lane port, through its buffer and lane gate
+proc lane_clock_nets {port} {
+  set block [ord::get_db_block]
+  set buffer [[driver_iterm [[$block findBTerm $port] getNet]] getInst]
+  set gate [[driver_iterm [[$buffer findITerm A] getNet]] getInst]
+  set nets {}
+  foreach pin {A B} {
+    set flop [[driver_iterm [[$gate findITerm $pin] getNet]] getInst]
+    lappend nets [[$flop findITerm CLK] getNet]
+  }
+  return $nets
+}
+
+# Return the reconvergence credit of each edge in ps, the late less the early arrival at the output of the
+# buffer that drives every lane flop of the group and its clock lane
+proc group_credits {group lanes} {
+  set nets [lsort -unique [concat {*}[lmap port [concat $lanes tx_fclk$group] {lane_clock_nets $port}]]]
+  if {[llength $nets] != 1} {
+    puts "tx_skew: FAIL, the lane flops of group $group hang on [llength $nets] clock nets, not on one leaf"
+    exit 1
+  }
+  set iterm [driver_iterm [lindex $nets 0]]
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set vertex [lindex [$pin vertices] 0]
+  set credits {}
+  foreach edge {rise fall} {
+    set late [[sta::vertex_worst_arrival_path_rf $vertex $edge max] arrival]
+    set early [[sta::vertex_worst_arrival_path_rf $vertex $edge min] arrival]
+    dict set credits $edge [expr {($late - $early) * 1e12}]
+  }
+  puts [format "tx_skew: group %d parts at %s, credit %.1f ps rising and %.1f ps falling" \
+    $group [get_full_name $pin] [dict get $credits rise] [dict get $credits fall]]
+  return $credits
+}
+
 # Time the lanes and the forwarded clock lanes as plain outputs of clk_core, with 5% OCV
 create_clock -name clk_core -period 1000 [get_ports clk_core]
 set ports [get_ports {tx0_* tx1_* tx_fclk*}]
@@ -102,14 +147,16 @@ foreach group {0 1} {
   dict set bounds $group [group_rows $group [dict get $groups $group]]
 }
 
-# Take the OCV off the shared tree by hand: time the tree without derates and keep them on each lane from its
-# flop on. The forwarded clock's definition in the constraints gets the same credit from OpenSTA, but only for
-# the rising edge, because OpenSTA derives a divide-by-1 clock's falling edge through the clock lane's rising
-# flop. Here each edge of a lane is held against the same edge of its clock lane, flop for flop.
+# Take the pessimism of the shared tree off each check, as the timer's reconvergence credit does, at the
+# group's leaf buffer, where a lane and its clock lane part. Each edge of a lane is held against the same edge
+# of its clock lane, flop for flop, which the forwarded clock's definition in the constraints does only for
+# the rising edge.
+set credits {}
+foreach group {0 1} {
+  dict set credits $group [expr {$tree_built ? [group_credits $group [dict get $groups $group]] : {rise 0.0 fall 0.0}}]
+}
 if {$tree_built} {
-  set_timing_derate -clock -cell_delay -net_delay -early 1.0
-  set_timing_derate -clock -cell_delay -net_delay -late 1.0
-  puts "tx_skew: propagated clocks; worst holds OCV from the lane flops on, no_crpr holds it on the whole tree too"
+  puts "tx_skew: propagated clocks; worst takes the shared tree's credit off, no_crpr does not"
 } else {
   puts "tx_skew: ideal clock, so the figures hold the launch flops, lane gates, buffers and pin wires, and no leaf skew"
 }
@@ -119,10 +166,14 @@ puts [format "%-14s %9s %9s %9s %9s %9s %9s" lane rise_late rise_early fall_late
 set worst 0.0
 set misses 0
 foreach group {0 1} {
-  set rows [group_rows $group [dict get $groups $group]]
-  dict for {lane row} $rows {
+  set rise_credit [dict get $credits $group rise]
+  set fall_credit [dict get $credits $group fall]
+  dict for {lane bound_row} [dict get $bounds $group] {
+    lassign $bound_row rise_late rise_early fall_late fall_early
+    set row [list [expr {$rise_late - $rise_credit}] [expr {$rise_early - $rise_credit}] \
+      [expr {$fall_late - $fall_credit}] [expr {$fall_early - $fall_credit}]]
     set lane_worst [tcl::mathfunc::max {*}$row]
-    set bound [tcl::mathfunc::max {*}[dict get $bounds $group $lane]]
+    set bound [tcl::mathfunc::max {*}$bound_row]
     set worst [expr {max($worst, $lane_worst)}]
     set mark ""
     if {$lane_worst > $budget} {

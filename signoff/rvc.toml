@@ -6,14 +6,15 @@ design = "design.json"
 # A flat 75,000 cells takes the decks and timing past their default time-outs.
 patience = 3
 
-# the flow's results; -D stage=3_place judges a placed trial
+# the flow's results; -D stage=3_place judges a placed trial, -D variant=NAME another flow variant
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/rvc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rvc/base/$stage.odb"
-gds = "build/flow/results/asap7/rvc/base/6_final.gds"
+synth = "build/flow/results/asap7/rvc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/rvc/$variant/$stage.odb"
+gds = "build/flow/results/asap7/rvc/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
