@@ -2,8 +2,9 @@
 
 # ECO_MODE is func or shift, and ECO_INPUT and ECO_OUTPUT name the databases in the results folder.
 source $::env(SCRIPTS_DIR)/load.tcl
-erase_non_stage_variables route
 set mode $::env(ECO_MODE)
+set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,6 +43,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_checks -path_delay min -group_path_count 5 -format end
 
 # record the cells before repair
 set before [dict create]
@@ -52,9 +54,9 @@ foreach inst [$block getInsts] {
 # repair setup, then hold, on the routed nets
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect
