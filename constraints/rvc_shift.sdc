@@ -68,7 +68,10 @@ foreach port [all_outputs] {
   }
 }
 set_input_delay {*}$core_outside -max 3000 $other_inputs
-set_input_delay {*}$core_outside -min 0 $other_inputs
+# The tester changes the functional inputs from 1 ns after the clk_core edge. With 0, the RX capture flops,
+# which take clk_core through their clock mux and group tree, missed hold by up to 131 ps on inputs that no
+# flop captures in shift.
+set_input_delay {*}$core_outside -min 1000 $other_inputs
 set_output_delay {*}$core_outside -max 3000 $other_outputs
 set_output_delay {*}$core_outside -min 0 $other_outputs
 

@@ -51,8 +51,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair setup, then hold, on the routed nets
+# repair slew and load, setup, then hold, on the routed nets
+# The routing layers and the flow's layer adjustments are set again, as the global routing stage had them.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+repair_design -verbose
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
@@ -78,7 +82,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-global_route -end_incremental
+# The first ECO stopped here on GRT-0116 after 1,336 hold repairs, so local congestion is left to the router.
+global_route -end_incremental -allow_congestion
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

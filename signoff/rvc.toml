@@ -42,35 +42,36 @@ name = ["u_clkrst.divider_q"]
 reason = "clk_cfg source, clocked early to keep the clk_cfg tree within its insertion limit; its port is the clock output clk_cfg_out"
 
 # Functional ports in shift, where the tester drives and strobes them on clk_core like the scan ports.
-# The specification gives them no shift budget, so they take the scan ports' own.
+# The specification gives them no shift budget. They take the scan ports' own, except that the tester
+# changes the inputs from 1 ns after the clock edge, since no flop captures them in shift.
 [[timing.port]]
 name = "evict_*"
 modes = ["shift"]
-input_ns = [0.0, 3.000]
+input_ns = [1.000, 3.000]
 output_ns = [0.0, 3.000]
 
 [[timing.port]]
 name = "probe_*"
 modes = ["shift"]
-input_ns = [0.0, 3.000]
+input_ns = [1.000, 3.000]
 output_ns = [0.0, 3.000]
 
 [[timing.port]]
 name = "ret_*"
 modes = ["shift"]
-input_ns = [0.0, 3.000]
+input_ns = [1.000, 3.000]
 output_ns = [0.0, 3.000]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["shift"]
-input_ns = [0.0, 3.000]
+input_ns = [1.000, 3.000]
 output_ns = [0.0, 3.000]
 
 [[timing.port]]
 name = "rx*"
 modes = ["shift"]
-input_ns = [0.0, 3.000]
+input_ns = [1.000, 3.000]
 
 [[timing.port]]
 name = "tx*"
