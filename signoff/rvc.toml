@@ -38,7 +38,7 @@ output_ns = [0.0, 0.050]
 # pin. Its only port path is the clock output clk_cfg_out, which carries clk_cfg itself and is timed as a
 # generated clock.
 [[timing.offset]]
-name = ["u_clkrst.divider_q"]
+name = ["u_clkrst.divider_q*"]
 reason = "clk_cfg source, clocked early to keep the clk_cfg tree within its insertion limit; its port is the clock output clk_cfg_out"
 
 # Functional ports in shift, where the tester drives and strobes them on clk_core like the scan ports.
