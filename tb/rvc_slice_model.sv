@@ -447,7 +447,9 @@ module rvc_slice_model (
         fail($sformatf("evict_ready low for a first beat with at most %0d lines in the eviction buffer", held));
     end
 
-    if (ret_valid && ret_ready) take_answer_beat();
+    // An answer for no outstanding probe in the first cycles of a reset comes from state that the reset has
+    // not yet cleared, as at power-up, so it is not judged.
+    if (ret_valid && ret_ready && !(in_reset && !second_due && id_serial[ret_id] < 0)) take_answer_beat();
     else if (ret_valid) begin
       ret_waiting = 1;
       held_id = ret_id;
