@@ -19,7 +19,7 @@ RTL = $(wildcard rtl/*.sv)
 SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all synth floorplan place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew clock-report \
+.PHONY: all synth floorplan place cts route eco final views early model bench check-floorplan check-floorplan-cases tx-skew clock-report \
 	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
@@ -72,12 +72,15 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 	$(ORFS) do-5_1_grt
 
-# The router's database is kept, so that the timing ECO can run again on it alone.
-$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+# The router's database is kept as 5_2_route_drt.odb, so that the timing ECO can start from it.
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route
-	cp $(RESULTS)/5_2_route.odb $@
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco.tcl
+# Timing ECO on the router's database, in func and then in shift, followed by new filler cells. It is not
+# yet part of the route stage: in run 5 its incremental detailed routing did not converge in time.
+eco: $(RESULTS)/5_route.odb
 	ECO_MODE=func ECO_INPUT=5_2_route_drt.odb ECO_OUTPUT=5_2_eco_func.odb \
 		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
 	ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_OUTPUT=5_2_route.odb \

@@ -10,8 +10,11 @@ requirement.
 The Covered by column names the checks, with bench runs named as the
 testbench's ``+test=NAME`` and model runs as in ``model/run.sh``. The Result
 column gives what was run. Bench results are from the top-level testbench on
-RTL commit f2ebeb4. Every model run named passed, and every model run with a
-fix removed found the failure that the fix prevents.
+the frozen RTL (commit cc8e955), run by ``signoff run signoff/rvc.toml`` on
+run 5 (variant ``drt``, the routed database before its ECO), where all 12
+runs passed. Layout results are from that run. Every model run named passed,
+and every model run with a fix removed found the failure that the fix
+prevents.
 
 .. list-table::
    :header-rows: 1
@@ -70,19 +73,19 @@ fix removed found the failure that the fix prevents.
      - medium
      - The divider is reset synchronously and stops only at a ``clk_core`` edge. Register state resets synchronously, so the link enable changes only on a ``clk_cfg`` edge, on a timed synchronous path.
      - ``+test=reset_core``, ``+test=reset_cfg``, ``scripts/reset_xsim.sh``, sign-off timing and crossings
-     - ``reset_core``, ``reset_cfg`` and ``scripts/reset_xsim.sh`` passed. Sign-off timing and crossings not run.
+     - ``reset_core``, ``reset_cfg`` and ``scripts/reset_xsim.sh`` passed. In run 5 the divider is timed as a register of ``clk_core`` and ``clk_cfg`` reaches its registers at 236.9 ps at SS. Sign-off crossings on run 5 failed only on two unlisted scan chain ends (row R9); it took the reset inputs by their listed schemes and checked the structure only.
    * - R9
      - Full scan failed with an asynchronous reset on every flop. The kit's only resettable flop has no scan input, and no falling-edge flop has a clear.
      - medium
      - Only the reset synchronizers and the RX FIFO write pointers keep asynchronous clears, and they are listed as scan exceptions. All other state resets synchronously, and resets are held inactive in ``shift``.
      - scan shift simulation through every chain, ``+test=reset_rx``, sign-off crossings
-     - The scan shift simulation passed on a placed trial. ``reset_rx`` passed. Sign-off crossings not run.
+     - ``scripts/scan_shift_sim.py`` passed on run 5's routed netlist, 8 chains of 1,756 to 1,757 flops, 3,547 bits a chain, none wrong. ``reset_rx`` passed. Sign-off crossings on run 5 found two chain ends (RX falling-edge capture flops) that reach ``scan_out`` in ``func`` unlisted, now listed with their reason.
    * - R10
      - The TX lane cells used most of the 35 ps. At SS an XOR's arcs differ by about 20 ps, and 5% OCV on the unshared path adds about 10 ps. That gave 30 ps from the cells alone, and 35 ps with the XOR driving the 10 fF pin, before leaf skew and pin wire.
      - high
      - A written lane budget (arc spread, OCV, leaf skew, pin wire) at SS and FF. Lane cells chosen by a sweep of the kit's arcs, SLVT allowed. An output buffer isolates the pin load, and each group's flops hang on one leaf net behind a two-stage driver.
      - ``scripts/lane_budget.py``, ``scripts/tx_skew.tcl`` on placed trials and on the routed database, sign-off port budgets
-     - Open. The lane budget gives 16.7 ps of arc spread and 11.4 ps of OCV at SS from the kit's Liberty. ``scripts/tx_skew.tcl`` with ideal clocks gave 34.2 ps at SS and 18.1 ps at FF on one placed trial, and 36.1 ps at SS, with 11 ``tx0_`` lanes over 35 ps, on a later placed database. OpenSTA gave no pessimism removal between a lane and its forwarded clock. Routed skew and sign-off port budgets not run.
+     - Open. On run 5's routed database ``scripts/tx_skew.tcl`` gives 56.3 ps at SS (65 of 68 lanes over) and 40.2 ps at FF (11 over), and sign-off's lane check misses by 51.3 ps at SS and 35.2 ps at FF. The flop loads (encode gate, scan input, lockup latch) and the leaf wire take more than the budget allowed, and the 30 ps setup uncertainty of ``tx_fclk*`` leaves a window from 27 ps before to 5 ps after the clock edge. ``tests/tx_lane_edge.sby`` proves the lane exceptions on the RTL.
    * - S1
      - Line L's install request leaves the eviction unit, so L is committed, and the install waits at the arbiter behind other probes. The slice then probes L. Rule 4 sends the probe to the link, but the arbiter favours probes and can grant it before the install or between its five flits. The stacked die answers miss, and L ends up in both the slice and the stacked die.
      - high
@@ -97,5 +100,5 @@ fix removed found the failure that the fix prevents.
      - ``reset_core``, ``reset_cfg`` and ``scripts/reset_xsim.sh`` passed. Sign-off crossings not run.
 
 The plan carries every fix above. ``+test=random``, which passed, also runs
-the collisions of these rows in random traffic. Routed timing, the sign-off
-port budgets, crossings and static IR drop have not been run for any row.
+the collisions of these rows in random traffic. ``+test=contract`` (R3) is not
+a listed bench run and still ends with its intended ``BENCH FAIL``.

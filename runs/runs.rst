@@ -55,3 +55,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0
      - 21,396
      - run4.rst
+   * - 5
+     - GDS (without the ECO, which did not converge), full sign-off in both modes
+     - +0.03 (flow session, global route); at SS in sign-off -13.8 on registers and -51.3 on the TX lanes
+     - -2,736 in sign-off at SS, TX lanes
+     - -17.2 in func (FF), -92.3 in shift (SS), sign-off
+     - 0
+     - 0
+     - 21,648
+     - run5.rst

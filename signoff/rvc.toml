@@ -113,6 +113,22 @@ sources.VSS = [
   ["M9", 126.052, 166.160],
 ]
 
+# structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one a chain between its rising and its falling flops"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "every writable register field lies in bits 6 to 0 (CTRL, IRQ_EN and the write-one-to-clear ERR bits), so bits 31 to 7 of a write are ignored"
+
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]
 name = "fakeram_256x128"
@@ -150,6 +166,14 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 scheme = "synchroniser"
 from = ["u_clkrst.u_rx*_reset_sync.*"]
 reason = "each RX group's reset, brought into clk_core for the link state"
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_rx.u_group0.fall_capture[16]", "u_rx.u_group1.fall_capture"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chains 0 and 2 end on an RX falling-edge capture flop, which scan_out shows; the port is read only in shift, where every chain runs on clk_core"
 
 # asynchronous reset inputs
 [[crossing]]

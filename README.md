@@ -8,85 +8,106 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Placed rvc](doc/placed.png)
+![Routed rvc](runs/run5_routed.png)
 
-The picture is the placed design of run 3 (RTL commit f2ebeb4, core 151.2 x
-226.5 um), drawn by `flow/image.py`: the mirror banks along the south edge,
-the eviction and return buffers on the west side, the probe table and way
+The picture is the routed design of run 5 (RTL commit cc8e955, die 155.683
+x 231.525 um), drawn by `flow/image.py`: the M6 straps and clock trunks over
+the rows and the macros, the mirror banks along the south edge, the
+eviction and return buffers on the west side, the probe table and way
 predictor in the centre, and the link lanes along the north edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models,
-the constraints of both modes and the flow to GDS are in place. Run 4 routed
-the design with no router violation and wrote the GDS, and sign-off timing
-ran on it (runs/run4.rst). The other sign-off groups have not run on it yet.
-The RTL is not frozen and the outline is provisional. Every known miss is
-listed in `signoff/pending`, and the runs are recorded in `runs/runs.rst`.
+The block is **not signed off**. The RTL is frozen at commit cc8e955, and the
+outline is fixed (doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2, at
+54% starting utilization and an aspect ratio of 1.5. Later RTL changes need a
+reason from a report, a review or a failing test.
 
-Known misses, each with its cause in `signoff/pending` or the run records:
+Run 5 took the frozen RTL from synthesis to GDS, and the whole of
+`signoff run signoff/rvc.toml` ran on it in both modes, with the project's own
+scripts (runs/run5.rst). Every known miss stands in `signoff/pending` with its
+figure:
 
-- The mutant score is 25 of 30 and 12 of 20 in control logic, below the bars
-  of 26 and 14.
-- Routed timing at SS (run 4, sign-off's own extraction): setup -42.0 ps on
-  185 register endpoints and -308.6 ps at `scan_out[3]`, hold -52.7 ps in
-  `func` and -174.5 ps in `shift`, 76 pins over the slew limit on the static
-  `scan_mode` net, and 15 clock-gate feed nets without parasitics.
-- `clk_core` has 354.5 ps of insertion delay and 87.5 ps of skew at SS,
-  against 350 and 80, and the `clk_cfg` divider flop is a port register
-  256 ps from the mean arrival.
-- Every TX lane misses its 35 ps budget at SS (worst 68.8 ps) and most at FF
-  (47.2 ps). OpenSTA gives the lanes common-path pessimism removal only with
-  the forwarded clock defined on the clock lane's flop, and even then derives
-  the falling edge from the rising flop (runs/forwarded_clock.rst).
-- The design is about 62,700 cells in generic synthesis at `PROBE_DEPTH` 48,
-  25% over the planned 50,000. The planned size is corrected, not padded.
+- Setup at SS misses by 13.8 ps on 23 register endpoints, and hold by up to
+  17.2 ps in `func` (scan inputs behind `scan_in`, at FF) and 92.3 ps in
+  `shift` (16 chain links into the RX FIFOs). The routed ECO
+  (`flow/eco.tcl`, `make eco`) repairs these in its own session but has not
+  yet routed its changes to the end.
+- Every TX lane misses sign-off's lane check (51.3 ps at SS, 35.2 ps at FF),
+  and 65 of 68 lanes miss the 35 ps skew budget at SS in the project's own
+  report (56.3 ps, 40.2 ps at FF). The locked 30 ps setup uncertainty of the
+  forwarded clocks leaves a window from 27 ps before to 5 ps after the clock
+  edge, which 5% OCV on the unshared lane cells alone nearly fills at SS.
+- Static IR drop is 3.53% on VDD and 3.36% on VSS against 3%, at the probe
+  table SRAM, with 55.1 mW from the workload run.
+- `clk_core` skew is 85.2 ps at SS against 80, and 17 clock pins exceed
+  60 ps of slew at TT (worst 68.2 ps).
+- 69 pins exceed the 0.32 ns slew limit at SS (worst 0.377 ns).
+- Sign-off's comparison of the final netlist with the RTL fails on register
+  matching: synthesis leaves 1,015 registers unnamed. The final netlist is
+  proved equal to the synthesized one.
+- The gate-level runs failed from an all-ones start, because the slice
+  model judged an answer offered before the reset had acted. With the model
+  corrected, all 12 runs pass on the synthesized netlist from all ones and
+  three random starts; sign-off's own gate-level check has not run again.
+
+The full sign-off run on run 5 ended `SIGNOFF FAIL` with 20 groups passed.
+Structure and crossings failed on four unlisted items (lockup latches,
+constant response bits, unread write-data bits, two chain ends); they are
+now listed with their reasons and pass.
 
 ## Targets and results
 
-Figures come from the runs named. The layout runs are of RTL commit f2ebeb4;
-the bench and mutant figures are of the current RTL, which since adds one
-fix (a CRC error during training now sets `RX_CRC`), so the layout is one
-RTL change behind. Figures that rest on the typical-only SRAM abstracts are
-estimates.
+Figures are of run 5 (RTL commit cc8e955, flow variant `drt`: the routed
+database without its ECO), from `signoff run signoff/rvc.toml -D
+variant=drt` unless another tool is named, and from the repository at the
+commit that adds runs/run5.rst. Power, IR drop and any path through an SRAM
+rest on the kit's typical-only SRAM views, so they are estimates.
 
-| Target | Limit | Result | Run |
+| Target | Limit | Result | Tool |
 |---|---|---|---|
-| Setup at SS in `func`, placed, ideal clocks | within 50 ps | -4.96 ps (TNS -30.6 ps) | run 3, placement |
-| Routed setup and hold at SS, both modes | no negative slack | setup -42.0 ps (registers), -308.6 ps (`scan_out[3]`); hold -174.5 ps | run 4, `signoff --only timing` |
-| Global-route overflow, router violations | none | 0 and 0 | run 4 |
-| Cells | 50,000 planned | about 62,700 at `PROBE_DEPTH` 48 | yosys generic synthesis |
-| `install_cycles_per_line` | at most 5.0 | 5 | `signoff --only bench` |
-| `probe_lost_slots` | 0 | 0 | `signoff --only bench` |
-| `probe_flit_latency` | at most 6 cycles | 4 | `signoff --only bench` |
-| `cancel_flit_latency` | at most 6 cycles | 5 | `signoff --only bench` |
-| Mutants caught | 85% of 30, 70% of 20 | 83% and 60% | `signoff --only mutants` |
-| SLVT share of cells | at most 32% | 8.7% | `scripts/vt_mix.py`, run 4 |
-| Starting utilization | 54% | 54% at floorplan, 62% routed | run 4 |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 354.5 and 87.5 ps at SS, 231.4 and 73.7 ps at FF | `scripts/clock_report.tcl`, run 4 |
-| `clk_cfg` insertion | 420 ps | 247.7 ps at SS | same |
-| TX lane skew, each lane | 35 ps at SS and FF | 68.8 ps at SS, 47.2 ps at FF | `scripts/tx_skew.tcl`, run 4 |
-| Scan shift through every chain | passes | passed on a placed trial | `scripts/scan_shift_sim.py` |
+| Setup at SS, `func` | no negative slack | -13.8 ps on 23 endpoints | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | -17.2 ps (`func`, FF), -92.3 ps (`shift`, SS) | `signoff`, slack |
+| TX lane window at the pins | 35 ps, with the locked uncertainty | -51.3 ps at SS, -35.2 ps at FF | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | 56.3 ps at SS, 40.2 ps at FF | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 336.0 and 85.2 ps at SS, 238.4 and 70.1 ps at FF | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 236.9 ps at SS, 138.3 ps at FF | same |
+| Static IR drop | 3% on each rail | 3.53% VDD, 3.36% VSS | `signoff`, ir |
+| Global-route overflow, router violations | none | 0 and 0 | flow |
+| Cells | 50,000 planned, 75,000 at most | 66,166 synthesized | `signoff`, size |
+| Starting and routed utilization | 54% | 54%, 63% routed | flow |
+| SLVT share of cells | at most 32% | 8.8% (6,950 of 79,290) | `scripts/vt_mix.py` |
+| Scan shift through every chain | passes | 8 chains, 0 bits wrong | `scripts/scan_shift_sim.py` on the routed netlist |
 | No control output unknown after reset | passes | passes | `scripts/reset_xsim.sh` |
-| Static IR drop | 3% per rail | not run | `signoff` |
-| DRC, LVS, power | sign-off | not run | `signoff` |
+| TX lane exceptions | proved | proved | `make tx-edge-proof` |
+| `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
+| `probe_lost_slots` | 0 | 0 | same |
+| `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
+| Coverage, lines and branches | 90% | 99.3% and 97.7% | `signoff`, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | 27 and 18 | `signoff`, mutants |
+| Gate-level simulation, synthesized and final netlists | passes | failed; synthesized netlist passes with the corrected bench (Verilator) | `signoff`, gatesim |
+| Final netlist against the RTL | proved | 4 of 6 items, register matching fails | `signoff`, rtl |
+| Equivalence, LVS, DRC, routing, macros, grid, power | pass | pass (0 DRC violations, 55.1 mW) | `signoff` |
 
 ## Running
 
 You need the installed tools of this machine: OpenROAD-flow-scripts with the
 ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13,
-rumur, python3 with pytest, and the `signoff` command, which is the project's
-sign-off tool. Nothing else is downloaded.
+SymbiYosys, rumur, python3 with pytest, and the `signoff` command, which is
+the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` on the RTL (lock, design, bench, mutants), the reset simulation, the flow through placement, the supply check, `signoff --early` on the placed database and the floorplan check |
-| `make place` | synthesis, floorplan, grid and placement in `build/flow` |
-| `make route`, `make final` | clock tree, routing, GDS |
+| `make ci` | the test command: model tests, `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through placement, the supply check, `signoff --early` on the placed database and the floorplan check |
+| `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
+| `make route`, `make final` | clock tree, shift hold repair, routing, GDS |
+| `make eco` | the timing ECO on the routed database, in both modes |
+| `make views` | the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and both SDC files |
 | `make signoff` | the flow to GDS, then `signoff run signoff/rvc.toml` and the project's own checks |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. A flow run takes about
+3 hours at 8 threads, 1 hour 45 minutes of it in detailed routing.
 
 ## Layout of the repository
 
@@ -100,6 +121,6 @@ sign-off tool. Nothing else is downloaded.
 | `flow/` | the flow settings and hooks |
 | `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, floorplan) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | the plan, the interface, the lane budget, scan, integration notes and the review table |
-| `runs/` | the record of the flow runs |
-| `tests/` | model tests and the cases that the checks must fail on |
+| `doc/` | the plan, the interface, verification, the lane budget, scan, integration notes and the review table |
+| `runs/` | the record of the flow runs and `signoff.csv` |
+| `tests/` | model tests, the TX lane proof and the cases that the checks must fail on |
