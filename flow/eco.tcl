@@ -45,10 +45,15 @@ report_tns -max
 report_tns -min
 report_checks -path_delay min -group_path_count 5 -format end
 
-# record the cells before repair
+# record the cells before repair, and hold them where they are
+# Run 5's first ECO let legalization move 4,842 cells under the routed wires of other nets, and the router
+# then met 1.6 million violations. Only new and resized cells may move now.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # repair slew and load, setup, then hold, on the routed nets
@@ -61,6 +66,12 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -91,6 +102,12 @@ dict for {name net} $touched {
   }
 }
 puts "eco.tcl: $mode, $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # route the touched nets
 set_thread_count $::env(NUM_CORES)
