@@ -124,7 +124,7 @@ modes, in 37 minutes, with the configuration of commit 1de0680:
      - Coverage 99.3% of lines and 97.7% of branches, mutants 27 of 30 and 18 of 20, 66,158 synthesized cells, 0 DRC violations, 55.1 mW.
    * - gatesim
      - 0 of 24
-     - From all ones the netlist offers an answer in the first cycle of reset, before the synchronized reset reaches the return port, and the slice model judged it. The model now ignores such an answer; every run then passed on the synthesized netlist from all ones and three random starts (the same Verilator build). The final netlist was not run again.
+     - From all ones the netlist offers an answer in the first cycle of reset, before the synchronized reset reaches the return port, and the slice model judged it. The model now ignores such an answer, and ``signoff run ... --only gatesim`` then passed all 24 items, on the synthesized and the final netlist, in 222 s.
    * - rtl
      - 4 of 6
      - Synthesis leaves 1,015 registers unnamed, so 2,965 RTL registers find no partner. Pending (``rvc:rtl``).
@@ -215,10 +215,21 @@ Against run 4, the SLVT tree took 18.5 ps off the insertion at SS, and the
 skew moved from 87.5 to 85.2 ps. The corrected lane script and the new
 falling-edge clock account for most of the change in the lane figures
 (68.8 to 56.3 ps at SS).
+tx_lanes_run5.rst splits the lane figure on this run's clock-tree database
+and gives the measured effect of the lane changes proposed for the next run.
+
+Hand-off views
+--------------
+
+``flow/views.tcl``, the two sessions of ``make views``, ran on the final
+database of the variant ``drt`` with the functional constraints less their
+driving cells. Each wrote a Liberty view with 1,420 timing groups
+(``rvc_WC.lib`` at 0.63 V and 100 C, ``rvc_BC.lib`` at 0.77 V and 0 C), and
+the SS session the abstract LEF. The views were not read back at a higher
+level.
 
 Not run
 -------
 
-The final netlist's gate-level simulation after the bench change, the hand-off
-views (``make views``), and a second flow run with the lane proposals, the
-register names kept in synthesis and a denser grid over the centre macros.
+A second flow run with the lane proposals, the register names kept in
+synthesis and a denser grid over the centre macros.

@@ -46,10 +46,10 @@ figure:
 - Sign-off's comparison of the final netlist with the RTL fails on register
   matching: synthesis leaves 1,015 registers unnamed. The final netlist is
   proved equal to the synthesized one.
-- The gate-level runs failed from an all-ones start, because the slice
-  model judged an answer offered before the reset had acted. With the model
-  corrected, all 12 runs pass on the synthesized netlist from all ones and
-  three random starts; sign-off's own gate-level check has not run again.
+- The gate-level runs of the full sign-off failed from an all-ones start,
+  because the slice model judged an answer offered before the reset had
+  acted. With the model corrected, `signoff --only gatesim` passed all 24
+  items on the synthesized and the final netlist.
 
 The full sign-off run on run 5 ended `SIGNOFF FAIL` with 20 groups passed.
 Structure and crossings failed on four unlisted items (lockup latches,
@@ -85,7 +85,7 @@ rest on the kit's typical-only SRAM views, so they are estimates.
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
 | Coverage, lines and branches | 90% | 99.3% and 97.7% | `signoff`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 and 18 | `signoff`, mutants |
-| Gate-level simulation, synthesized and final netlists | passes | failed; synthesized netlist passes with the corrected bench (Verilator) | `signoff`, gatesim |
+| Gate-level simulation, synthesized and final netlists | passes | 24 of 24, after the bench change | `signoff --only gatesim` |
 | Final netlist against the RTL | proved | 4 of 6 items, register matching fails | `signoff`, rtl |
 | Equivalence, LVS, DRC, routing, macros, grid, power | pass | pass (0 DRC violations, 55.1 mW) | `signoff` |
 
