@@ -299,14 +299,16 @@ the return slots. On that copy it fails with ``--skip rst_cfg_n``
 Known limits
 ------------
 
-* The flow reads the functional constraints, which hold ``scan_en`` at 0. The
-  flow therefore neither buffers ``scan_en`` (15,179 pins on the port's net
-  after placement) nor repairs hold on shift paths. In a trial on the placed
-  database, ``buffer_ports`` and ``repair_design`` built a tree of about 300
-  buffers for ``scan_en`` once it was left free.
-* With the chains stitched, ``scan_in`` and ``scan_out`` are unconstrained
-  endpoints in the functional mode, because the functional constraints give
-  the scan ports no delay.
+* The flow's copy of the functional constraints leaves ``scan_en`` free, so
+  placement buffers it and every repair session repairs the chain links
+  within ``clk_core`` and ``clk_cfg``. ``flow/shift_hold.tcl`` then repairs
+  hold on the scan inputs with the shift constraints. In run 5 it left two
+  links unrepaired, and sign-off found 16 endpoints under hold in ``shift``
+  at SS (worst -92.3 ps, a TX flop into an RX FIFO flop), which the routed
+  ECO is meant to repair.
+* In the functional mode the scan ports keep a budget against ``clk_core``,
+  and ``scan_out`` a capture at the port, because every chain ends on a
+  falling-edge flop.
 * The scan input on each TX lane flop adds about 0.7 fF to its lane net and
   about 3.5 ps to its clock-to-output delay at SS. On the placed database
   with ideal clocks, the per-lane skew script gave 36.1 ps at SS (11 lanes of
