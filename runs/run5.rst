@@ -95,7 +95,7 @@ routes them again.
 
    * - 4
      - With the existing cells held, 1,159 cells changed and 2,316 nets were routed again, yet the router's first iteration still reached 1.04 million violations at 40% and was stopped.
-     - None yet. The cause lies in how the session sets up detailed routing on a loaded database, not in the placement.
+     - None yet. The router read 855,776 guides, more than the 812,500 of the full route, so it routed every net again over its own wires. Incremental global routing in a new session gives guides to every net, and the guides of the untouched nets must go before the router runs.
 
 The ECO is therefore kept out of the route stage, as ``make eco``, and every
 miss that it was to repair stands in ``signoff/pending``.
