@@ -101,6 +101,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+
+# Keep the guides of the touched nets only. In a new session incremental global routing guides every net, and
+# the router then took every net again over its own wires (run 5, 855,776 guides, a million violations).
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "eco.tcl: $mode, guides cleared on $cleared untouched nets"
 puts "eco.tcl: $mode, $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
 foreach inst [$block getInsts] {

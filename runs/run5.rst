@@ -73,7 +73,7 @@ every figure of the project's own scripts below is of that variant.
 Routed ECO
 ----------
 
-``flow/eco.tcl`` was tried three times on the router's database. It extracts
+``flow/eco.tcl`` was tried five times on the router's database. It extracts
 parasitics, repairs, legalizes, takes the wires off the touched nets and
 routes them again.
 
@@ -92,10 +92,12 @@ routes them again.
    * - 3
      - Legalization moved 4,842 cells under the routed wires of other nets. The router's first iteration reached 1.6 million violations and was stopped.
      - Existing cells held FIRM, so that only new and resized cells move (1,159 cells and 2,316 nets to route again in try 4).
-
    * - 4
      - With the existing cells held, 1,159 cells changed and 2,316 nets were routed again, yet the router's first iteration still reached 1.04 million violations at 40% and was stopped.
-     - None yet. The router read 855,776 guides, more than the 812,500 of the full route, so it routed every net again over its own wires. Incremental global routing in a new session gives guides to every net, and the guides of the untouched nets must go before the router runs.
+     - The router had read 855,776 guides, more than the 812,500 of the full route, so the guides of the 79,260 untouched nets were cleared before routing.
+   * - 5
+     - The router read 16,909 guides, yet its first iteration again reached 1.04 million violations at 30%, and was stopped.
+     - None. The guides were not the cause. What the router counts has not been read yet: its DRC report of an early iteration is the next thing to look at.
 
 The ECO is therefore kept out of the route stage, as ``make eco``, and every
 miss that it was to repair stands in ``signoff/pending``.
