@@ -30,14 +30,16 @@ figure:
 
 - Setup at SS misses by 13.8 ps on 23 register endpoints, and hold by up to
   17.2 ps in `func` (scan inputs behind `scan_in`, at FF) and 92.3 ps in
-  `shift` (16 chain links into the RX FIFOs). The routed ECO
+  `shift` (16 endpoints, the worst a chain link from a TX flop into an RX
+  FIFO flop). The routed ECO
   (`flow/eco.tcl`, `make eco`) repairs these in its own session but has not
   yet routed its changes to the end.
 - Every TX lane misses sign-off's lane check (51.3 ps at SS, 35.2 ps at FF),
   and 65 of 68 lanes miss the 35 ps skew budget at SS in the project's own
   report (56.3 ps, 40.2 ps at FF). The locked 30 ps setup uncertainty of the
   forwarded clocks leaves a window from 27 ps before to 5 ps after the clock
-  edge, which 5% OCV on the unshared lane cells alone nearly fills at SS.
+  edge, and 5% OCV on the unshared lane cells alone takes about 22 ps of it
+  at SS (runs/tx_lanes_run5.rst).
 - Static IR drop is 3.53% on VDD and 3.36% on VSS against 3%, at the probe
   table SRAM, with 55.1 mW from the workload run.
 - `clk_core` skew is 85.2 ps at SS against 80, and 17 clock pins exceed
