@@ -33,18 +33,19 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Write each mode's constraints with every query resolved, so that the chip team needs no sign-off helper to read them.
+# Write each mode's constraints with every query resolved, so that the chip team needs no sign-off helper to
+# read them, or the timing view of the corner. The script is not sourced inside a procedure, so it has no
+# early return.
 if {$view ne "timing"} {
   write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view.sdc
   puts "views.tcl: wrote $::env(DESIGN_NAME)_$view.sdc from $sdc_file"
-  return
-}
-
-# write_timing_model folds the source latency into the arcs
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
-puts "views.tcl: wrote $::env(DESIGN_NAME)_$view_corner.lib"
-if {$view_corner eq "WC"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
-  puts "views.tcl: wrote $::env(DESIGN_NAME).lef"
+} else {
+  # write_timing_model folds the source latency into the arcs
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+  puts "views.tcl: wrote $::env(DESIGN_NAME)_$view_corner.lib"
+  if {$view_corner eq "WC"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    puts "views.tcl: wrote $::env(DESIGN_NAME).lef"
+  }
 }
