@@ -25,7 +25,12 @@ if {$tree_built} {
 # Select clk_core on every clock mux and hold the synchronized resets inactive, which is how the shift mode is defined.
 set_case_analysis 1 [get_ports scan_mode]
 # Shift every chain, so that the scan inputs of the flops are the timed paths.
-set_case_analysis 1 [get_ports scan_en]
+# The flow's shift sessions set rvc_scan_en_free: OpenSTA passes no clock edge through a clock gate whose SE
+# is held at 1, so with scan_en held they leave every register behind a clock gate untimed in this mode, and
+# the links launched from those registers unrepaired. Sign-off times them either way.
+if {!([info exists ::rvc_scan_en_free] && $::rvc_scan_en_free)} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]

@@ -1,0 +1,139 @@
+# Timing ECO on the routed database: route the nets that the repair sessions of flow/eco.tcl left without a wire
+
+# ECO_INPUT and ECO_OUTPUT name the databases in the results folder. The router keeps the wire of every other
+# net.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set block [ord::get_db_block]
+set touched [dict create]
+
+# take the wires off the nets that reach a pin away from its access points
+# The router keeps every wire that is left, but its first three iterations visit every worker, clips of 7
+# gcells offset by 0, 2 and 5. A worker that holds a kept wire's truncated end on a pin, and none of that
+# pin's access points, stops the router with DRT-1231 (in run 5 on the 1 um long M2 pin SE of SDFHx1). The
+# route stage's preferred access point stands for them all, so some nets are routed again needlessly.
+proc worker_line_between {from to step} {
+  if {$from < $to} {
+    set first [expr {int(ceil(double($from) / $step))}]
+    set last [expr {int(ceil(double($to) / $step)) - 1}]
+  } else {
+    set first [expr {int(floor(double($to) / $step)) + 1}]
+    set last [expr {int(floor(double($from) / $step))}]
+  }
+  for {set index $first} {$index <= $last} {incr index} {
+    if {$index % 7 in {0 2 5}} {
+      return 1
+    }
+  }
+  return 0
+}
+set grid [$block getGCellGrid]
+set step_x [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set step_y [expr {[lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
+set decoder [odb::dbWireDecoder]
+set stranded 0
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net getWire] eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {![worker_line_between [$box xMin] [expr {[$box xMax] + 1}] $step_x]
+        && ![worker_line_between [$box yMin] [expr {[$box yMax] + 1}] $step_y]} {
+      continue
+    }
+    set access [lindex [$iterm getPrefAccessPoints] 0]
+    if {$access eq ""} {
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$access getPoint] x y
+    lassign [$inst getLocation] origin_x origin_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    switch [$inst getOrient] {
+      R0 {set point [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]}
+      MX {set point [list [expr {$origin_x + $x}] [expr {$origin_y + $height - $y}]]}
+      MY {set point [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $y}]]}
+      R180 {set point [list [expr {$origin_x + $width - $x}] [expr {$origin_y + $height - $y}]]}
+      default {set point {}}
+    }
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $point]
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  $decoder begin [$net getWire]
+  set found 0
+  while {!$found && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    foreach pin $pins {
+      lassign $pin xmin ymin xmax ymax point
+      if {$x < $xmin || $x > $xmax || $y < $ymin || $y > $ymax} {
+        continue
+      }
+      if {$point eq ""
+          || [worker_line_between $x [lindex $point 0] $step_x]
+          || [worker_line_between $y [lindex $point 1] $step_y]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {$found} {
+    dict set touched [$net getName] $net
+    incr stranded
+  }
+}
+puts "eco_route.tcl: $stranded nets reach a pin away from its access points"
+
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# keep the guides of the nets without a wire only
+# Every net of the route stage keeps its guides in the database. The router assigns tracks to every guided net,
+# also over its own wires, so the guides of the nets that keep their wires are cleared.
+set cleared 0
+set unrouted 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    if {[llength [$net getGuides]]} {
+      $net clearGuides
+      incr cleared
+    }
+  } elseif {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+    if {![llength [$net getGuides]]} {
+      incr unguided
+    }
+  }
+}
+puts "eco_route.tcl: $unrouted nets to route ($unguided without guides), guides cleared on $cleared nets"
+if {$unguided} {
+  utl::error FLW 972 "eco_route.tcl: $unguided nets without a wire have no guides"
+}
+
+# route the nets without a wire
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 971 "eco_route.tcl: the design has unrouted nets after the ECO"
+}
+
+# write the database, then its parasitics in this session, after the database
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].spef
+puts "eco_route.tcl: wrote $::env(ECO_OUTPUT)"
