@@ -19,7 +19,7 @@ RTL = $(wildcard rtl/*.sv)
 SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all synth floorplan place cts route eco final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
+.PHONY: all synth floorplan place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
 	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
@@ -61,34 +61,51 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sc
 # clock tree, with repair at both corners in its last hook
 cts: $(RESULTS)/4_cts.odb
 
-# The tree stage repairs the functional mode; flow/shift_hold.tcl then repairs hold on the scan inputs in shift.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl constraints/rvc_shift.sdc
-	$(ORFS) do-cts
-	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+# The tree stage repairs slew and setup at both corners; flow/hold.tcl then repairs hold in one mode at one
+# corner a session, as sign-off times them, since a two-corner session mixes the corners in a divided clock.
+HOLD_STEPS = func:BC shift:BC func:WC shift:WC
 
-# routing, global then detailed, with antenna repair and filler cells
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/hold.tcl constraints/rvc_shift.sdc
+	$(ORFS) do-cts
+	for step in $(HOLD_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$$corner \
+			CORNERS=$$corner || exit 1; \
+	done
+
+# routing, global then detailed, the timing ECO and filler cells
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 	$(ORFS) do-5_1_grt
 
-# The router's database is kept as 5_2_route_drt.odb, so that the timing ECO can start from it.
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
+# The router's database is kept as 5_2_route_drt.odb, so that the timing ECO starts from it.
+$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the router's database, in func and then in shift, followed by new filler cells. The input's
-# parasitics come from a session of their own, and each ECO writes those of its output for the next. It is
-# not yet part of the route stage, because its router has not yet run to the end on the full design
-# (runs/eco_attempts.rst), so make final and make signoff take the router's database without it.
-eco: $(RESULTS)/5_route.odb
+# Timing ECO on the router's database, then filler cells. The input's parasitics come from a session of their
+# own, because extract_parasitics rewrites the routed wires. Four repair sessions follow, one mode at one
+# corner each as sign-off times them (hold at FF first, setup last), and then one routing session for the
+# nets of all four, which writes 5_2_route.odb again. The ECO's margins are small, since it times on the
+# routed wires.
+ECO_MARGINS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3
+ECO_STEPS = func:BC shift:BC shift:WC func:WC
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl \
+		$(SDC) constraints/rvc_shift.sdc
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
 		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
-	ECO_MODE=func ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef ECO_OUTPUT=5_2_eco_func.odb \
-		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func
-	ECO_MODE=shift ECO_INPUT=5_2_eco_func.odb ECO_SPEF=5_2_eco_func.spef ECO_OUTPUT=5_2_route.odb \
-		$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift
+	input=5_2_route_drt.odb; \
+	for step in $(ECO_STEPS); do \
+		mode=$${step%:*}; corner=$${step#*:}; \
+		ECO_MODE=$$mode ECO_INPUT=$$input ECO_SPEF=5_2_route_drt.spef ECO_OUTPUT=5_2_eco_$${mode}_$$corner.odb \
+			$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner CORNERS=$$corner $(ECO_MARGINS) \
+			|| exit 1; \
+		input=5_2_eco_$${mode}_$$corner.odb; \
+	done
+	ECO_INPUT=5_2_eco_func_WC.odb ECO_OUTPUT=5_2_route.odb \
+		$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, report and GDS

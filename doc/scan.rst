@@ -313,12 +313,18 @@ Known limits
 ------------
 
 * The flow's copy of the functional constraints leaves ``scan_en`` free, so
-  placement buffers it and every repair session repairs the chain links
-  within ``clk_core`` and ``clk_cfg``. ``flow/shift_hold.tcl`` then repairs
-  hold on the scan inputs with the shift constraints. In run 5 it left two
-  links unrepaired, and sign-off found 16 endpoints under hold in ``shift``
-  at SS (worst -92.3 ps, a TX flop into an RX FIFO flop), which the routed
-  ECO is meant to repair.
+  placement buffers it and the tree stage's repair of slew and setup sees
+  the scan paths. Hold is repaired after the tree in one mode at one corner
+  a session (``flow/hold.tcl``): the functional sessions leave the scan
+  inputs out, because under the functional clocks the links into the
+  ``clk_cfg`` registers are timed through the divider, which they never are
+  in shift (on run 6's placement, 7,181 hold misses at FF and 13,151
+  buffers); the shift sessions repair the scan inputs alone. Both the shift
+  sessions and the routed ECO leave ``scan_en`` free as well, because
+  OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at
+  1, so that with ``scan_en`` held every register behind a gate is untimed
+  in shift. Run 6's shift hold miss at sign-off (-14.0 ps at FF, from the
+  gated RX return stages into RX FIFO scan inputs) was of that kind.
 * In the functional mode the scan ports keep the LLC ports' budget of
   400 ps against ``clk_core``, so the links at both ends of each chain stay
   timed.

@@ -12,11 +12,11 @@ There is no pin buffer. Each flop drives only its lane gate and one SLVT
 ``BUFx2`` side buffer, which ``flow/post_cts.tcl`` adds to carry the encode
 gates, the scan input and any lockup latch. The forwarded clock of a group is
 one more lane of exactly the same cells, sending 1010, and its ``XNOR2x2``
-drives the ``tx_fclk`` pin. All 70 flops of a group (34 lanes and the clock
-lane) hang on one leaf net, with the clock lane in the middle of the group.
-The last point that the clock lane and a data lane share is therefore the
-driver of that net, and clock reconvergence pessimism removal takes out
-everything before it. What remains is the spread of the cell arcs, OCV on the
+drives the ``tx_fclk`` pin. The 70 flops of a group (34 lanes and the clock
+lane) hang on two leaves from one driver, with the clock lane in the middle of
+the group (see Leaf skew and pin wire). The last point that the clock lane
+and a data lane share is therefore a leaf buffer or the group driver, and
+clock reconvergence pessimism removal takes out everything before it. What remains is the spread of the cell arcs, OCV on the
 unshared path, the skew along the leaf net and the difference in pin wire.
 
 Because the clock lane and the data lanes are the same path, the lanes are
@@ -84,13 +84,25 @@ Leaf skew and pin wire
 ----------------------
 
 A group takes a 34 um slot of the north edge, and its 35 pins span about
-33 um. The leaf net has a horizontal spine on M6 at twice the minimum width,
-driven by a two-stage driver in the middle of the group, with short stubs
-down to the flops. Each half of the spine is at most 16.5 um long, at about
-6 ohm/um (half the kit's 11.9 ohm/um for minimum M6), and carries 35 flop
-clock pins of 0.46 fF and about 3 fF of wire. The Elmore difference between
-the nearest and the farthest flop is then 0.5 x 98 ohm x 19 fF, about 1 ps.
-The allocation of 3 ps covers the stubs, the vias and the extraction corners.
+33 um. The plan gave the leaf a horizontal spine on M6 at twice the minimum
+width, with an Elmore difference of about 1 ps between its nearest and
+farthest flop, and allocated 3 ps. The flow does not build a spine: the
+router routes the leaf under the tree's double-width rule on the layers that
+it picks. On run 6's routed database one leaf buffer drove all 70 flops of a
+group from below its middle, and the end lanes, about 18 um from the clock
+lane, came 15 to 18 ps later than the middle lanes at SS (41.2 ps against
+22.5 ps for the worst and best lane, ``runs/run6.rst``), far over the
+allocation.
+
+From run 7 on, ``flow/post_cts.tcl`` gives each group two leaves from one
+driver: a leaf buffer at the middle of each half (the clock lane and the
+lanes west of it, and the lanes east of it), and the group driver halfway
+between them. The clock lane sits at the inner end of the west half and the
+end lanes at the outer ends, so both lie a quarter of the group's width from
+their leaf buffer, and no lane is farther than that. A lane of the east half
+parts from its clock at the group driver, so the two leaf buffers' own
+delays fall in its unshared path. The group driver hangs on the net above the
+old leaf buffer, so the lanes keep their depth in the tree.
 
 The lane cells are placed by script in a fixed pattern beside their pins, so
 each lane gate is within 5 um of its pin. Five um of M5 (19.3 ohm/um,
@@ -196,8 +208,9 @@ The figures hold only if the lane keeps the cells that the budget assumed:
   so a pin swap would cost nothing here, but it would for ``XOR2x2``.
 * Only the pin wire loads the lane gate, and only the lane gate and its side
   buffer load each flop.
-* The flops of a group and its clock lane share one leaf net, so that the
-  pessimism removal described above applies. On the clock-tree database
+* The flops of a group and its clock lane share one leaf net (two leaves
+  from one driver from run 7 on), so that the pessimism removal described
+  above applies. On the clock-tree database
   below, OpenSTA gives 46 to 52 ps of credit at SS from each group's leaf
   buffer, so this holds in the tool.
 

@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
 
 # repair slew and load, setup, then hold, on the routed nets
 # The routing layers and the flow's layer adjustments are set again, as the global routing stage had them.
+set ::rvc_eco 1
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental

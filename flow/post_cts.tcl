@@ -49,11 +49,32 @@ proc rvc_lane_flops {bterm} {
   return $flops
 }
 
-# put each TX group on one leaf
+# put each TX group on two mirrored leaves from one driver
 # Every data and control lane must leave within 35 ps of its forwarded clock, which is a lane of the same
-# cells. One buffer drives every lane flop of a group, the clock lane's too, so that the lanes share the
-# whole tree and differ only in the leaf wire. It takes the place of the clock lane's own leaf buffer,
-# on the same parent net, to keep the group's insertion delay where the tree builder balanced it.
+# cells. The lanes of a group share the whole tree down to one group driver and differ only below it. On one
+# leaf buffer for the whole group (run 6), the end lanes, 18 um from the clock lane in the middle, came 17 ps
+# later than the middle lanes at SS once routed, which put 20 lanes over the budget. The group driver now feeds
+# two leaf buffers at equal distance, one at the middle of each half, so that the clock lane at the inner end
+# of the west half and the end lanes at the outer ends lie at the same distance from their leaf buffer, and
+# no lane is more than a quarter of the group's width from its own. The group driver hangs one level higher
+# than the old leaf buffer, on the net that fed its parent, so that the group keeps its depth in the tree.
+proc rvc_place_cell {block inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+      $iterm connect [$block findNet VDD]
+    } elseif {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+      $iterm connect [$block findNet VSS]
+    }
+  }
+}
+proc rvc_centre_x {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set ::rvc_lane_flop_names {}
 foreach group {0 1} {
   set clock_flops [rvc_lane_flops [$block findBTerm tx_fclk$group]]
   set flops $clock_flops
@@ -63,47 +84,80 @@ foreach group {0 1} {
     }
   }
 
+  foreach flop $flops {
+    lappend ::rvc_lane_flop_names [$flop getName]
+  }
   set old_leaf [[[lindex $clock_flops 0] findITerm CLK] getNet]
   set old_buffer [rvc_driver $old_leaf]
   if {$old_buffer eq "NULL"} {
     utl::error FLW 954 "post_cts.tcl: the clock lane of group $group has no leaf buffer"
   }
   set parent [[$old_buffer findITerm A] getNet]
+  set old_parent $parent
+  set parent_driver [rvc_driver $parent]
+  if {$parent_driver ne "NULL" && [$parent_driver findITerm A] ne "NULL"} {
+    set parent [[$parent_driver findITerm A] getNet]
+  }
 
-  # place the leaf buffer below the middle of the lane rows
-  set x_sum 0
+  # split the flops at the clock lane: the clock lane and everything west of it, and the rest
+  set split 0
+  foreach flop $clock_flops {
+    set split [expr {max($split, [rvc_centre_x $flop])}]
+  }
+  set halves [dict create w {} e {}]
   set y_low [[$block getDieArea] yMax]
   foreach flop $flops {
-    set box [$flop getBBox]
-    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y_low [expr {min($y_low, [$box yMin])}]
+    dict lappend halves [expr {[rvc_centre_x $flop] <= $split ? "w" : "e"}] $flop
+    set y_low [expr {min($y_low, [[$flop getBBox] yMin])}]
   }
-  set master [$old_buffer getMaster]
-  set buffer [odb::dbInst_create $block $master "tx${group}_leaf_buffer"]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  $buffer setLocation [expr {$x_sum / [llength $flops] - [$master getWidth] / 2}] [expr {$y_low - 2 * $row_height}]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block "tx${group}_leaf"]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf
-  foreach iterm [$buffer getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "POWER"} {
-      $iterm connect [$block findNet VDD]
-    } elseif {[[$iterm getMTerm] getSigType] eq "GROUND"} {
-      $iterm connect [$block findNet VSS]
+  set master [$old_buffer getMaster]
+
+  # one leaf buffer at the middle of each half, two rows below the lowest lane flop
+  set leaf_x {}
+  foreach side {w e} {
+    set members [dict get $halves $side]
+    if {![llength $members]} {
+      utl::error FLW 955 "post_cts.tcl: group $group has no lane flop on side $side"
     }
+    set x_sum 0
+    foreach flop $members {
+      incr x_sum [rvc_centre_x $flop]
+    }
+    set x [expr {$x_sum / [llength $members]}]
+    lappend leaf_x $x
+    set buffer [odb::dbInst_create $block $master "tx${group}_leaf_buffer_$side"]
+    rvc_place_cell $block $buffer $x [expr {$y_low - 2 * $row_height}]
+    set leaf [odb::dbNet_create $block "tx${group}_leaf_$side"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm Y] connect $leaf
+    dict set leaf_buffers $side $buffer
+    dict set leaf_nets $side $leaf
   }
 
-  # move the lane flops onto the new leaf
+  # the group driver halfway between the two leaf buffers, two rows lower
+  set driver [odb::dbInst_create $block $master "tx${group}_leaf_driver"]
+  rvc_place_cell $block $driver [expr {([lindex $leaf_x 0] + [lindex $leaf_x 1]) / 2}] \
+    [expr {$y_low - 4 * $row_height}]
+  set trunk [odb::dbNet_create $block "tx${group}_leaf"]
+  $trunk setSigType CLOCK
+  [$driver findITerm A] connect $parent
+  [$driver findITerm Y] connect $trunk
+  foreach side {w e} {
+    [[dict get $leaf_buffers $side] findITerm A] connect $trunk
+  }
+
+  # move the lane flops onto the new leaves
   set emptied {}
-  foreach flop $flops {
-    set iterm [$flop findITerm CLK]
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $leaf
-    if {[lsearch -exact $emptied $net] < 0} {
-      lappend emptied $net
+  foreach side {w e} {
+    foreach flop [dict get $halves $side] {
+      set iterm [$flop findITerm CLK]
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [dict get $leaf_nets $side]
+      if {[lsearch -exact $emptied $net] < 0} {
+        lappend emptied $net
+      }
     }
   }
 
@@ -123,8 +177,21 @@ foreach group {0 1} {
       incr removed
     }
   }
-  puts "post_cts.tcl: group $group, [llength $flops] lane flops on [$master getName] tx${group}_leaf_buffer,\
- [llength $emptied] old leaves, $removed removed"
+  # and the old leaf buffer's parent, if it drove only leaves that went
+  set loads 0
+  foreach iterm [$old_parent getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$old_parent ne $parent && $loads == 0} {
+    odb::dbInst_destroy [rvc_driver $old_parent]
+    odb::dbNet_destroy $old_parent
+    incr removed
+  }
+  puts "post_cts.tcl: group $group, [llength [dict get $halves w]] and [llength [dict get $halves e]] lane flops\
+ on two [$master getName] leaves at x = [lindex $leaf_x 0] and [lindex $leaf_x 1] dbu, [llength $emptied] old\
+ leaves, $removed removed"
 }
 
 # Give each TX lane flop a side buffer for its other loads
@@ -476,11 +543,12 @@ report_worst_slack -min
 # corner at a time against the committed constraints, which keep these checks.
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
-# repair at both corners
+# repair slew and setup at both corners
 # Slews are repaired with the flow's slew margin first, because the placement estimate under-reads the wires
 # of weak drivers. In run 5, 69 pins behind INVx1 cells reached 0.377 ns at SS once routed (limit 0.32).
+# Hold is repaired after this stage, one mode at one corner a session (flow/hold.tcl).
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -547,7 +615,11 @@ set ::rvc_delay_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_L
 # The gate moves above go by whole tree levels of about 30 ps, from arrivals read before their own feed
 # buffers loaded the trunks and before repair moved cells. Run 5 came out at 85.2 ps of clk_core skew at SS
 # (limit 80), with the RX return stages and the probe lookup address late and the mirror update rows early.
+# The TX lane flops stay out of the trim, so that every lane of a group keeps the same leaf.
 set others {}
+foreach name $::rvc_lane_flop_names {
+  dict set others $name 1
+}
 foreach name {clk_cfg rx_fclk0 rx_fclk1} {
   foreach pin [all_registers -clock_pins -rise_clock $name] {
     dict set others [[sta::sta_to_db_inst [$pin instance]] getName] 1
@@ -639,10 +711,10 @@ if {[llength $entries]} {
 puts [format "post_cts.tcl: %d branches hung higher, %d delayed, free clk_core registers now at %.1f ps" \
   [llength $lifted] [llength $entries] [rvc_mean_arrival $core_free]]
 
-# repair again around the trimmed branches
+# repair setup again around the trimmed branches
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -674,7 +746,7 @@ foreach net [$block getNets] {
       break
     }
   }
-  if {($trunk && $loads) || [string match "tx?_leaf" [$net getName]]} {
+  if {($trunk && $loads) || [string match "tx?_leaf*" [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunks
   }

@@ -159,15 +159,42 @@ proc lane_clock_nets {port} {
   return $nets
 }
 
-# Return the reconvergence credit of each edge in ps, the late less the early arrival at the output of the
-# buffer that drives every lane flop of the group and its clock lane
-proc group_credits {group lanes} {
-  set nets [lsort -unique [concat {*}[lmap port [concat $lanes tx_fclk$group] {lane_clock_nets $port}]]]
-  if {[llength $nets] != 1} {
-    puts "tx_skew: FAIL, the lane flops of group $group hang on [llength $nets] clock nets, not on one leaf"
+# Return the clock nets above a clock net, the net itself first, through the buffers and inverters of the tree
+proc nets_above {net} {
+  set nets [list $net]
+  while {1} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return $nets
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $nets
+    }
+    set net [$input getNet]
+    lappend nets $net
+  }
+}
+
+# Return the reconvergence credit of each edge of a lane in ps, the late less the early arrival at the output
+# of the lowest tree cell that drives both launch flops of the lane and both of its clock lane, where the lane
+# and its clock part: one leaf buffer (run 6) or the group's driver above two leaves (run 7 on)
+proc lane_credits {group lane} {
+  set nets [lsort -unique [concat [lane_clock_nets $lane] [lane_clock_nets tx_fclk$group]]]
+  set common [nets_above [lindex $nets 0]]
+  foreach net [lrange $nets 1 end] {
+    set above [nets_above $net]
+    set common [lmap candidate $common {expr {[lsearch -exact $above $candidate] >= 0 ? $candidate : [continue]}}]
+  }
+  if {![llength $common]} {
+    puts "tx_skew: FAIL, $lane and tx_fclk$group share no clock net"
     exit 1
   }
-  set iterm [driver_iterm [lindex $nets 0]]
+  set iterm [driver_iterm [lindex $common 0]]
+  if {$iterm eq "NULL"} {
+    puts "tx_skew: FAIL, the clock net shared by $lane and tx_fclk$group has no driver"
+    exit 1
+  }
   set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set vertex [lindex [$pin vertices] 0]
   set credits {}
@@ -176,8 +203,7 @@ proc group_credits {group lanes} {
     set early [[sta::vertex_worst_arrival_path_rf $vertex $edge min] arrival]
     dict set credits $edge [expr {($late - $early) * 1e12}]
   }
-  puts [format "tx_skew: group %d parts at %s, credit %.1f ps rising and %.1f ps falling" \
-    $group [get_full_name $pin] [dict get $credits rise] [dict get $credits fall]]
+  dict set credits pin [get_full_name $pin]
   return $credits
 }
 
@@ -198,12 +224,22 @@ foreach group {0 1} {
 }
 
 # Take the pessimism of the shared tree off each check, as the timer's reconvergence credit does, at the
-# group's leaf buffer, where a lane and its clock lane part. Each edge of a lane is held against the same edge
+# lowest tree cell shared by a lane and its clock lane. Each edge of a lane is held against the same edge
 # of its clock lane, flop for flop, which the forwarded clock's definition in the constraints does only for
 # the rising edge.
 set credits {}
 foreach group {0 1} {
-  dict set credits $group [expr {$tree_built ? [group_credits $group [dict get $groups $group]] : {rise 0.0 fall 0.0}}]
+  set parts {}
+  foreach lane [dict get $groups $group] {
+    set credit [expr {$tree_built ? [lane_credits $group $lane] : {rise 0.0 fall 0.0 pin none}}]
+    dict set credits $group $lane $credit
+    dict lappend parts [dict get $credit pin] $lane
+  }
+  dict for {pin lanes} $parts {
+    set first [dict get $credits $group [lindex $lanes 0]]
+    puts [format "tx_skew: group %d, %d lanes part from their clock at %s, credit %.1f ps rising and %.1f ps falling" \
+      $group [llength $lanes] $pin [dict get $first rise] [dict get $first fall]]
+  }
 }
 if {$tree_built} {
   puts "tx_skew: propagated clocks; worst takes the shared tree's credit off, no_crpr does not"
@@ -220,9 +256,9 @@ puts $csv "corner,group,lane,clock,rise_late_ps,rise_early_ps,fall_late_ps,fall_
 set rows {}
 set misses 0
 foreach group {0 1} {
-  set rise_credit [dict get $credits $group rise]
-  set fall_credit [dict get $credits $group fall]
   dict for {lane bound_row} [dict get $bounds $group] {
+    set rise_credit [dict get $credits $group $lane rise]
+    set fall_credit [dict get $credits $group $lane fall]
     lassign $bound_row rise_late rise_early fall_late fall_early
     set row [list [expr {$rise_late - $rise_credit}] [expr {$rise_early - $rise_credit}] \
       [expr {$fall_late - $fall_credit}] [expr {$fall_early - $fall_credit}]]
