@@ -7,6 +7,25 @@ load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 set touched [dict create]
 
+# Route only when a repair session changed a cell. The routing session reroutes the kept nets that the
+# access-point check below names as well (954 on run 6's ECO), and on run 6 those left 42 router violations
+# in one dense patch, four of them shorts, so an ECO that changed nothing writes its input unchanged.
+proc rvc_unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] in {SIGNAL CLOCK}
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+if {![rvc_unrouted_nets $block]} {
+  puts "eco_route.tcl: the repair sessions changed no net, so nothing is routed"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
+
 # take the wires off the nets that reach a pin away from its access points
 # The router keeps every wire that is left, but its first three iterations visit every worker, clips of 7
 # gcells offset by 0, 2 and 5. A worker that holds a kept wire's truncated end on a pin, and none of that

@@ -237,3 +237,89 @@ finished when this record was written, so the ECO stays out of the route
 stage until a run gives them. The ``scan_out`` setup figures above show
 that the current constraints do not suit run 5's netlist, so an ECO on it
 is better timed with the constraints that it was built with.
+
+The ECO on run 6's router database
+----------------------------------
+
+The ECO was run next on run 6's router database (``5_2_route_drt.odb``, in
+a copy named ``run6e``), whose sign-off slack misses hold by 0.06 ps in
+``func`` at FF and by 14.0 ps in ``shift`` at FF (11 RX FIFO scan inputs).
+
+What its sessions saw at first
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first try read the hold of ``shift`` at FF as +7.95 ps, with no RX FIFO
+scan input among the worst. A session of its own on the same database and
+parasitics found no path at all into
+``u_rx.u_group0.memory[2][64]/SI``, sign-off's worst, for two reasons:
+
+* The ECO loaded the route stage's constraints and read the shift
+  constraints over them, so the functional clocks (``rx_fclk0`` and the
+  others) and their asynchronous clock groups stayed in the session.
+* The shift constraints hold ``scan_en`` at 1, and OpenSTA passes no clock
+  edge through a clock gate whose ``SE`` is held at 1, so every register
+  behind a clock gate was unclocked in the session. The worst path starts
+  on ``u_rx.u_ret.stage[222]``, behind ``u_rx.u_ret.u_stage_gate``.
+  Sign-off times these registers.
+
+Each ECO session now loads its mode's committed constraints alone, and the
+shift constraints hold ``scan_en`` only when the flow does not set
+``rvc_scan_en_free``. The tree stage's shift hold repair had the same
+blindness, so every run before run 7 repaired no shift link launched behind
+a clock gate before routing. With both fixes the shift session at FF reads
+-13.99 ps at ``u_rx.u_group0.memory[2][64]/SI``, against sign-off's
+-14.0 ps.
+
+The functional session at FF no longer repairs the scan inputs, which are
+captured only in shift, where the clock muxes select ``clk_core``; the shift
+sessions repair them.
+
+Repair sessions
+~~~~~~~~~~~~~~~
+
+Four sessions, one mode at one corner each, with a 3 ps hold margin and no
+setup margin, each on the route stage's parasitics for the nets that it did
+not change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before repair
+     - Changed
+   * - func at FF
+     - hold +0.35 ps (8 endpoints under 3 ps, worst ``u_probe.look_addr[3]``)
+     - 8 hold buffers
+   * - shift at FF
+     - hold -13.99 ps (6 endpoints under 0)
+     - 12 hold buffers, hold +4.7 ps
+   * - shift at SS
+     - hold met; 5 slew misses
+     - 8 buffers on 5 nets for slew
+   * - func at SS
+     - setup and hold met
+     - nothing
+
+The routing session then found 954 kept nets that reach a pin away from
+its access point, and routed them with the 47 nets of the new and changed
+cells: 1,001 nets on their guides, with the guides of the other 88,284 nets
+cleared, at 6 threads. Its first iteration took 29.8 minutes and ended with
+8,986 violations, mostly ``Recheck`` and shorts on M2 and M3.
+
+The routing session ran to its end at 6 threads in about two hours (pin
+access 15.7 minutes, the first iteration 29.8). Violations by iteration:
+
+.. code-block:: text
+
+   8986 735 328 45 9 9 4 4 4 4 4 4 4 4 4 4 4 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 9 9 9 9 9 9 40 40 40 40 40 42 42 42 42
+
+No DRT-1231 stop came. The count fell to 2 by the 19th iteration and rose
+again in the router's last, stubborn-tile iterations, to 42 at the end, all
+in one patch of about 5 by 5 um at (124 to 130, 84 to 90) um among the
+``u_probe.link_state`` registers: shorts, spacing and end-of-line keep-outs
+on M2 to M4 between nets of the route stage (``net3219``, ``net3202``,
+``_046202_`` and ``clknet_leaf_216_clk_core`` among them), none of them a
+net of a cell that the ECO added. These nets are among those whose kept wire
+was taken off by the access-point check, so the patch is where the router
+had to reroute kept nets through the densest rows without the freedom of
+the route stage, which rips up every net in its first iterations.
