@@ -61,17 +61,12 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/sc
 # clock tree, with repair at both corners in its last hook
 cts: $(RESULTS)/4_cts.odb
 
-# The tree stage repairs slew and setup at both corners; flow/hold.tcl then repairs hold in one mode at one
-# corner a session, as sign-off times them, since a two-corner session mixes the corners in a divided clock.
-HOLD_STEPS = func:BC shift:BC func:WC shift:WC
-
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/hold.tcl constraints/rvc_shift.sdc
+# The tree stage repairs the functional mode at both corners; flow/shift_hold.tcl then repairs hold in shift
+# on what captures there.
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/shift_pins.tcl \
+		constraints/rvc_shift.sdc
 	$(ORFS) do-cts
-	for step in $(HOLD_STEPS); do \
-		mode=$${step%:*}; corner=$${step#*:}; \
-		HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_$${mode}_$$corner \
-			CORNERS=$$corner || exit 1; \
-	done
+	$(ORFS) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # routing, global then detailed, the timing ECO and filler cells
 route: $(RESULTS)/5_route.odb
@@ -92,7 +87,7 @@ $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 ECO_MARGINS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3
 ECO_STEPS = func:BC shift:BC shift:WC func:WC
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl \
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/shift_pins.tcl \
 		$(SDC) constraints/rvc_shift.sdc
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
 		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract

@@ -38,25 +38,14 @@ set_propagated_clock [all_clocks]
 # Each mode's committed constraints are the only ones loaded: a shift session that read the shift
 # constraints over the route stage's left the functional clocks and their asynchronous groups in place. In
 # func, the TX lanes stay out of repair, as in post_cts.tcl: their window is the lane design's
-# (doc/tx_lanes.rst), and repair_timing can stop where a clock is the data. The scan inputs are captured
-# only in shift, where every clock mux selects clk_core, so their hold is repaired in the shift sessions
-# alone, and in shift only the scan inputs are repaired, because the flops take nothing else there.
+# (doc/tx_lanes.rst), and repair_timing can stop where a clock is the data. In shift, only what captures in
+# shift is repaired for hold (flow/shift_pins.tcl), because buffers on the functional inputs of scan flops
+# would cost functional setup that the session can't see.
 if {$mode eq "func"} {
   set_false_path -to [get_ports {tx0_* tx1_*}]
-  set scan_inputs {}
-  foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] eq "SI"} {
-      lappend scan_inputs $pin
-    }
-  }
-  set_false_path -hold -to $scan_inputs
 } else {
-  set other_pins {}
-  foreach pin [all_registers -data_pins] {
-    if {[get_property $pin lib_pin_name] ne "SI"} {
-      lappend other_pins $pin
-    }
-  }
+  source [file join [file dirname [info script]] shift_pins.tcl]
+  lassign [rvc_shift_pins] kept other_pins
   set_false_path -hold -to $other_pins
   set_false_path -hold -to [all_outputs]
 }

@@ -543,12 +543,14 @@ report_worst_slack -min
 # corner at a time against the committed constraints, which keep these checks.
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
-# repair slew and setup at both corners
+# repair at both corners
 # Slews are repaired with the flow's slew margin first, because the placement estimate under-reads the wires
 # of weak drivers. In run 5, 69 pins behind INVx1 cells reached 0.377 ns at SS once routed (limit 0.32).
-# Hold is repaired after this stage, one mode at one corner a session (flow/hold.tcl).
+# Hold is repaired here with both corners loaded, so that no hold buffer costs setup at SS. Run 7 repaired
+# hold one corner a session instead: it took as many buffers (15,437 against 16,082), its session at FF left
+# -89.4 ps of setup at SS, and the routed design missed setup at SS by 15.9 ps.
 repair_design_helper
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -711,10 +713,10 @@ if {[llength $entries]} {
 puts [format "post_cts.tcl: %d branches hung higher, %d delayed, free clk_core registers now at %.1f ps" \
   [llength $lifted] [llength $entries] [rvc_mean_arrival $core_free]]
 
-# repair setup again around the trimmed branches
+# repair again around the trimmed branches
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
