@@ -313,18 +313,19 @@ Known limits
 ------------
 
 * The flow's copy of the functional constraints leaves ``scan_en`` free, so
-  placement buffers it and the tree stage's repair of slew and setup sees
-  the scan paths. Hold is repaired after the tree in one mode at one corner
-  a session (``flow/hold.tcl``): the functional sessions leave the scan
-  inputs out, because under the functional clocks the links into the
-  ``clk_cfg`` registers are timed through the divider, which they never are
-  in shift (on run 6's placement, 7,181 hold misses at FF and 13,151
-  buffers); the shift sessions repair the scan inputs alone. Both the shift
-  sessions and the routed ECO leave ``scan_en`` free as well, because
-  OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at
-  1, so that with ``scan_en`` held every register behind a gate is untimed
-  in shift. Run 6's shift hold miss at sign-off (-14.0 ps at FF, from the
-  gated RX return stages into RX FIFO scan inputs) was of that kind.
+  placement buffers it and every functional repair session repairs the
+  chain links as well. Sign-off's functional mode checks their hold too,
+  because the kit's scan flops hold ``SI`` to the clock whatever ``SE`` is;
+  run 7, which left them out of functional hold repair, missed by 64.7 ps
+  at FF on 129 scan inputs there. ``flow/shift_hold.tcl`` then repairs hold
+  in shift on what captures in shift: the scan inputs and the data inputs
+  of the flops without scan, such as the RX read pointer synchronizers
+  (``flow/shift_pins.tcl``). It and the routed ECO leave ``scan_en`` free,
+  because OpenSTA passes no clock edge through a clock gate whose ``SE`` is
+  held at 1, so that with ``scan_en`` held every register behind a gate is
+  untimed in shift. Run 6's shift hold miss at sign-off (-14.0 ps at FF,
+  from the gated RX return stages into RX FIFO scan inputs) was of that
+  kind.
 * In the functional mode the scan ports keep the LLC ports' budget of
   400 ps against ``clk_core``, so the links at both ends of each chain stay
   timed.

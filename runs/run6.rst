@@ -225,3 +225,34 @@ setup at every corner (run 5: -13.8 ps at SS on 23 endpoints). The misses:
 
 The TX lanes miss sign-off's 32 ps window by 36.2 ps at SS and 30.3 ps at FF
 (run 5: 51.3 and 35.2). The hold misses are small enough for the routed ECO.
+
+Final stage, views and sign-off with the ECO
+--------------------------------------------
+
+In a later session the final stage and GDS were run on this database
+(``make final VARIANT=run6``, 4 threads). On them:
+
+* ``signoff run signoff/rvc.toml --only ir -D variant=run6`` passed the
+  drop itself: 2.64% on VDD at the probe table SRAM (82.0, 149.7) and
+  2.84% on VSS at ``tx1_leaf_buffer`` (133.2, 227.3), against 3% (run 5:
+  3.53% and 3.36%); the check failed only on the pending row, which went.
+* ``make views VARIANT=run6`` wrote all eight views to ``build/views``
+  after ``flow/views.tcl`` lost its top-level ``return``.
+* A full ``signoff run`` was started and stopped after ``grid``, ``design``,
+  ``lvs`` and ``crossings`` had passed, to free the cores for the ECO.
+
+The ECO then ran on a copy of the router's database (variant ``run6e``,
+runs/eco_attempts.rst), followed by the final stage and the whole of
+``signoff run signoff/rvc.toml -D variant=run6e`` (4 threads): 21 checks
+pass; ``rtl`` failed only on the stale pending row (its items pass on the
+final netlist, which the row waited for); ``routing``, ``lvs`` and ``drc``
+fail on the router's 42 leftover violations in one patch (4 shorts; 2 deck
+markers of M4 spacing at (129.4, 83.6) um); ``record`` fails because this
+run's figures are not recorded in ``runs/signoff.csv``; ``slack`` is open on
+the TX lanes (-36.2 ps at SS) and on shift hold (-9.7 ps at FF at
+``u_rx.u_group0.u_read_sync.sync_stage[2]/D``, a non-scan data input that
+the shift repair left out); ``clocks`` is open on 30 clock pins over 60 ps
+of slew at TT (worst 67.5 ps at ``u_tx.gen_group[0].u_start.u_fall/CLK``,
+on the one TX leaf); ``electrical`` is open on the 70 TX ports that lane
+gates drive with no buffer. Functional hold, -0.06 ps before the ECO, is met
+at every corner.

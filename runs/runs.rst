@@ -65,7 +65,7 @@ from extracted parasitics one corner at a time, are in the run records.
      - 21,648
      - run5.rst
    * - 6
-     - detailed routing and filler cells (no final stage, GDS or sign-off)
+     - detailed routing and filler cells; the final stage and GDS later, with sign-off's IR and views on them
      - +20.2 (flow session, global route, against a 20 ps margin); at SS in sign-off, registers met and -36.2 on the TX lanes
      - 0.0
      - -0.06 in func (FF), -14.0 in shift (FF), sign-off on the routed database
@@ -73,3 +73,21 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0
      - 22,302 at global routing (94,204 instances with taps)
      - run6.rst
+   * - 6, ECO (variant ``run6e``)
+     - the routed ECO on run 6's router database, GDS, full sign-off
+     - at SS in sign-off, registers met and -36.2 on the TX lanes
+     - -1,810 in sign-off at SS, TX lanes
+     - func met at every corner; -9.7 in shift (FF), sign-off
+     - 0
+     - 42 router violations left by the ECO, 4 of them shorts (LVS fails), 2 deck markers
+     - 22,304 (94,232 instances)
+     - run6.rst, eco_attempts.rst
+   * - 7 (variant ``run7d``, without its ECO)
+     - GDS, full sign-off; the ECO's router had not ended when recorded
+     - +20.06 (flow session, global route, against a 20 ps margin); at SS in sign-off -15.9 on registers and -21.8 on the TX lanes
+     - -1,163 in sign-off at SS, TX lanes
+     - -64.7 in func (FF, scan inputs), -17.0 in shift (FF), sign-off
+     - 0
+     - 0 router violations
+     - 22,282 (93,908 instances)
+     - run7.rst

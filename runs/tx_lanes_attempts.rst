@@ -111,3 +111,46 @@ FF, see the TX lane budget). The flow itself was not rerun, so
 ``flow/lanes.tcl`` and the lane part of ``flow/post_cts.tcl`` are untested on
 a full build. Neither the testbench nor a routed database was run with the
 new lane.
+
+Attempt 4: two leaves, timed routed (run 7)
+-------------------------------------------
+
+Attempt 3 was judged on placement estimates, which in run 6 read the end
+lanes' leaf at about 7 ps where the routed leaf gave 15 to 18 ps. Run 7
+built the leaves into the flow (``flow/post_cts.tcl``): a group driver hung
+one level higher than the old leaf buffer, and two ``BUFx12`` leaf buffers
+at the middle of each half, the clock lane at the inner end of the west
+half. Timed routed, on run 7's final database without its ECO (variant
+``run7d``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run 6, routed
+   * - Sign-off lane window, setup (``output_setup``)
+     - -21.8 ps, 68 endpoints
+     - -14.8 ps
+     - -11.4 ps
+     - -36.2, -32.6 and -30.3 ps
+   * - Sign-off lane window, hold (``output_hold``)
+     - -4.0 ps, 28 endpoints
+     - met
+     - met
+     - met
+   * - Per-lane report against 35 ps (``scripts/tx_skew.tcl``)
+     - 31.0 ps, 0 over
+     - not run
+     - 20.1 ps, 0 over
+     - 41.2 ps (20 over) and 35.3 ps (2 over)
+
+The specification's per-lane figure now passes at both corners. Sign-off's
+window misses on both sides at SS, by 21.8 ps late (``tx0_data[16]``) and
+4.0 ps early (``tx1_data[8]``), so the latest and the earliest lane together
+span about 57.8 ps against its 32 ps window. No offset of the clock lane can
+fit them, and the row stays in
+``signoff/pending`` with these figures: four attempts at the cause are
+recorded here.
