@@ -11,11 +11,12 @@ every port and register is specified in the Paignton-RVC interface
 document, and this note covers what you need to place, clock, reset and
 supply the block.
 
-The block is not signed off. Every figure below is of run 5 (RTL commit
-cc8e955, the routed database of the flow variant ``drt``, without its
-ECO), unless another source is named. Figures that rest on the kit's
-typical-only SRAM views (power, IR drop and any path through an SRAM) are
-estimates.
+The block is not signed off. Every figure below is of run 7 without its
+routed ECO (RTL commit c238cd9, the final database of the flow variant
+``run7d``, runs/run7.rst), unless another run is named. Pin positions and
+scan chains are those of run 6's placement, which run 7 shares. Figures that
+rest on the kit's typical-only SRAM views (power, IR drop and any path
+through an SRAM) are estimates.
 
 Ports by edge
 -------------
@@ -147,7 +148,7 @@ Clocks
      - 1.0 GHz
      - forwarded by the stacked die, asynchronous to ``clk_core`` and to each other
 
-.. list-table:: Clock insertion in run 5, from the pin, ps
+.. list-table:: Clock insertion in run 7 (``run7d``), from the pin, ps
    :header-rows: 1
 
    * - Clock
@@ -159,28 +160,28 @@ Clocks
    * - ``clk_core``
      - ``clk_core``, south
      - 350, skew 80
-     - 336.0, skew 85.2 (miss)
-     - 238.4, skew 70.1
-     - 282.3 and 191.3
+     - 317.4, skew 42.2
+     - 222.8, skew 50.3
+     - 288.8 and 193.5
    * - ``clk_cfg``
      - from ``clk_core``, through the divider
      - 420
-     - 236.9, skew 7.2
-     - 138.3, skew 7.5
-     - 228.8 and 132.5
+     - 261.7, skew 8.4
+     - 154.2, skew 8.7
+     - 253.2 and 148.2
    * - ``rx_fclk0``, ``rx_fclk1``
      - north, in their groups
      - none
-     -
-     -
-     - 135.3 and 83.0, 137.5 and 84.7
+     - 154.2 and 158.8, skew 17.8 and 20.4
+     - 93.9 and 97.6, skew 11.6 and 14.2
+     - 136.6 and 84.1, 139.1 and 85.7
 
-Insertion and skew come from ``scripts/clock_report.tcl``, and the mean
-arrivals from sign-off's timing. The 350 ps cap on ``clk_core`` matches the
+Insertion and skew come from ``scripts/clock_report.tcl`` on run 7's final
+database, and the mean arrivals from sign-off's timing of it. The 350 ps cap on ``clk_core`` matches the
 neighbouring slices. Drive every slice's ``clk_core`` pin with the same
 arrival, and balance the chip tree against the insertion above at both
 corners, because the LLC ports between this block and its slice are timed
-from the mean arrival at the port registers (282.3 ps at SS). A difference
+from the mean arrival at the port registers (288.8 ps at SS). A difference
 in insertion between this block and its slice comes straight off the 400 ps
 budgets of those ports.
 
@@ -210,17 +211,17 @@ core reset keeps the register contents.
 Port budgets
 ------------
 
-.. list-table:: Budgets outside the block and run 5's figures
+.. list-table:: Budgets outside the block and run 7's figures
    :header-rows: 1
 
    * - Ports
      - Mode
      - Budget outside the block
-     - Run 5
+     - Run 7 (``run7d``)
    * - ``evict_``, ``probe_``, ``ret_``
      - ``func``
      - 400 ps input and output delay on ``clk_core``, from the mean arrival at the port registers
-     - port register arrivals within sign-off's port skew (134.2 ps in all, the divider listed as clocked apart); setup -13.8 ps at SS on 23 internal endpoints, none at a port
+     - port register arrivals within sign-off's port skew (the divider listed as clocked apart); setup -15.9 ps at SS on 11 internal endpoints, none at a port
    * - ``cfg_``
      - ``func``
      - 1,000 ps input and output delay on ``clk_cfg``, from its mean arrival
@@ -228,7 +229,7 @@ Port budgets
    * - ``scan_``, functional inputs
      - ``shift``
      - 3,000 ps input and output delay on ``clk_core``, inputs changing from 1 ns after the edge
-     - hold -92.3 ps at SS on 16 internal endpoints (pending)
+     - hold -17.0 ps at FF on 9 internal endpoints, the RX read pointer synchronizers (pending)
    * - ``tx0_``, ``tx1_``
      - ``func``
      - every lane within 35 ps of its group clock at the pins, both edges
@@ -241,15 +242,20 @@ Port budgets
 Forwarded-clock link at the pins
 --------------------------------
 
-Each TX group launches its lanes and its clock from flops on one leaf of
-the tree, so the lanes switch with their clock edge. ``scripts/tx_skew.tcl``
-(``make tx-skew``) gives every lane's offset from its clock at the pins on
-both edges, at SS and FF with 5% OCV. In run 5 the worst lane is 56.3 ps at
-SS (65 of 68 lanes over 35 ps) and 40.2 ps at FF (11 over), both on a
-falling edge at the east end of group 0. Sign-off's window check of the
-same lanes, with the 30 ps setup uncertainty of ``tx_fclk*``, misses by
-51.3 ps at SS and 35.2 ps at FF. Until a run passes, the TX link does not
-meet the receiver's budget, and the stacked die must not rely on it.
+Each TX group launches its lanes and its clock from flops on two leaves of
+one group driver, so the lanes switch with their clock edge.
+``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
+its clock at the pins on both edges, at SS and FF with 5% OCV. In run 7 the
+worst lane is 31.0 ps at SS and 20.1 ps at FF (``tx1_data[8]``), and no
+lane is over 35 ps. Sign-off's window check of the same lanes, with the
+30 ps setup uncertainty of ``tx_fclk*``, still misses by 21.8 ps at SS and
+11.4 ps at FF late, and by 4.0 ps at SS early. The lanes meet the
+specification's per-lane budget; sign-off's window, which is narrower by the
+locked uncertainty, stays open.
+
+The lane gates drive the TX pins with no buffer between (``XNOR2x2``, SLVT),
+which sign-off's port-buffer rule fails. Expect a pin buffer on every TX
+lane and clock in a later run.
 
 The RX lanes are captured on both edges of their own clock, in an 8-entry
 FIFO a group, and cross into ``clk_core`` through Gray pointers.
@@ -315,7 +321,8 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced and ordered by placement, of 1,756 or 1,757 flops each in run 5,
+balanced and ordered by placement, of 1,771 or 1,772 flops each in runs 6
+and 7,
 with lockup latches where a chain crosses between clock edges. For shift,
 hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk_core`` at 100 MHz.
 Every chain then runs on the ``clk_core`` pin, the RX clocks are not needed,
@@ -324,8 +331,8 @@ Change ``scan_in`` and the functional inputs from 1 ns after the clock edge.
 A chain load takes about 17.6 us. In functional use ``scan_mode`` and
 ``scan_en`` must be 0.
 
-``scripts/scan_shift_sim.py`` shifted every chain of run 5's final netlist
-with no bit wrong. The reset synchronizers and the RX FIFO write pointers
+``scripts/scan_shift_sim.py`` shifted every chain of run 7's final netlist
+with no bit wrong (755 s). The reset synchronizers and the RX FIFO write pointers
 are not on the chains. The block is timed in two modes, ``func`` and
 ``shift``, so capture at speed is not part of its sign-off.
 
@@ -376,27 +383,35 @@ designed for 2%, which leaves 1% for the levels above, and the block is
 signed off at the full 3% on its own. If your chip budget for the levels
 above is larger than 1%, agree the split before the grid is frozen.
 
-Sign-off's power analysis of run 5 used the activity of the testbench's
-sustained workload run (7,203.5 ns) in ``func``: 55.1 mW, of which 29.1 mW
-in the macros, 7.5 mW in the clock network and 1.3 mW leakage. This is an
-estimate, because the SRAM views are typical-only. Power in ``shift`` was not
-analysed.
+Sign-off's power analysis of run 7 used the activity of the testbench's
+sustained workload run (7,219.5 ns) in ``func`` at TT: 56.0 mW, of which
+29.0 mW in the macros, 8.2 mW in the clock network and 1.3 mW leakage (run 5:
+55.1 mW). This is an estimate, because the SRAM views are typical-only. Power
+in ``shift`` was not analysed.
 
 The IR analysis feeds each rail at 1.6 um points on the M9 straps, on a
 staggered grid with 40 um between columns and 80 um between the points of
-one column (twelve a rail, the first VDD point at (9.3, 9.4) um). It gave 3.53% (24.7 mV) on VDD and 3.36% on VSS, at the probe table
-SRAM, against the 3% limit, so the block does not yet leave the levels
-above any share of it.
+one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 7, with the M8 and M9 straps over the
+centre macros and along the north edge, it gave 2.65% (18.5 mV) on VDD and
+2.76% on VSS against the 3% limit (run 6: 2.64% at the probe table SRAM and
+2.84% at the north edge; run 5, without the straps: 3.53% and 3.36%). The
+block therefore leaves the levels above about 0.2% of the 3%, not the 1%
+that its grid was designed to leave.
 
 Not checked
 -----------
 
-* The TX lane budget, the ``clk_core`` skew limit, static IR drop, slew at
-  69 pins, hold in both modes and setup on 23 endpoints miss in run 5 and
-  stand in ``signoff/pending``.
+* Sign-off's TX lane window, setup on 11 internal endpoints, hold on scan
+  inputs in ``func`` and at the RX read pointer synchronizers in ``shift``,
+  the port-buffer rule at the 70 TX pins and one pin's slew miss in run 7
+  and stand in ``signoff/pending``.
+* The routed ECO, which mends hold on the routed database, left router
+  shorts when run on run 6's database, and its run on run 7 had not ended
+  when these notes were written; run 7's figures are those of its router
+  database.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not
   analysed, because sign-off reports one workload.
 * The per-port slack of the LLC, ``cfg_`` and RX ports is not broken out
-  in run 5's reports, only the worst endpoints of each mode.
+  in the sign-off reports, only the worst endpoints of each mode.

@@ -217,6 +217,11 @@ The figures hold only if the lane keeps the cells that the budget assumed:
 Per-lane report on the clock-tree database
 ------------------------------------------
 
+The routed figures of the two-leaf groups are in runs/run7.rst: on run 7's
+final database (variant ``run7d``) the worst lane is 31.0 ps at SS and
+20.1 ps at FF, and no lane is over 35 ps. The rest of this section is the
+earlier estimate on run 5's clock-tree database.
+
 ``scripts/tx_skew.tcl`` reports the skew of every lane against its forwarded
 clock, per corner, rise and fall. It was run on a patched copy of run 5's
 clock-tree database (``4_cts.odb`` of the ``base`` variant). The patches
