@@ -323,3 +323,15 @@ net of a cell that the ECO added. These nets are among those whose kept wire
 was taken off by the access-point check, so the patch is where the router
 had to reroute kept nets through the densest rows without the freedom of
 the route stage, which rips up every net in its first iterations.
+
+The ECO on run 7's router database
+----------------------------------
+
+On run 7's router database the repair sessions changed 248 cells (func at
+FF), 16 (shift at FF) and 11 (shift at SS, slew), and the routing session
+took 1,525 nets (968 of them named by the access-point check). At 9 threads
+and the lowest priority beside two sign-off runs, it went 10,119, 847, 400,
+39, 26 and 26 violations in its first six iterations and was stopped there
+(runs/run7.rst). So on both databases the router leaves a few dozen
+violations after its full iterations, where the route stage reaches none;
+the ECO is not yet a clean stage.

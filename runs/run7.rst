@@ -232,7 +232,11 @@ repair the 129 functional scan-input misses. Its repair sessions changed
 248 cells (func at FF, 225 endpoints under 3 ps, worst -9.82 ps at
 ``u_evict.beat_data[76]/D``), 16 (shift at FF, -2.75 ps) and 11 (shift at SS,
 slew on 7 nets), and its routing session started on 1,525 nets (968 named by
-the access-point check).
+the access-point check). It ran at 9 threads at the lowest priority beside
+the sign-off runs, and was stopped in its sixth iteration, to free the cores
+for the tree of commit cbb1aec, with 26 violations left (10,119, 847, 400,
+39, 26 and 26 by iteration). Its functional sessions could not have mended
+the scan-input misses in any case.
 
 Final stage and sign-off without the ECO
 ----------------------------------------
@@ -287,3 +291,10 @@ passes (31.0 ps at SS, 20.1 ps at FF), ``scripts/clock_report.tcl`` passes
 cells), and ``scripts/scan_shift_sim.py`` shifted all eight chains with no
 bit wrong (755 s, run with run 6's chain report, since run 7 shares its
 placement). The reset simulation and the TX lane proof run on the RTL, in CI.
+
+Left running
+------------
+
+When this record was written, the tree of commit cbb1aec (variant ``run8``)
+had gone on to global and detailed routing at 12 threads. Its figures are
+not part of this record.
