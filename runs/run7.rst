@@ -246,21 +246,6 @@ copied to the variant ``run7d`` and taken through filler cells, the final
 stage and ``signoff run signoff/rvc.toml -D variant=run7d`` without the ECO,
 as run 5's variant ``drt`` was.
 
-The tree stage of commit cbb1aec
---------------------------------
-
-The flow of commit cbb1aec was run through the tree stage on the same
-placement (variant ``run8``, 3 threads), to see its hold repair before the
-next full run. The two-corner session repaired setup and hold as in run 6
-(12,910 and then 2,469 hold buffers, setup +18.61 ps and hold +14.81 ps in
-its own view), and put the TX lanes on two leaves as in run 7. The shift
-session, now with ``scan_en`` free and the non-scan data inputs kept, kept
-15,735 data pins (14,169 scan inputs) and left out 28,338 functional inputs
-of scan flops. It found 1,382 endpoints under its 15 ps margin, worst
--43.0 ps, and took hold to +13.1 ps with 1,994 buffers (run 6's shift
-session: 625). That is 17,373 hold buffers in all (run 6: 16,082; run 7:
-15,437). This tree has not been routed.
-
 ``signoff run signoff/rvc.toml -D variant=run7d`` (6 threads) printed:
 
 .. code-block:: text
@@ -292,9 +277,17 @@ cells), and ``scripts/scan_shift_sim.py`` shifted all eight chains with no
 bit wrong (755 s, run with run 6's chain report, since run 7 shares its
 placement). The reset simulation and the TX lane proof run on the RTL, in CI.
 
-Left running
-------------
+The tree stage of commit cbb1aec
+--------------------------------
 
-When this record was written, the tree of commit cbb1aec (variant ``run8``)
-had gone on to global and detailed routing at 12 threads. Its figures are
-not part of this record.
+The flow of commit cbb1aec was run through the tree stage on the same
+placement (variant ``run8``, 3 threads), to see its hold repair before the
+next full run. The two-corner session repaired setup and hold as in run 6
+(12,910 and then 2,469 hold buffers, setup +18.61 ps and hold +14.81 ps in
+its own view), and put the TX lanes on two leaves as in run 7. The shift
+session, now with ``scan_en`` free and the non-scan data inputs kept, kept
+15,735 data pins (14,169 scan inputs) and left out 28,338 functional inputs
+of scan flops. It found 1,382 endpoints under its 15 ps margin, worst
+-43.0 ps, and took hold to +13.1 ps with 1,994 buffers (run 6's shift
+session: 625). That is 17,373 hold buffers in all (run 6: 16,082; run 7:
+15,437). This tree has not been routed.
