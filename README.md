@@ -81,8 +81,9 @@ runs/run7.rst. That run printed `SIGNOFF FAIL rvc (not signed off): 24
 passed; failed: rtl, clocks, record; open: slack, electrical`. `rtl` and
 `clocks` failed only on pending rows that nothing failed under, which are now
 removed; `record` fails because runs/signoff.csv still holds run 5's
-figures, which a run with `--record` rewrites. Power, IR drop and any path through an SRAM rest on the
-kit's typical-only SRAM views, so they are estimates.
+figures, which a run with `--record` rewrites. Power, IR drop and any path
+through an SRAM rest on the kit's typical-only SRAM views, so they are
+estimates.
 
 | Target | Limit | Result | Tool |
 |---|---|---|---|
@@ -100,8 +101,8 @@ kit's typical-only SRAM views, so they are estimates.
 | Routed utilization | | 64.7% (22,282 um2 of cells and macros, 93,908 instances) | flow |
 | SLVT share of cells | at most 32% | 8.1% | `scripts/vt_mix.py` |
 | Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, 0 bits wrong | `scripts/scan_shift_sim.py` on the final netlist |
-| No control output unknown after reset | passes | passes (CI, RTL) | `scripts/reset_xsim.sh` |
-| TX lane exceptions | proved | proved (CI) | `make tx-edge-proof` |
+| No control output unknown after reset | passes | passes on the RTL (CI of commit 3f36c64, same RTL) | `scripts/reset_xsim.sh` |
+| TX lane exceptions | proved | proved (CI of commit 3f36c64, same RTL) | `make tx-edge-proof` |
 | `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
 | `probe_lost_slots` | 0 | 0 | same |
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
