@@ -291,3 +291,11 @@ of scan flops. It found 1,382 endpoints under its 15 ps margin, worst
 -43.0 ps, and took hold to +13.1 ps with 1,994 buffers (run 6's shift
 session: 625). That is 17,373 hold buffers in all (run 6: 16,082; run 7:
 15,437). This tree has not been routed.
+
+Its global routing then ran (12 threads, 19 minutes 17 seconds): 0
+overflow after the router's extra iterations; setup repair on 335 endpoints
+from -73.8 ps to +16.5 ps against the 20 ps margin (141 buffers, 244 resized
+cells, one endpoint left under the margin), and hold repair on 222
+endpoints with 227 buffers, scan inputs included (run 7: 418 and 305
+endpoints, 140 and 580 buffers). Detailed routing was not started: it
+would not have ended within the session.
