@@ -99,8 +99,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/e
 			|| exit 1; \
 		input=5_2_eco_$${mode}_$$corner.odb; \
 	done
+	rm -f $(RESULTS)/5_2_eco_rejected.txt
 	ECO_INPUT=5_2_eco_func_WC.odb ECO_OUTPUT=5_2_route.odb \
 		$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	if [ -f $(RESULTS)/5_2_eco_rejected.txt ]; then \
+		cat $(RESULTS)/5_2_eco_rejected.txt; \
+		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final database, report and GDS
@@ -218,10 +223,14 @@ bench:
 
 # Sign-off runs on the final database and then the project's own checks. Every check runs even when an
 # earlier one fails, and the target fails if any did.
+# The project's own scripts run beside sign-off, with their output in one log printed at the end.
 signoff: final
+	mkdir -p build
 	status=0; \
+	( $(MAKE) -k -j 5 tx-skew clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
 	signoff run signoff/rvc.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
-	$(MAKE) -k tx-skew clock-report vt-mix scan-shift reset-xsim || status=1; \
+	wait $$scripts || status=1; \
+	cat build/signoff_scripts.log; \
 	exit $$status
 
 # continuous integration: every step runs, and the target fails if any did

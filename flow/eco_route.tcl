@@ -143,11 +143,39 @@ if {$unguided} {
 }
 
 # route the nets without a wire
+# On run 6's ECO the router reached 2 violations by its 19th iteration and ended its 64 with 42, so the session
+# stops after 24 iterations. An ECO whose route does not end clean is rejected below.
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 971 "eco_route.tcl: the design has unrouted nets after the ECO"
+set drc_report $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
+
+# Count the violations that the router left. The route stage's database has none, so an ECO route that leaves
+# any is rejected: the marker file tells make to take the route stage's database instead, and the log says so.
+# The router writes the report at the end even when it is empty; without it the count is unknown.
+set violations "unknown (no $drc_report)"
+if {[file exists $drc_report]} {
+  set violations 0
+  set handle [open $drc_report]
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    } elseif {$line ne "" && ![string match "srcs:*" $line] && ![string match "bbox = *" $line]} {
+      utl::error FLW 973 "eco_route.tcl: unread line in $drc_report: $line"
+    }
+  }
+  close $handle
+}
+set rejected $::env(RESULTS_DIR)/5_2_eco_rejected.txt
+file delete -force $rejected
+if {![design_is_routed] || $violations ne "0"} {
+  set handle [open $rejected w]
+  puts $handle "The ECO route left $violations router violations (routed: [design_is_routed]); the route stage's database stands."
+  close $handle
+  puts "eco_route.tcl: REJECTED, the ECO route left $violations router violations (routed: [design_is_routed]),\
+ so the route stage's database 5_2_route_drt.odb stands for 5_2_route.odb"
+  exit
 }
 
 # write the database, then its parasitics in this session, after the database

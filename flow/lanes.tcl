@@ -115,12 +115,19 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set net [$bterm getNet]
-  set xor [lindex [drivers_of $net] 0]
 
-  # Remove any buffer that synthesis put between the lane gate and the pin. The lane gate must drive the
-  # pin itself, the clock lane's too.
-  while {$xor ne "NULL" && [llength [input_pins $xor]] == 1} {
+  # The lane's own pin buffer (u_pin) drives the port, and its lane gate drives the buffer. Remove any
+  # other buffer that synthesis put on the way, between the pin buffer and the pin or the gate.
+  set pin_buffer ""
+  set xor [lindex [drivers_of $net] 0]
+  while {$xor ne "NULL" && $xor ne "" && [llength [input_pins $xor]] == 1} {
     set inner [driver_of_pin $xor [lindex [input_pins $xor] 0]]
+    if {$pin_buffer eq "" && [string match {*.u_pin} [$xor getName]]} {
+      set pin_buffer $xor
+      set net [[$xor findITerm [lindex [input_pins $xor] 0]] getNet]
+      set xor $inner
+      continue
+    }
     set stray_in [[$xor findITerm [lindex [input_pins $xor] 0]] getNet]
     odb::dbInst_destroy $xor
     foreach iterm [$inner getITerms] {
@@ -133,6 +140,9 @@ foreach bterm [$block getBTerms] {
     }
     puts "lanes.tcl: removed the synthesis buffer before $port"
     set xor $inner
+  }
+  if {$pin_buffer eq ""} {
+    utl::error FLW 936 "lanes.tcl: $port is not driven by its lane's pin buffer"
   }
   if {$xor eq "NULL" || $xor eq "" || [llength [input_pins $xor]] != 2} {
     utl::error FLW 932 "lanes.tcl: $port is not driven by a two-input lane gate"
@@ -158,20 +168,23 @@ foreach bterm [$block getBTerms] {
   }
   set x [pin_x $bterm]
   set tier [expr {$lane % 2}]
+  place_in_row $block [lindex $rows 0] $pin_buffer $x occupied
   place_in_row $block [lindex $rows 1] $xor $x occupied
   place_in_row $block [lindex $rows [expr {2 + $tier}]] $rise_flop $x occupied
   place_in_row $block [lindex $rows [expr {4 + $tier}]] $fall_flop $x occupied
 
-  # Keep the resizer and the buffer removal off the gate and the nets between the flops and the pin, which
-  # the lane budget sizes.
-  $xor setDoNotTouch 1
-  foreach iterm [$xor getITerms] {
-    set gate_net [$iterm getNet]
-    if {$gate_net ne "NULL" && [$gate_net getSigType] eq "SIGNAL"} {
-      $gate_net setDoNotTouch 1
+  # Keep the resizer and the buffer removal off the gate, the pin buffer and the nets between the flops and
+  # the pin, which the lane budget sizes.
+  foreach cell [list $xor $pin_buffer] {
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+      set gate_net [$iterm getNet]
+      if {$gate_net ne "NULL" && [$gate_net getSigType] eq "SIGNAL"} {
+        $gate_net setDoNotTouch 1
+      }
     }
   }
-  incr tx_cells 3
+  incr tx_cells 4
   incr lane
 }
 

@@ -21,9 +21,12 @@ proc rvc_driver {net} {
   return NULL
 }
 
-# Return the lane gate that drives a TX port
+# Return the lane gate that drives a TX port through the lane's pin buffer
 proc rvc_lane_gate {bterm} {
   set gate [rvc_driver [$bterm getNet]]
+  if {$gate ne "NULL" && [$gate findITerm B] eq "NULL" && [$gate findITerm A] ne "NULL"} {
+    set gate [rvc_driver [[$gate findITerm A] getNet]]
+  }
   if {$gate eq "NULL" || [$gate findITerm B] eq "NULL"} {
     utl::error FLW 951 "post_cts.tcl: [$bterm getName] has no lane gate"
   }

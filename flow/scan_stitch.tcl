@@ -290,6 +290,61 @@ foreach strip $strips falling_part $falling_parts {
   lappend chains [list $north_leg $falling_part $south_leg]
 }
 
+# Move each chain's ports to the south edge below its ends: scan_in below its first flop and scan_out below its
+# last, which both lie in the southern band of the chain's strip. The pins keep their layer, size and track, and a
+# pin that would fall on another south pin moves east by the south edge's pin step until it is free.
+proc scan_move_pin {bterm x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step [expr {round(0.432 * $dbu)}]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set die [$block getDieArea]
+  set new_x [expr {$old_x + round(($x - $old_x) / double($step)) * $step}]
+  set taken {}
+  foreach other [$block getBTerms] {
+    if {$other eq $bterm} {
+      continue
+    }
+    foreach other_pin [$other getBPins] {
+      set other_box [$other_pin getBBox]
+      if {[$other_box yMin] == [$die yMin]} {
+        lappend taken [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+      }
+    }
+  }
+  for {set tries 0} {$tries < 400} {incr tries} {
+    set free [expr {$new_x > [$die xMin] + $step && $new_x < [$die xMax] - $step}]
+    foreach other_x $taken {
+      if {abs($other_x - $new_x) < $step / 2} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list [expr {$new_x / double($dbu)}] [expr {[$die yMin] / double($dbu)}]] \
+        -pin_size [list [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]] -force_to_die_boundary
+      return
+    }
+    set new_x [expr {$new_x + $step}]
+    if {$new_x > [$die xMax] - $step} {
+      set new_x [expr {[$die xMin] + 2 * $step}]
+    }
+  }
+  utl::error FLW 948 "scan_stitch.tcl: no free place on the south edge for [$bterm getName]"
+}
+
+set chain 0
+foreach entry $chains {
+  lassign $entry north_leg falling_part south_leg
+  set order [concat $north_leg $falling_part $south_leg]
+  scan_move_pin [$block findBTerm "scan_in\[$chain\]"] [lindex [scan_center [lindex $order 0]] 0]
+  scan_move_pin [$block findBTerm "scan_out\[$chain\]"] [lindex [scan_center [lindex $order end]] 0]
+  incr chain
+}
+
 # stitching cells
 set db [ord::get_db]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]

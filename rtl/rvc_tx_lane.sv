@@ -38,12 +38,22 @@ module rvc_tx_lane (
     .QN(fall_qn)
   );
 
-  // Join the halves and drive the pin, with the rising flop on pin B. The
-  // XNOR2x2 drives the port load itself, because a pin buffer would add its
-  // own rise and fall spread and 5% OCV on its delay to every lane.
+  // Join the halves, with the rising flop on pin B, and drive the pin through
+  // a buffer. The port-buffer rule wants a buffer at every port that
+  // switches; BUFx6f has the kit's smallest load sensitivity among the
+  // buffers swept by scripts/lane_sweep.py and about 1 ps between its rise
+  // and fall arcs at SS. It is in the clock lane too, so its delay is common
+  // to every lane of a group and only its spread and OCV count.
+  logic joined;
+
   XNOR2x2_ASAP7_75t_SL u_join (
     .A(fall_qn),
     .B(rise_qn),
+    .Y(joined)
+  );
+
+  BUFx6f_ASAP7_75t_SL u_pin (
+    .A(joined),
     .Y(lane)
   );
 
