@@ -1,4 +1,4 @@
-// TX DDR lane with an undersized LVT lane gate
+// TX DDR lane with undersized LVT lane cells
 
 module rvc_tx_lane (
   input  logic clk,
@@ -25,25 +25,32 @@ module rvc_tx_lane (
   assign rise_d = clear | (first ^ fall_qn);
   assign fall_d = ~clear & (second ^ rise_qn);
 
-  // Launch flops, SLVT
-  DFFHQNx1_ASAP7_75t_SL u_rise (
+  // Launch flops, LVT
+  DFFHQNx1_ASAP7_75t_L u_rise (
     .CLK(clk),
     .D(rise_d),
     .QN(rise_qn)
   );
 
-  DFFLQNx1_ASAP7_75t_SL u_fall (
+  DFFLQNx1_ASAP7_75t_L u_fall (
     .CLK(clk),
     .D(fall_d),
     .QN(fall_qn)
   );
 
-  // Join the halves and drive the pin, with the rising flop on pin B. The
-  // XNOR2x2 drives the port load itself, because a pin buffer would add its
-  // own rise and fall spread and 5% OCV on its delay to every lane.
+  // Join the halves, with the rising flop on pin B, and drive the pin through
+  // a pin buffer. Fault: every lane cell is LVT, the gate an XNOR2xp5 and the
+  // buffer a BUFx2, in place of the SLVT flops, XNOR2x2 and BUFx6f.
+  logic joined;
+
   XNOR2xp5_ASAP7_75t_L u_join (
     .A(fall_qn),
     .B(rise_qn),
+    .Y(joined)
+  );
+
+  BUFx2_ASAP7_75t_L u_pin (
+    .A(joined),
     .Y(lane)
   );
 
