@@ -1050,8 +1050,8 @@ Other decisions
 
    * - Decision
      - Reason
-   * - TX lane cells DFFHQNx1 and DFFLQNx1 (SDFHx1 and SDFLx1 after scan insertion) and an XNOR2x2 lane gate that drives the pin, all SLVT, fixed in the netlist, with a BUFx2 side buffer behind each lane flop added after the tree
-     - the shortest unshared path and the smallest arc spread of the attempts in the TX lane record (7.7 ps of margin at SS in the lane budget), and no offset in the clock lane, because the specification's symmetric 35 ps decides the lanes' position
+   * - TX lane cells DFFHQNx1 and DFFLQNx1 (SDFHx1 and SDFLx1 after scan insertion), an XNOR2x2 lane gate and a BUFx6f pin buffer, all SLVT, fixed in the netlist, with a BUFx2 side buffer behind each lane flop added after the tree
+     - the shortest unshared path and the smallest arc spread of the attempts in the TX lane record, and no offset in the clock lane, because the specification's symmetric 35 ps decides the lanes' position. The pin buffer is sign-off's port-buffer rule's, and it costs 3.8 ps of the lane budget's margin at SS (3.9 ps left, doc/tx_lanes.rst)
    * - The link error bits are ``ERR[5:0]`` and ``ERR[7]``
      - an eviction framing error (``ERR[6]``) does not take the link down, and ``TIMEOUT`` was added after it
    * - RX domains use the synchronizer output directly

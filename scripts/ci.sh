@@ -40,14 +40,21 @@ checks() {
   step tx-edge-proof make tx-edge-proof
 }
 
-# Flow to placement and the checks on the placed design.
+# Flow to placement, then the checks on the placed design side by side, each with its output in a log of its own
+# shown in order.
 flow() {
   step place make place NUM_CORES=6
-  step supply env ODB=build/flow/results/asap7/rvc/base/3_place.odb openroad -no_init -exit -no_splash scripts/check_supply.tcl
-  step supply-cases bash -c '! env ODB=build/flow/results/asap7/rvc/base/3_place.odb EDIT=tests/cases/supply_cut.tcl openroad -no_init -exit -no_splash scripts/check_supply.tcl'
-  step early verdict build/signoff-ci-early --early build/flow/results/asap7/rvc/base/3_place.odb
-  step floorplan make check-floorplan
-  step floorplan-cases make check-floorplan-cases
+  local placed=build/flow/results/asap7/rvc/base/3_place.odb
+  mkdir -p build/ci_logs
+  step supply env ODB=$placed openroad -no_init -exit -no_splash scripts/check_supply.tcl > build/ci_logs/supply.log 2>&1 &
+  step supply-cases bash -c "! env ODB=$placed EDIT=tests/cases/supply_cut.tcl openroad -no_init -exit -no_splash scripts/check_supply.tcl" \
+    > build/ci_logs/supply-cases.log 2>&1 &
+  step early verdict build/signoff-ci-early --early $placed > build/ci_logs/early.log 2>&1 &
+  step floorplan make check-floorplan > build/ci_logs/floorplan.log 2>&1 &
+  step floorplan-cases make check-floorplan-cases > build/ci_logs/floorplan-cases.log 2>&1 &
+  wait
+  cat build/ci_logs/supply.log build/ci_logs/supply-cases.log build/ci_logs/early.log build/ci_logs/floorplan.log \
+    build/ci_logs/floorplan-cases.log
 }
 
 # Run the two groups side by side, the flow's output into a log shown at the end.
