@@ -276,7 +276,7 @@ It prints the arc tables and the budget of the cells found in
 with ``lane_budget: the lane cells fit the budget at SS and FF``. It stops
 with an error if a Liberty file, cell, arc, pin or table is missing, if the
 lane lacks a flop or its lane gate or has any other cell, if the rising flop
-is not on pin B of the lane gate, if ``flow/post_cts.tcl`` names no side
+is not on pin A of the lane gate, if ``flow/post_cts.tcl`` names no side
 buffer, or if the cells alone use the whole 35 ps. It also stops if the lane
 has no pin buffer, or if the buffer is not between the lane gate and the
 port, because the port-buffer rule needs one. To see it fail, give it the

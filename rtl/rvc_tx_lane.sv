@@ -38,17 +38,19 @@ module rvc_tx_lane (
     .QN(fall_qn)
   );
 
-  // Join the halves, with the rising flop on pin B, and drive the pin through
+  // Join the halves, with the rising flop on pin A, and drive the pin through
   // a buffer. The port-buffer rule wants a buffer at every port that
   // switches; BUFx6f has the kit's smallest load sensitivity among the
   // buffers swept by scripts/lane_sweep.py and about 1 ps between its rise
   // and fall arcs at SS. It is in the clock lane too, so its delay is common
-  // to every lane of a group and only its spread and OCV count.
+  // to every lane of a group and only its spread and OCV count. The falling
+  // flop takes pin B, whose arcs spread less into the buffer, because the
+  // falling edge set the worst lanes of run 9.
   logic joined;
 
   XNOR2x2_ASAP7_75t_SL u_join (
-    .A(fall_qn),
-    .B(rise_qn),
+    .A(rise_qn),
+    .B(fall_qn),
     .Y(joined)
   );
 

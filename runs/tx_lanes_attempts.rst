@@ -154,3 +154,52 @@ span about 57.8 ps against its 32 ps window. No offset of the clock lane can
 fit them, and the row stays in
 ``signoff/pending`` with these figures: four attempts at the cause are
 recorded here.
+
+Attempt 5: pin buffer, and the gate's inputs swapped (run 9)
+------------------------------------------------------------
+
+Run 9 put an SLVT ``BUFx6f`` pin buffer behind every lane gate, the clock
+lanes' too, for sign-off's port-buffer rule. Into the buffer's small load
+the ``XNOR2x2`` spreads more than into the pin (doc/tx_lanes.rst), and on
+run 9's final database without its ECO (variant ``run9d``)
+``scripts/tx_skew.tcl`` gave 36.0 ps at SS, with 6 of 68 lanes over 35 ps by
+at most 1.0 ps, all on the falling edge's early side (worst
+``tx1_data[8]``), and 20.8 ps at FF.
+
+The lane gate's input B spreads 8.9 ps into the buffer at SS and input A
+12.2 ps, and the falling flop was on A. An estimate on the same database
+swapped the two inputs of all 70 lane gates in place, kept every wire and
+exchanged the pin names in its SPEF, then timed it again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, SS unless named
+     - As routed
+     - Inputs swapped (estimate)
+   * - Per-lane report, worst lane
+     - 36.0 ps, 6 over
+     - 34.1 ps, 0 over (``tx1_data[12]``, rising edge, late)
+   * - Per-lane report at FF
+     - 20.8 ps
+     - 19.1 ps
+   * - Rising edge, latest and earliest column
+     - 31.5 and 26.3 ps
+     - 34.1 and 27.1 ps
+   * - Falling edge, latest and earliest column
+     - 26.0 and 36.0 ps
+     - 26.5 and 33.6 ps
+   * - Sign-off window, worst late (``tx_fclk1``)
+     - -26.5 ps
+     - -29.1 ps
+   * - Sign-off window, worst early (``tx_fclk1_fall``)
+     - -9.0 ps
+     - -6.6 ps
+
+The window figures come from an OpenSTA session on the committed functional
+constraints, not from ``signoff``. The swap brings the specification's
+per-lane figure back under 35 ps at both corners, with 0.9 ps to spare at
+SS, and costs sign-off's window, which misses in any case, 2.6 ps on its
+late side. The specification's budget decides, so the RTL now takes the
+rising flop on pin A and the falling flop on pin B (commit after run 9); the
+layout of the next run will move these figures.

@@ -292,11 +292,11 @@ def lane_cells(path):
     if "pin buffer" not in roles:
         fail(f"no pin buffer in {path}, the port-buffer rule needs a buffer between the lane gate and the pin")
 
-    # the rising flop must feed pin B of the lane gate in every lane
+    # the rising flop must feed pin A of the lane gate in every lane
     join = re.search(r"X(?:N)?OR2\w+\s+\w+\s*\((.*?)\);", text, re.S).group(1)
     pins = dict(re.findall(r"\.(A|B|Y)\s*\(\s*(\w+)\s*\)", join))
-    if pins.get("B") != "rise_qn" or pins.get("A") != "fall_qn":
-        fail(f"the lane gate in {path} must take the rising flop on B and the falling flop on A")
+    if pins.get("A") != "rise_qn" or pins.get("B") != "fall_qn":
+        fail(f"the lane gate in {path} must take the rising flop on A and the falling flop on B")
 
     # the lane gate drives the pin buffer, and the pin buffer drives the port
     buffer = re.search(r"BUF\w+\s+\w+\s*\((.*?)\);", text, re.S).group(1)
@@ -338,7 +338,7 @@ def main():
     gate_slews = {}
     for corner in CORNERS:
         side_pin = pin_capacitance(libraries[corner, side_vt, "INVBUF"], full_name(side_cell, side_vt), "A")
-        for role, gate_pin in (("rise flop", "B"), ("fall flop", "A")):
+        for role, gate_pin in (("rise flop", "A"), ("fall flop", "B")):
             gate = pin_capacitance(libraries[corner, join_vt, "SIMPLE"], full_name(join_cell, join_vt), gate_pin)
             loads = [gate + side_pin, gate + side_pin + FLOP_WIRE_FF]
             vt, cell = roles[role]

@@ -38,14 +38,14 @@ module rvc_tx_lane (
     .QN(fall_qn)
   );
 
-  // Join the halves, with the rising flop on pin B, and drive the pin through
+  // Join the halves, with the rising flop on pin A, and drive the pin through
   // a pin buffer. Fault: every lane cell is LVT, the gate an XNOR2xp5 and the
   // buffer a BUFx2, in place of the SLVT flops, XNOR2x2 and BUFx6f.
   logic joined;
 
   XNOR2xp5_ASAP7_75t_L u_join (
-    .A(fall_qn),
-    .B(rise_qn),
+    .A(rise_qn),
+    .B(fall_qn),
     .Y(joined)
   );
 
