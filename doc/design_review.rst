@@ -88,7 +88,7 @@ prevents.
      - high
      - A written lane budget (arc spread, OCV, leaf skew, pin wire) at SS and FF. Lane cells chosen by a sweep of the kit's arcs, SLVT allowed. An output buffer isolates the pin load, and each group's flops hang on one leaf net behind a two-stage driver.
      - ``scripts/lane_budget.py``, ``scripts/tx_skew.tcl`` on placed trials and on the routed database, sign-off port budgets
-     - Open. On run 5's routed database ``scripts/tx_skew.tcl`` gives 56.3 ps at SS (65 of 68 lanes over) and 40.2 ps at FF (11 over), and sign-off's lane check misses by 51.3 ps at SS and 35.2 ps at FF. The flop loads (encode gate, scan input, lockup latch) and the leaf wire take more than the budget allowed, and the 30 ps setup uncertainty of ``tx_fclk*`` leaves a window from 27 ps before to 5 ps after the clock edge. ``tests/tx_lane_edge.sby`` proves the lane exceptions on the RTL. The lane was then rebuilt around an ``XNOR2x2`` gate that drives the pin, with a side buffer behind each flop (runs/tx_lanes_attempts.rst). On run 6's clock-tree database, on placement estimates, ``scripts/tx_skew.tcl`` gives 29.6 ps at SS and 21.6 ps at FF, and sign-off's window still misses by about 24 ps at SS, because the lanes are about 45 ps wide against its 32 ps.
+     - Open. On run 5's routed database ``scripts/tx_skew.tcl`` gives 56.3 ps at SS (65 of 68 lanes over) and 40.2 ps at FF (11 over), and sign-off's lane check misses by 51.3 ps at SS and 35.2 ps at FF. The flop loads (encode gate, scan input, lockup latch) and the leaf wire take more than the budget allowed, and the 30 ps setup uncertainty of ``tx_fclk*`` leaves a window from 27 ps before to 5 ps after the clock edge. ``tests/tx_lane_edge.sby`` proves the lane exceptions on the RTL. The lane was then rebuilt around an ``XNOR2x2`` gate that drives the pin, with a side buffer behind each flop (runs/tx_lanes_attempts.rst). On run 6's clock-tree database, on placement estimates, ``scripts/tx_skew.tcl`` gives 29.6 ps at SS and 21.6 ps at FF, and sign-off's window still misses by about 24 ps at SS, because the lanes are about 45 ps wide against its 32 ps. Run 9 put an SLVT ``BUFx6f`` pin buffer behind every lane gate for sign-off's port-buffer rule: the per-lane report gave 35.9 ps at SS (6 lanes over by up to 0.9 ps) and 20.8 ps at FF, and sign-off's window missed by 26.5 ps late and 8.9 ps early at SS. The lane gate's inputs are swapped since, which on run 9's database gave 34.1 ps at SS (runs/tx_lanes_attempts.rst, attempt 5).
    * - S1
      - Line L's install request leaves the eviction unit, so L is committed, and the install waits at the arbiter behind other probes. The slice then probes L. Rule 4 sends the probe to the link, but the arbiter favours probes and can grant it before the install or between its five flits. The stacked die answers miss, and L ends up in both the slice and the stacked die.
      - high

@@ -11,12 +11,10 @@ every port and register is specified in the Paignton-RVC interface
 document, and this note covers what you need to place, clock, reset and
 supply the block.
 
-The block is not signed off. Every figure below is of run 7 without its
-routed ECO (RTL commit c238cd9, the final database of the flow variant
-``run7d``, runs/run7.rst), unless another run is named. Pin positions and
-scan chains are those of run 6's placement, which run 7 shares. Figures that
-rest on the kit's typical-only SRAM views (power, IR drop and any path
-through an SRAM) are estimates.
+The block is not signed off. Every figure below is of run 9 (the whole flow
+from a clean checkout of commit 6194adf, runs/run9.rst), unless another run
+is named. Figures that rest on the kit's typical-only SRAM views (power, IR
+drop and any path through an SRAM) are estimates.
 
 Ports by edge
 -------------
@@ -40,7 +38,7 @@ Ports by edge
      - own group clocks
      - RX valid 170 ps either side of each edge, TX within 35 ps of the group clock, at the pins
    * - South, west to east
-     - ``cfg_``, ``scan_``, ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core`` at the southeast corner
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3 below their chains, then ``cfg_``, the other ``scan_`` ports, ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core`` at the southeast corner
      - 129
      - ``clk_cfg`` for ``cfg_``, ``clk_core`` in shift for ``scan_``
      - 1,000 ps for ``cfg_``, 3,000 ps for ``scan_``
@@ -53,7 +51,7 @@ Ports by edge
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver. The LLC slice
 ports are timed with a 5 fF load and every other port with 10 fF.
 
-The pin positions below were read from run 5's routed database. Positions
+The pin positions below were read from run 9's final database. Positions
 are the pin centres along the edge, in um from the die's southwest corner
 (x for the north and south edges, y for the west edge).
 
@@ -100,15 +98,20 @@ are the pin centres along the edge, in um from the die's southwest corner
      - 35
      - 115.308 to 151.164
      - 1.008 to 1.056
+   * - South: ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, in pairs below their chains
+     - M5
+     - 8
+     - 6.732 to 83.196
+     - none
    * - South: ``cfg_`` (AXI4-Lite, write then read channels)
      - M5
-     - 108
+     - 107
      - 96.588 to 142.380
      - 0.432
-   * - South: ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - South: ``scan_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of chains 4 to 7
      - M5
-     - 18
-     - 142.812 to 150.156
+     - 10
+     - 142.812 to 147.996
      - 0.432
    * - South: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core``
      - M5
@@ -148,7 +151,7 @@ Clocks
      - 1.0 GHz
      - forwarded by the stacked die, asynchronous to ``clk_core`` and to each other
 
-.. list-table:: Clock insertion in run 7 (``run7d``), from the pin, ps
+.. list-table:: Clock insertion in run 9, from the pin, ps
    :header-rows: 1
 
    * - Clock
@@ -160,28 +163,28 @@ Clocks
    * - ``clk_core``
      - ``clk_core``, south
      - 350, skew 80
-     - 317.4, skew 42.2
-     - 222.8, skew 50.3
-     - 288.8 and 193.5
+     - 313.6, skew 46.4
+     - 221.2, skew 46.2
+     - 283.2 and 189.0
    * - ``clk_cfg``
      - from ``clk_core``, through the divider
      - 420
-     - 261.7, skew 8.4
-     - 154.2, skew 8.7
-     - 253.2 and 148.2
+     - 252.7, skew 9.0
+     - 149.1, skew 9.4
+     - 243.8 and 142.8
    * - ``rx_fclk0``, ``rx_fclk1``
      - north, in their groups
      - none
-     - 154.2 and 158.8, skew 17.8 and 20.4
-     - 93.9 and 97.6, skew 11.6 and 14.2
-     - 136.6 and 84.1, 139.1 and 85.7
+     - 152.0 and 159.0, skew 16.4 and 22.4
+     - 91.9 and 98.4, skew 10.2 and 17.4
+     - 135.9 and 83.6, 141.2 and 87.7
 
-Insertion and skew come from ``scripts/clock_report.tcl`` on run 7's final
+Insertion and skew come from ``scripts/clock_report.tcl`` on run 9's final
 database, and the mean arrivals from sign-off's timing of it. The 350 ps cap on ``clk_core`` matches the
 neighbouring slices. Drive every slice's ``clk_core`` pin with the same
 arrival, and balance the chip tree against the insertion above at both
 corners, because the LLC ports between this block and its slice are timed
-from the mean arrival at the port registers (288.8 ps at SS). A difference
+from the mean arrival at the port registers (283.2 ps at SS). A difference
 in insertion between this block and its slice comes straight off the 400 ps
 budgets of those ports.
 
@@ -211,25 +214,25 @@ core reset keeps the register contents.
 Port budgets
 ------------
 
-.. list-table:: Budgets outside the block and run 7's figures
+.. list-table:: Budgets outside the block and run 9's figures
    :header-rows: 1
 
    * - Ports
      - Mode
      - Budget outside the block
-     - Run 7 (``run7d``)
+     - Run 9
    * - ``evict_``, ``probe_``, ``ret_``
      - ``func``
      - 400 ps input and output delay on ``clk_core``, from the mean arrival at the port registers
-     - port register arrivals within sign-off's port skew (the divider listed as clocked apart); setup -15.9 ps at SS on 11 internal endpoints, none at a port
+     - setup and hold met at SS, TT and FF; port register arrivals within sign-off's port skew (the divider listed as clocked apart)
    * - ``cfg_``
      - ``func``
      - 1,000 ps input and output delay on ``clk_cfg``, from its mean arrival
-     - within the setup and hold figures above
+     - setup and hold met at SS, TT and FF
    * - ``scan_``, functional inputs
      - ``shift``
      - 3,000 ps input and output delay on ``clk_core``, inputs changing from 1 ns after the edge
-     - hold -17.0 ps at FF on 9 internal endpoints, the RX read pointer synchronizers (pending)
+     - setup and hold met at SS, TT and FF
    * - ``tx0_``, ``tx1_``
      - ``func``
      - every lane within 35 ps of its group clock at the pins, both edges
@@ -237,7 +240,7 @@ Port budgets
    * - ``rx0_``, ``rx1_``
      - ``func``
      - valid from 170 ps before to 170 ps after each ``rx_fclk`` edge at the pins
-     - within the setup and hold figures above
+     - setup and hold met at SS, TT and FF
 
 Forwarded-clock link at the pins
 --------------------------------
@@ -245,17 +248,18 @@ Forwarded-clock link at the pins
 Each TX group launches its lanes and its clock from flops on two leaves of
 one group driver, so the lanes switch with their clock edge.
 ``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
-its clock at the pins on both edges, at SS and FF with 5% OCV. In run 7 the
-worst lane is 31.0 ps at SS and 20.1 ps at FF (``tx1_data[8]``), and no
-lane is over 35 ps. Sign-off's window check of the same lanes, with the
-30 ps setup uncertainty of ``tx_fclk*``, still misses by 21.8 ps at SS and
-11.4 ps at FF late, and by 4.0 ps at SS early. The lanes meet the
-specification's per-lane budget; sign-off's window, which is narrower by the
-locked uncertainty, stays open.
+its clock at the pins on both edges, at SS and FF with 5% OCV. In run 9 the
+worst lane is 35.9 ps at SS (``tx1_data[8]``, 6 of 68 lanes over 35 ps by
+at most 0.9 ps, all on the falling edge's early side) and 20.8 ps at FF.
+The lane gate's inputs are swapped since run 9, which on run 9's database
+gave 34.1 ps at SS with no lane over; no run has built that yet.
+Sign-off's window check of the same lanes, with the 30 ps setup
+uncertainty of ``tx_fclk*``, misses by 26.5 ps at SS and 11.6 ps at FF
+late, and by 8.9 ps at SS early. Sign-off's window, which is narrower than
+the specification's per-lane budget by the locked uncertainty, stays open.
 
-The lane gates drive the TX pins with no buffer between (``XNOR2x2``, SLVT),
-which sign-off's port-buffer rule fails. Expect a pin buffer on every TX
-lane and clock in a later run.
+Every TX lane and clock pin is driven by an SLVT ``BUFx6f`` pin buffer
+behind the lane gate, fixed in the top row at its pin.
 
 The RX lanes are captured on both edges of their own clock, in an 8-entry
 FIFO a group, and cross into ``clk_core`` through Gray pointers.
@@ -321,18 +325,17 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced and ordered by placement, of 1,771 or 1,772 flops each in runs 6
-and 7,
+balanced and ordered by placement, of 1,771 or 1,772 flops each in run 9,
 with lockup latches where a chain crosses between clock edges. For shift,
 hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk_core`` at 100 MHz.
 Every chain then runs on the ``clk_core`` pin, the RX clocks are not needed,
 the resets are held inactive, and ``clk_cfg_out`` carries ``clk_core``.
 Change ``scan_in`` and the functional inputs from 1 ns after the clock edge.
-A chain load takes about 17.6 us. In functional use ``scan_mode`` and
+A chain load takes about 17.7 us. In functional use ``scan_mode`` and
 ``scan_en`` must be 0.
 
-``scripts/scan_shift_sim.py`` shifted every chain of run 7's final netlist
-with no bit wrong (755 s). The reset synchronizers and the RX FIFO write pointers
+``scripts/scan_shift_sim.py`` shifted every chain of run 9's final netlist
+with no bit wrong (876 s). The reset synchronizers and the RX FIFO write pointers
 are not on the chains. The block is timed in two modes, ``func`` and
 ``shift``, so capture at speed is not part of its sign-off.
 
@@ -383,32 +386,25 @@ designed for 2%, which leaves 1% for the levels above, and the block is
 signed off at the full 3% on its own. If your chip budget for the levels
 above is larger than 1%, agree the split before the grid is frozen.
 
-Sign-off's power analysis of run 7 used the activity of the testbench's
-sustained workload run (7,219.5 ns) in ``func`` at TT: 56.0 mW, of which
-29.0 mW in the macros, 8.2 mW in the clock network and 1.3 mW leakage (run 5:
-55.1 mW). This is an estimate, because the SRAM views are typical-only. Power
+Sign-off's power analysis of run 9 used the activity of the testbench's
+sustained workload run (7,219 ns) in ``func`` at TT: 56.2 mW, of which
+29.0 mW in the macros, 8.1 mW in the clock network and 1.3 mW leakage (run 7:
+56.0 mW). This is an estimate, because the SRAM views are typical-only. Power
 in ``shift`` was not analysed.
 
 The IR analysis feeds each rail at 1.6 um points on the M9 straps, on a
 staggered grid with 40 um between columns and 80 um between the points of
-one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 7, with the M8 and M9 straps over the
-centre macros and along the north edge, it gave 2.65% (18.5 mV) on VDD and
-2.76% on VSS against the 3% limit (run 6: 2.64% at the probe table SRAM and
-2.84% at the north edge; run 5, without the straps: 3.53% and 3.36%). The
-block therefore leaves the levels above about 0.2% of the 3%, not the 1%
-that its grid was designed to leave.
+one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 9, with the M8 and M9 straps over the
+centre macros and along the north edge, it gave 2.64% on VDD and 2.80%
+(19.6 mV) on VSS against the 3% limit (run 5, without the straps: 3.53% and
+3.36%). The block therefore leaves the levels above about 0.2% of the 3%,
+not the 1% that its grid was designed to leave.
 
 Not checked
 -----------
 
-* Sign-off's TX lane window, setup on 11 internal endpoints, hold on scan
-  inputs in ``func`` and at the RX read pointer synchronizers in ``shift``,
-  the port-buffer rule at the 70 TX pins and one pin's slew miss in run 7
-  and stand in ``signoff/pending``.
-* The routed ECO, which mends hold on the routed database, left router
-  shorts when run on run 6's database, and its run on run 7 had not ended
-  when these notes were written; run 7's figures are those of its router
-  database.
+* Sign-off's TX lane window stands in ``signoff/pending``, and the
+  per-lane report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

@@ -13,9 +13,9 @@ Chains
 ------
 
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The figures below are
-from the placed database (``3_place.odb``) of a placement of the frozen RTL
-with the present stitching. Locations are flop centres in micrometres. The
-scan ports lie on the south edge between x = 143.7 and 150.2 um.
+from the placed database (``3_place.odb``) of run 9 (commit 6194adf).
+Locations are flop centres in micrometres, and the ports are at their x on
+the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -26,75 +26,103 @@ scan ports lie on the south edge between x = 143.7 and 150.2 um.
      - Falling
      - First flop at
      - Last flop at
+     - ``scan_in`` at x
+     - ``scan_out`` at x
    * - 0
-     - 1,756
-     - 1,738
+     - 1,772
+     - 1,754
      - 18
-     - (5.4, 9.9)
-     - (8.6, 4.5)
+     - (6.7, 13.2)
+     - (8.5, 4.9)
+     - 6.7
+     - 8.5
    * - 1
-     - 1,756
-     - 1,738
+     - 1,771
+     - 1,753
      - 18
-     - (11.9, 28.5)
-     - (39.4, 88.2)
+     - (12.3, 28.4)
+     - (42.8, 88.0)
+     - 12.3
+     - 43.0
    * - 2
-     - 1,756
-     - 1,739
+     - 1,771
+     - 1,754
      - 17
-     - (55.0, 89.5)
-     - (60.5, 90.3)
+     - (56.3, 89.2)
+     - (59.5, 91.1)
+     - 56.4
+     - 59.4
    * - 3
-     - 1,756
-     - 1,739
+     - 1,771
+     - 1,754
      - 17
-     - (68.6, 90.0)
-     - (82.8, 88.7)
+     - (73.5, 89.5)
+     - (83.3, 88.3)
+     - 73.7
+     - 83.2
    * - 4
-     - 1,756
-     - 1,739
+     - 1,771
+     - 1,754
      - 17
-     - (97.1, 90.6)
-     - (113.0, 43.6)
+     - (106.5, 88.5)
+     - (112.7, 37.5)
+     - 145.0
+     - 145.4
    * - 5
-     - 1,756
-     - 1,739
+     - 1,771
+     - 1,754
      - 17
-     - (116.2, 3.1)
-     - (118.7, 3.4)
+     - (116.5, 3.2)
+     - (121.9, 3.1)
+     - 144.5
+     - 145.8
    * - 6
-     - 1,756
-     - 1,739
+     - 1,771
+     - 1,754
      - 17
-     - (125.7, 2.6)
-     - (128.4, 2.8)
+     - (124.6, 3.0)
+     - (129.3, 3.0)
+     - 144.1
+     - 146.3
    * - 7
-     - 1,755
-     - 1,738
+     - 1,771
+     - 1,754
      - 17
-     - (133.9, 4.2)
-     - (147.0, 12.8)
+     - (134.9, 7.5)
+     - (148.2, 5.9)
+     - 143.7
+     - 148.0
 
-The 14,047 scan flops are shared out so that the chains differ by at most
+The 14,169 scan flops are shared out so that the chains differ by at most
 one flop.
 
-The chains are ordered by location, and each starts and ends near its
-ports on the south edge. The rising-edge flops are cut into eight strips of
-equal count from west to east, and each strip is split into a west and an
-east half. A chain runs north through the west half, walked in bands from
-south to north, east and west in turn. A band is about sqrt(3A/n) high (A
-is the area and n the flop count), which keeps the expected step between
+The chains are ordered by location, and each starts and ends in the
+southern band of its own strip. The rising-edge flops are cut into eight
+strips of equal count from west to east, and each strip is split into a west
+and an east half. A chain runs north through the west half, walked in bands
+from south to north, east and west in turn. A band is about sqrt(3A/n) high
+(A is the area and n the flop count), which keeps the expected step between
 neighbours shortest. Behind a lockup latch the chain then crosses its share
 of the falling-edge flops, which are the RX capture and TX launch flops
 along the north edge, from west to east. It returns south through the east
-half in the same bands, walked from north to south, and its last flop sits
-in the southern band next to ``scan_out``. A buffer beside each ``scan_in``
-and ``scan_out`` pin connects the port, so no chain has a wire across the
-block.
+half in the same bands, walked from north to south, and ends in the southern
+band.
+
+The script then moves ``scan_in[i]`` and ``scan_out[i]`` along the south
+edge to the x of the chain's first and last flop. A pin whose place is taken
+moves east to the next free place on the edge. The register port group
+fills the south edge from about x = 104 um to the southeast corner, so the
+ports of chains 4 to 7, whose ends lie below x = 150 um, keep their places
+in that group, 2 to 70 um from their chain ends. The strips of chains 1 to 3
+lie over the mirror banks, which fill the southern 88 um of the block
+there, so those chains end just north of the banks and their port wires
+cross the banks on M5 and above (the banks block M1 to M4). A buffer beside
+each ``scan_in`` and ``scan_out`` pin connects the port.
 
 The kit's scan flops have only a QN output, so each flop inverts. A chain of
 n flops shows at ``scan_out`` the bit shifted in n cycles earlier, inverted
-when n is odd. Chain 7 therefore inverts and chains 0 to 6 do not. Lockup
+when n is odd. Chains 1 to 7 (1,771 flops) therefore invert and chain 0
+(1,772 flops) does not. Lockup
 latches and buffers do not invert.
 
 A synchronizer stage is always followed in its chain by its own next stage,
@@ -151,7 +179,7 @@ holds every synchronized reset inactive, so every chain shifts on the
      - 9 ns
 
 The shift constraints allow 3,000 ps of input and output delay on the scan
-ports. A full load or unload takes 1,883 cycles, or 18.8 us.
+ports. A full load or unload takes 1,772 cycles, or 17.7 us.
 
 Scan exceptions
 ---------------

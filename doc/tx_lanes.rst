@@ -411,10 +411,15 @@ What is checked, and when
 
 ``scripts/lane_budget.py`` has been run against the kit's Liberty files on
 ``rvc_tx_lane`` with its pin buffer and gave the budget above. It fails on
-the lane without a pin buffer and on the all-LVT lane in ``tests/cases``. ``scripts/tx_skew.tcl`` and the lane window have run on the
+the lane without a pin buffer and on the all-LVT lane in ``tests/cases``.
+``scripts/tx_skew.tcl`` and the lane window have also run on the
 patched copy of run 5's clock-tree database with placement estimates, one
 OpenROAD session a corner, without pin buffers. The lane window figures come
 from the committed constraints read in that session, not from ``signoff``.
-Runs 5 to 7 predate the pin buffer, and the flow has not been rerun with it,
-so neither the lane checks of ``signoff`` nor ``scripts/tx_skew.tcl`` have
-run on a database of the present lane.
+Run 9 built the lane with its pin buffer and the falling flop on the lane
+gate's input A. There ``scripts/tx_skew.tcl`` gave 35.9 ps at SS, with 6
+lanes over 35 ps by at most 0.9 ps, and 20.8 ps at FF, and sign-off's window
+missed by 26.5 ps late and 8.9 ps early at SS (runs/run9.rst). The present
+lane, with the inputs swapped, has been timed only as an in-place estimate on
+run 9's database (34.1 ps at SS, runs/tx_lanes_attempts.rst, attempt 5), and
+no flow run has built it yet.

@@ -291,8 +291,9 @@ foreach strip $strips falling_part $falling_parts {
 }
 
 # Move each chain's ports to the south edge below its ends: scan_in below its first flop and scan_out below its
-# last, which both lie in the southern band of the chain's strip. The pins keep their layer, size and track, and a
-# pin that would fall on another south pin moves east by the south edge's pin step until it is free.
+# last, which both lie in the southern band of the chain's strip. The pins keep their layer, size and track. A pin
+# whose place is taken moves east by the south edge's pin step to the next free place, which inside the register
+# port group is its own old place.
 proc scan_move_pin {bterm x} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -335,3 +335,15 @@ and the lowest priority beside two sign-off runs, it went 10,119, 847, 400,
 (runs/run7.rst). So on both databases the router leaves a few dozen
 violations after its full iterations, where the route stage reaches none;
 the ECO is not yet a clean stage.
+
+The ECO on run 9's router database
+----------------------------------
+
+Run 9's tree and global-route repair left little for the ECO: 10 hold
+buffers at FF in ``func`` and 2 slew buffers at SS in ``shift``. The routing
+session took 898 nets (875 of them named by the access-point check) and
+went 8,488, 759, 364, 7, 5, 5 and 0 violations at 12 threads in 47
+minutes, so the stage ended clean for the first time. The session now stops
+after 24 iterations and rejects an ECO that leaves any violation, keeping
+the route stage's database, so a route like those of runs 6 and 7 can no
+longer reach the final stage (runs/run9.rst).

@@ -91,3 +91,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations
      - 22,282 (93,908 instances)
      - run7.rst
+   * - 9 (``make signoff`` from a clean checkout of 6194adf)
+     - GDS, the routed ECO accepted, full sign-off and the project's own scripts
+     - -2.2 against the 20 ps margin in the flow session at global route (+17.8); at SS in sign-off every register met and -26.5 on the TX lanes
+     - -1,483 in sign-off at SS, TX lanes
+     - met in func and shift at every corner in sign-off, except the TX lanes' early side (-8.9 at SS)
+     - 0
+     - 0 router violations, after the ECO as well
+     - 22,350 (65% utilization)
+     - run9.rst
