@@ -301,10 +301,11 @@ the RTL from another folder, for example a patched copy.
 Results
 -------
 
-These runs used the floorplan of the main flow and the stitching hook in a
-flow variant of its own, from global placement through detailed placement,
-with the flow's own repair steps after resizing and detailed placement.
-Nothing was run on a routed database yet.
+The first runs below used the floorplan of the main flow and the stitching
+hook in a flow variant of its own, from global placement through detailed
+placement, with the flow's own repair steps after resizing and detailed
+placement. The last one ran on the final netlist of run 9, inside its
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -330,6 +331,9 @@ Nothing was run on a routed database yet.
    * - Reset X simulation, ``--skip rst_cfg_n``
      - FAIL, ``cfg_irq`` unknown as well
      - 5 s
+   * - Scan shift simulation, run 9's final netlist, ports moved below the chain ends
+     - PASS, 3,576 or 3,577 bits checked a chain, none wrong
+     - 15 min
 
 ``ret_hit`` and ``ret_last`` are loaded only with an answer, from a clock
 gate, and have no reset, so they stay unknown until the first answer. The

@@ -173,8 +173,10 @@ a clean clone outside the project's own folder.
 * Electrical: every item passed, the port-buffer rule and slew included, so
   the pending row is removed.
 * Record: runs/signoff.csv held run 5's figures and lacked the figures that
-  the timing-exception checks add. ``signoff run --record --only`` on run 9
-  with the checks that carry figures rewrote it.
+  the timing-exception checks add. ``signoff run signoff/rvc.toml --record
+  --only bench,size,slack,power,design,placement,exceptions,constrained``
+  on run 9's final database, in a clone of the same commit, rewrote all 18
+  figures (``SIGNOFF PARTIAL``, slack open on the TX lanes as above).
 
 .. list-table:: Run 9's main figures
    :header-rows: 1
@@ -249,3 +251,12 @@ The whole table of each corner is in ``build/reports/tx_skew_WC.csv`` and
    tx0_data[8]         11.4      16.9      11.7      20.6      20.6      14.4      42.5
    tx0_data[7]         11.4      17.0      11.7      20.6      20.6      14.4      42.5
    tx_skew: corner BC, worst lane 20.8 ps and best 14.5 ps against a budget of 35.0 ps, 0 of 68 lanes over
+
+Hand-off views
+--------------
+
+``make views NUM_CORES=2`` then ran in the same clone, after ``make
+signoff``, without rebuilding any stage. It wrote ``rvc.gds``, ``rvc.lef``,
+``rvc_SS.lib``, ``rvc_FF.lib``, ``rvc.v``, ``rvc.spef``, ``rvc_func.sdc``
+and ``rvc_shift.sdc`` to ``build/views`` in about 5 minutes and listed them.
+The views were not read back at a higher level.
