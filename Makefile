@@ -117,7 +117,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
 
 # hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both modes
 # The Liberty views are written from the functional SDC without its driving cells, one corner a session.
-# The kit has one set of extraction rules, so the flow's one SPEF serves SS and FF alike.
+# The kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction.
 VIEWS = build/views
 
 views: final
@@ -132,7 +132,8 @@ views: final
 	cp $(RESULTS)/rvc_WC.lib $(VIEWS)/rvc_SS.lib
 	cp $(RESULTS)/rvc_BC.lib $(VIEWS)/rvc_FF.lib
 	cp $(RESULTS)/6_final.v $(VIEWS)/rvc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/rvc.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rvc_SS.spef
+	cp $(RESULTS)/6_final.spef $(VIEWS)/rvc_FF.spef
 	cp $(RESULTS)/rvc_func.sdc $(RESULTS)/rvc_shift.sdc $(VIEWS)/
 	@echo "views: wrote these from $(RESULTS)/6_final.odb"
 	@printf "  %-16s %s\n" \
@@ -141,7 +142,8 @@ views: final
 		rvc_SS.lib "Liberty, func at SS 0.63 V 100 C, no driving cells" \
 		rvc_FF.lib "Liberty, func at FF 0.77 V 0 C, no driving cells" \
 		rvc.v "final netlist, scan stitched" \
-		rvc.spef "SPEF for SS and FF: one extraction, as the kit has one set of rules" \
+		rvc_SS.spef "SPEF for SS, the same extraction as FF: the kit has one set of rules" \
+		rvc_FF.spef "SPEF for FF" \
 		rvc_func.sdc "SDC of func, queries resolved" \
 		rvc_shift.sdc "SDC of shift, queries resolved"
 	@ls -l $(VIEWS)

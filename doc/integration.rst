@@ -360,8 +360,8 @@ level sets its own.
      - timing model of the block in ``func`` at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - ``rvc.v``
      - final netlist, with scan stitched
-   * - ``rvc.spef``
-     - extracted parasitics. The kit has one set of extraction rules, so this one file serves SS and FF alike.
+   * - ``rvc_SS.spef``, ``rvc_FF.spef``
+     - extracted parasitics for each corner. The kit has one set of extraction rules, so the two files hold the same extraction.
    * - ``rvc_func.sdc``, ``rvc_shift.sdc``
      - constraints of each mode as read by the timer, with every query resolved
 

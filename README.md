@@ -101,7 +101,7 @@ the project's sign-off tool. Nothing else is downloaded.
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean |
 | `make final` | filler, final report and GDS |
-| `make views` | after `make signoff`, the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, one SPEF for both corners and both SDC files |
+| `make views` | after `make signoff`, the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF for SS and for FF and both SDC files |
 | `make signoff` | the flow to GDS, then `signoff run signoff/rvc.toml` and the project's own checks |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
