@@ -1476,6 +1476,106 @@ module rvc_tb;
     return a;
   endfunction
 
+  // Probes read one mirror bank in every cycle, but never the rows of the updates, so the
+  // bank has no idle cycle and no probe brings an update its row. Each update must then
+  // take one probe cycle for its row read and one for its write, also when up to eight
+  // installs follow each other at the link rate and both buffer entries are in use.
+  task automatic test_busy_bank();
+    int bank;
+    int rows[$];
+    int update_sets[$];
+    int window;
+    line_t group[$];
+    line_t evicted[$];
+    int sizes[$] = '{1, 2, 4, 8};
+    int next_set;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    bank = rnd_below(4);
+    next_set = 0;
+
+    // pick one set in each of 32 rows of the bank for the updates
+    while (update_sets.size() < 32) begin
+      int s;
+      s = rnd_below(SETS);
+      if (bank_of(s) != bank) continue;
+      if ((s >> 3) inside {rows}) continue;
+      rows.push_back(s >> 3);
+      update_sets.push_back(s);
+    end
+    u_slice.stream_sets.delete();
+    for (int s = 0; s < SETS; s++)
+      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
+    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+
+    u_slice.stream = STREAM_SETS;
+    cycles(40);
+    foreach (sizes[g]) begin
+      group.delete();
+      for (int i = 0; i < sizes[g]; i++) begin
+        group.push_back(fresh_in_set(update_sets[next_set], 16'h0001));
+        next_set = (next_set + 1) % update_sets.size();
+      end
+      window = 60 + 30 * sizes[g];
+      u_slice.lost_slots = 0;
+      u_slice.slot_cycles = 0;
+      u_slice.measure_slots = 1;
+      foreach (group[i]) u_slice.req_evict(group[i]);
+      cycles(window);
+      u_slice.measure_slots = 0;
+      info($sformatf("%0d mirror updates: %0d of %0d probe cycles refused", sizes[g], u_slice.lost_slots, u_slice.slot_cycles));
+      if (u_slice.slot_cycles < window)
+        fail($sformatf("probe stream offered in only %0d of %0d cycles", u_slice.slot_cycles, window));
+      if (u_slice.lost_slots != 2 * sizes[g])
+        fail($sformatf("probe_ready low in %0d cycles for %0d mirror updates that need a row read and a write each",
+                       u_slice.lost_slots, sizes[g]));
+      foreach (group[i]) evicted.push_back(group[i]);
+    end
+
+    // Four evictions follow each other, and probes read the rows of the first two updates,
+    // 5 cycles apart, from a later cycle in each trial. An update that gets its row from
+    // such a probe before its read is forced takes one probe cycle, and otherwise two.
+    info("probes of update rows, one cycle later in each trial");
+    for (int trial = 0; trial < 20; trial++) begin
+      line_t row_lines[$];
+      group.delete();
+      row_lines.delete();
+      for (int i = 0; i < 4; i++) begin
+        group.push_back(fresh_in_set(update_sets[next_set], 16'h0001));
+        next_set = (next_set + 1) % update_sets.size();
+      end
+      for (int i = 0; i < 2; i++) row_lines.push_back(fresh_filtered_in(set_of(group[i]) ^ 5));
+      window = 100;
+      u_slice.lost_slots = 0;
+      u_slice.slot_cycles = 0;
+      u_slice.measure_slots = 1;
+      foreach (group[i]) u_slice.req_evict(group[i]);
+      cycles(trial);
+      u_slice.req_probe(row_lines[0]);
+      cycles(5);
+      u_slice.req_probe(row_lines[1]);
+      cycles(window - trial - 5);
+      u_slice.measure_slots = 0;
+      if (verbose) info($sformatf("trial %0d: %0d of %0d probe cycles refused", trial, u_slice.lost_slots, u_slice.slot_cycles));
+      if (u_slice.slot_cycles < window)
+        fail($sformatf("trial %0d: probe stream offered in only %0d of %0d cycles", trial, u_slice.slot_cycles, window));
+      if (u_slice.lost_slots < 6 || u_slice.lost_slots > 8)
+        fail($sformatf("trial %0d: probe_ready low in %0d cycles for 4 mirror updates, two of whose rows a probe read",
+                       trial, u_slice.lost_slots));
+      foreach (group[i]) evicted.push_back(group[i]);
+    end
+
+    u_slice.stream = STREAM_OFF;
+    u_slice.stream_sets.delete();
+    wait_quiet(2000, "after the busy bank stream");
+
+    // every update must have reached the mirror
+    foreach (evicted[i]) probe_now(evicted[i]);
+    settle(2000, "lines installed beside the busy bank stream");
+    foreach (evicted[i]) expect_hit(evicted[i], "line installed beside the busy bank stream");
+    check_counters(1, "after the busy bank stream");
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -2020,6 +2120,7 @@ module rvc_tb;
       "full_tables": test_full_tables();
       "install_order": test_install_order();
       "bank_stride": test_bank_stride();
+      "busy_bank": test_busy_bank();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
