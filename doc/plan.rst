@@ -810,7 +810,8 @@ enters, so the two entries keep up with one install every five cycles, and
 ``probe_lost_slots`` is measured on a random stream and on a 256-byte
 stride, which keeps the set bits [1:0] fixed. The ``bank_stride`` run
 measures installs and refused probes under a probe in every cycle on a 4 KB
-stride.
+stride, and ``busy_bank`` the refused probes of mirror updates in a bank that
+probes read in every cycle.
 
 Implementation and sign-off
 ---------------------------
@@ -828,7 +829,7 @@ probes from a sparse 2048 x 16 array, injects CRC errors and crossing
 cancels, and a slice model that checks every answer against the reference
 model. Its runs are ``workload``, ``latency``, ``race_grant``, ``race_free``,
 ``same_line``, ``link_errors``, ``reset_core``, ``reset_cfg``, ``reset_rx``,
-``full_tables``, ``install_order``, ``bank_stride``, ``random``,
+``full_tables``, ``install_order``, ``bank_stride``, ``busy_bank``, ``random``,
 ``lost_rx_half``, ``lost_tx_probe`` and ``contract``. The last one breaks the
 slice contract on purpose and must see the slice model's assertion fire.
 

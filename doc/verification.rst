@@ -20,17 +20,16 @@ Running the bench
 -----------------
 
 Twelve runs are listed in the ``bench`` section of ``design.json``, which
-holds no more. The runs ``lost_rx_half`` and ``lost_tx_probe`` are listed as
-an extra bench of the same top in ``signoff/rvc.toml``, so that coverage and
-mutants count them. You run them all with::
+holds no more. You run them with::
 
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
-The sign-off command takes at most twelve runs of a bench, so ``bank_stride``
-is listed as a second bench of the same top in ``signoff/rvc.toml``. The
-coverage and mutant checks run it with the others, but the bench check does
-not, and you run it alone from the ``.cmd`` file of any run with
-``+test=bank_stride``.
+The sign-off command takes at most twelve runs of a bench, so the runs
+``lost_rx_half``, ``lost_tx_probe``, ``bank_stride`` and ``busy_bank`` are
+listed as an extra bench of the same top in ``signoff/rvc.toml``. The
+coverage and mutant checks run them with the others, but the bench check
+does not. You run one of them alone from the ``.cmd`` file of any run, with
+its ``+test=NAME`` in place of the one there.
 
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
@@ -148,6 +147,17 @@ Runs
        an update that got its row from it must take no probe slot. A slot
        after it is allowed only as a forced read with its write straight
        behind, and no trial may take more than two.
+   * - ``busy_bank``
+     - A probe in every cycle on the sets of one mirror bank, none of them in
+       the rows of the updates, so that the bank is never idle and no probe
+       brings an update its row. Groups of 1, 2, 4 and 8 evictions in that
+       bank must each take exactly two probe cycles per update, one for the
+       row read and one for the write. Then, in 20 trials, four evictions
+       follow each other while probes of the rows of the first two updates
+       come 5 cycles apart, one cycle later in each trial. The four updates
+       must take 6 to 8 probe cycles, one less for each row that a probe
+       read before the update's own read was forced. Every evicted line must
+       then hit.
    * - ``random``
      - Phases of random die latency, interleave, eviction, probe, duplicate
        and ``ret_ready`` rates, with ``LINK_EN`` cleared in mid-traffic and
@@ -170,40 +180,62 @@ Runs
        probes and probes that wait on them, so that the lost probe waits
        alone in entry 33.
 
-Together the runs simulate about 69 us of core time, which took 7.5 s of
-wall time on the build machine.
+In the sign-off run on commit 3b45357 given below, the sixteen runs together
+simulated 90,128 core cycles (about 90 us) in 8.6 s of wall time.
 
 Coverage and mutants
 --------------------
 
-Sign-off measures line and branch coverage over all runs, and draws 30
-mutants over the RTL and 20 in its control logic. The figures below come from
-the CI step ``signoff run signoff/rvc.toml --only
-lock,design,bench,coverage,mutants -j 8`` on a clean checkout of commit
-4e83cd9 (RTL as of c238cd9), with the extra bench runs ``lost_rx_half``,
-``lost_tx_probe`` and ``bank_stride`` counted. The design's own twelve runs
-alone catch 80% of the first draw and 70% of the control draw.
+Sign-off measures line and branch coverage over all sixteen runs, and draws
+30 mutants over the RTL and 20 more in its control logic. A mutant that a
+proof shows to change no output is replaced by another draw, which happened
+to one mutant of the first draw and three of the control draw. The figures
+below come from::
+
+    signoff run signoff/rvc.toml --only lock,design,bench,coverage,mutants -j 3
+
+on commit 535093e, before ``busy_bank`` was added, and on commit 3b45357,
+which adds it. The RTL is the same in both and was last changed in commit
+723d0f0.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Bar
-     - Result
+     - 535093e
+     - 3b45357
    * - Lines covered
      - 90%
-     - 99.3%
+     - 99.3% (1,361 of 1,370)
+     - 99.3% (1,361 of 1,370)
    * - Branches covered
      - 90%
-     - 97.8%
+     - 97.8% (533 of 545)
+     - 97.8% (533 of 545)
    * - Mutants caught
      - 26 of 30
-     - 26 of 30
+     - 27 of 30
+     - 27 of 30
    * - Control mutants caught
      - 14 of 20
      - 14 of 20
+     - 16 of 20
 
-No run catches the following mutants, and no short test reaches them.
+The counted runs are the twelve of ``design.json`` and the four of the extra
+bench (``lost_rx_half``, ``lost_tx_probe``, ``bank_stride`` and
+``busy_bank``). The design's own twelve runs alone, which is what binds at a
+release, reach 99.3% of the lines and 97.6% of the branches, and catch 25 of
+the first draw and 14 of the control draw.
+
+``busy_bank`` catches two control mutants that survived every other run.
+With the age of an update counting on from its old value at its commit
+(buffer entry 0), or with the row-free condition inverted (entry 1, which
+only the groups of two or more evictions reach), an update whose bank is
+read in every cycle takes no probe cycle, and it waits in the buffer until
+the probe stream stops.
+
+No run catches the following mutants.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +258,22 @@ No run catches the following mutants, and no short test reaches them.
    * - TX probe slot 20 loaded by every probe
      - Slot 20 holds a probe only when 21 probes wait in the arbiter, which
        the 32 return-buffer lines and the probe rate do not allow in any run.
-   * - Pending cancel of entry 2 left out of the lowest-tag pick
-     - A cancel waits in the pending bits only while its head is not
-       granted. With the link up no train flit is pending, so the head is
-       granted in every cycle and no pending bit is ever set.
-
-Four control mutants in the mirror write buffer and the probe time-out
-survive as well and are not yet answered: the age of an update restarted
-at its commit inverted, ``&update_valid`` in ``update_full`` stuck at 0, the
-row-free condition inverted, and the saturation compare of an entry's age
-inverted.
+   * - ``&update_valid`` in ``update_full`` stuck at 0
+     - Without this term an install can commit while both entries of the
+       mirror write buffer are in use, and its update is lost only if
+       neither entry frees in the next cycle. Installs commit at least 5
+       cycles apart. ``busy_bank`` finds both entries in use with an install
+       waiting, but for one cycle at a time, so the install that the mutant
+       lets through a cycle early takes the entry that frees in that cycle.
+       Scratch runs outside the bench traced the buffer in trials like those
+       of ``busy_bank``, with 3 to 5 evictions, probes of the rows of one or
+       more updates 3 to 7 cycles apart and first probe offsets of 0 to 23
+       cycles. None held both entries for two cycles with an install
+       waiting.
+   * - Saturation compare of the age of probe entry 34 inverted
+     - Entry 34 then never ages, so a link probe lost in it never times
+       out. The compare is repeated in each of the 48 probe entries, and a
+       time-out takes 2,048 to 3,072 cycles and takes the link down, so a
+       run tests one entry per time-out. ``lost_tx_probe`` times out two
+       entries, the second of them entry 33. Every entry would take about
+       120,000 cycles. Not yet answered.
