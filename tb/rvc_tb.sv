@@ -1576,6 +1576,111 @@ module rvc_tb;
     check_counters(1, "after the busy bank stream");
   endtask
 
+  // Evictions at full rate into rows of one mirror bank, while probes read the other rows of
+  // that bank in every cycle. In 600 cycles at least 120 lines must be installed, one every
+  // five cycles. In five more trials a single probe reads the row of the update that has just
+  // committed, one cycle later in each trial, and the 600 cycles after it must keep that rate.
+  task automatic test_full_rate_bank();
+    int bank;
+    int rows[$];
+    int update_sets[$];
+    int installs[6];
+    string summary;
+    bit slow;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    bank = rnd_below(4);
+
+    // pick one set in each of 32 rows of the bank for the updates
+    while (update_sets.size() < 32) begin
+      int s;
+      s = rnd_below(SETS);
+      if (bank_of(s) != bank) continue;
+      if ((s >> 3) inside {rows}) continue;
+      rows.push_back(s >> 3);
+      update_sets.push_back(s);
+    end
+    u_slice.stream_sets.delete();
+    for (int s = 0; s < SETS; s++)
+      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
+    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+
+    for (int trial = 0; trial < 6; trial++) begin
+      line_t ls[$];
+      int first;
+      int offered;
+      int refused;
+      int link_probes;
+      longint start;
+
+      // The slice queues each line that a probe missed behind these 200, which last the trial.
+      if (trial == 0) info("trial: no probe on the update rows");
+      else info($sformatf("trial: one probe on the row of an update, at its install start plus %0d", trial - 1));
+      u_slice.owned_q.delete();
+      for (int i = 0; i < 200; i++) begin
+        ls.push_back(fresh_in_set(update_sets[i % update_sets.size()], 16'h0001));
+        u_slice.add_owned(ls[i]);
+      end
+      first = install_start_edges.size();
+      u_slice.evict_stream = 1;
+      u_slice.stream = STREAM_SETS;
+      cycles(80);
+
+      // probe the row of the line whose install has just started
+      if (trial > 0) begin
+        int n;
+        n = install_start_edges.size();
+        while (install_start_edges.size() == n) next_cycle();
+        n = install_start_edges.size() - first;
+        cycles(trial - 1);
+        u_slice.req_probe(fresh_filtered_in(set_of(ls[n - 1]) ^ 5));
+      end
+
+      // measure 600 cycles
+      u_slice.lost_slots = 0;
+      u_slice.slot_cycles = 0;
+      u_slice.measure_slots = 1;
+      offered = 0;
+      refused = 0;
+      link_probes = counts.tx_probes;
+      start = cyc;
+      for (int i = 0; i < 600; i++) begin
+        next_cycle();
+        #(0.6 * period_ns);
+        if (evict_valid) offered++;
+        if (evict_valid && !evict_ready) refused++;
+      end
+      u_slice.measure_slots = 0;
+      link_probes = counts.tx_probes - link_probes;
+      cycles(4);
+      installs[trial] = 0;
+      foreach (install_start_edges[i])
+        if (install_start_edges[i] >= start + 3 && install_start_edges[i] < start + 603) installs[trial]++;
+      info($sformatf("%0d installs in 600 cycles, %0d of %0d probe cycles refused, evict_ready low in %0d of %0d offered cycles",
+                     installs[trial], u_slice.lost_slots, u_slice.slot_cycles, refused, offered));
+      if (trial == 0) $display("FIGURE full_rate_bank_installs %0d", installs[trial]);
+      else $display("FIGURE full_rate_bank_row_probe_installs_%0d %0d", trial - 1, installs[trial]);
+      if (u_slice.slot_cycles < 590) fail($sformatf("probe stream offered in only %0d of 600 cycles", u_slice.slot_cycles));
+      if (offered < 590) fail($sformatf("evictions offered in only %0d of 600 cycles", offered));
+      if (link_probes > 0) fail($sformatf("%0d probes passed the mirror and took link flits", link_probes));
+      u_slice.stream = STREAM_OFF;
+      u_slice.evict_stream = 0;
+      u_slice.owned_q.delete();
+      wait_quiet(4000, "after the full-rate bank stream");
+    end
+    u_slice.stream_sets.delete();
+    check_counters(1, "after the full-rate bank streams");
+
+    // judge all trials together, so that every figure is printed
+    slow = 0;
+    summary = $sformatf("%0d with no row probe, and", installs[0]);
+    for (int trial = 1; trial < 6; trial++) summary = {summary, $sformatf(" %0d", installs[trial])};
+    foreach (installs[trial]) if (installs[trial] < 120) slow = 1;
+    if (slow)
+      fail($sformatf("installs in 600 cycles below one every five cycles (120): %s with a row probe 0 to 4 cycles after an install start",
+                     summary));
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -2121,6 +2226,7 @@ module rvc_tb;
       "install_order": test_install_order();
       "bank_stride": test_bank_stride();
       "busy_bank": test_busy_bank();
+      "full_rate_bank": test_full_rate_bank();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
