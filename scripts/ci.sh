@@ -33,7 +33,7 @@ verdict() {
 
 # Simulation, proof and bench steps.
 checks() {
-  step model-tests python3 -m pytest -q tests/test_model.py
+  step pytest python3 -m pytest -q -rxX tests
   step bench verdict build/signoff-ci-bench --only lock,design,bench,coverage,mutants -j 8
   step reset-sim scripts/reset_xsim.sh
   step reset-sim-cases bash -c '! scripts/reset_xsim.sh --skip rst_cfg_n --work build/scan/reset_skip'

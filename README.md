@@ -97,7 +97,7 @@ the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through placement, the supply check, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through placement, the supply check, `signoff --early` on the placed database and the floorplan check |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean |
 | `make final` | filler, final report and GDS |
