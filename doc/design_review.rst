@@ -6,7 +6,8 @@ against the requirements, and each comes with the case that shows it. Rows R1
 to R10 are from the first review of the plan. Rows S1 to S6 are from the
 second review, of the plan as changed by the first. S5 and S6 changed the RTL
 after its freeze at commit cc8e955, each with the failing bench runs given
-below as its reason. No finding eased a
+below as its reason. Row S7 was found after the freeze, by a bench
+run outside the listed ones, and is open. No finding eased a
 requirement.
 
 The Covered by column names the checks, with bench runs named as the
@@ -126,7 +127,13 @@ prevents.
      - A flit half left unpaired for 16 cycles sets ``ERR.ALIGN``. Each probe entry has a 2-bit age, ticked every 1,024 cycles while it waits on the link, and age 3 sets ``ERR.TIMEOUT`` (bit 7) 2,048 to 3,072 cycles after the probe. Either takes the link down under rule 10, and the entries return to link use only after the link trains again. The stacked die must answer every probe within 1,024 cycles.
      - ``+test=lost_rx_half``, ``+test=lost_tx_probe``, Murphi ``messages_lost_half`` and ``messages_no_probe_timeout``
      - Both runs passed, with the error 24 and 3,006 cycles after the loss. The model run without the time-out finds the deadlock.
+   * - S7
+     - Evictions at full rate into one mirror bank, with a probe in every cycle on the other rows of that bank. One probe reads the row of the update whose install has just started. The update takes its row from it, skips its forced read, and its write keeps both write buffer entries in use in the next commit cycle, so that install commits one cycle late. The next line's beats then reach the single-port eviction buffer in the cycles of the staging reads, which beat writes go ahead of, and every later install commits 7 cycles after the one before. Without the row probe the installs keep one every five cycles.
+     - medium
+     - None. The RTL is frozen and is not changed for this row, which stays listed as a miss.
+     - ``+test=full_rate_bank``, run as a strict expected failure by ``tests/test_bench_misses.py``
+     - Open. On commit 345708c the run gave 120 installs in 600 cycles with no row probe, 86 with the row probe at the install start and 120 with it 1 to 4 cycles later, against 120 required. The pytest suite reports it as ``XFAIL``.
 
-The plan carries every fix above. ``+test=random``, which passed, also runs
+The plan carries every fix above. S7 has none. ``+test=random``, which passed, also runs
 the collisions of these rows in random traffic. ``+test=contract`` (R3) is not
 a listed bench run and still ends with its intended ``BENCH FAIL``.

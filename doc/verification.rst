@@ -31,6 +31,10 @@ coverage and mutant checks run them with the others, but the bench check
 does not. You run one of them alone from the ``.cmd`` file of any run, with
 its ``+test=NAME`` in place of the one there.
 
+``full_rate_bank`` is in neither list, because it fails on the frozen RTL and
+every run there must pass with no mutant on. The pytest suite runs it as an
+expected failure (see Known misses).
+
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
 ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first rule that
@@ -179,6 +183,14 @@ Runs
        left. The loss is repeated with entries 0 to 32 held by answered link
        probes and probes that wait on them, so that the lost probe waits
        alone in entry 33.
+   * - ``full_rate_bank``
+     - Not a sign-off run (see Known misses). A probe in every cycle on the
+       sets of one mirror bank, beside evictions at full rate into 32 other
+       rows of that bank. In 600 cycles at least 120 lines must be
+       installed. Five more trials each add one probe of the row of the
+       update whose install has just started, 0 to 4 cycles after that
+       install start, and the 600 cycles after it must give 120 installs as
+       well. The run prints all six figures before it judges them.
 
 In the sign-off run on commit 3b45357 given below, the sixteen runs together
 simulated 90,128 core cycles (about 90 us) in 8.6 s of wall time.
@@ -277,3 +289,57 @@ No run catches the following mutants.
        run tests one entry per time-out. ``lost_tx_probe`` times out two
        entries, the second of them entry 33. Every entry would take about
        120,000 cycles. Not yet answered.
+
+Known misses
+------------
+
+``+test=full_rate_bank`` fails on the frozen RTL, which is not changed for
+it. The plan requires one install every five cycles on a saturated link,
+which is 120 installs in a window of 600 cycles with evictions offered in
+every cycle. The figures below come from ``python3 -m pytest -q -rxX
+tests/test_bench_misses.py`` on commit 345708c, which builds the bench with
+Verilator 5.046 and runs it with seed 1. Seeds 2 to 8 gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Installs in 600 cycles
+     - Probe cycles refused
+     - ``evict_ready`` low, of 600 offered cycles
+   * - No probe on an update row
+     - 120
+     - 240
+     - 360
+   * - Row probe at the install start
+     - 86
+     - 172
+     - 427
+   * - Row probe 1 to 4 cycles after the install start
+     - 120
+     - 240
+     - 360
+
+The eviction buffer is one single-port macro, and the beat writes from the
+eviction port take it ahead of the two reads that stage the next install.
+With the buffer full, a line is accepted only when an entry frees, and the
+entries free in step with the installs. At one install every five cycles the
+next line's beats arrive just after the staging reads of the next install.
+When one install commits a cycle late, the beats land on those reads, which
+then end two cycles later, and the next install commits 7 cycles after the
+last. Every later line arrives at the same point of the install period, so
+the block stays at one install every 7 cycles for as long as evictions come
+at full rate.
+
+In the failing trial the late commit comes from the mirror write buffer.
+The probe gives the update of the line just committed its row, so that
+update skips its forced read, and its write then keeps both buffer entries
+in use in the cycle of the next commit. Probes that never read an update's
+row are not enough to show the miss, as the first trial gives 120.
+
+The run stays in ``tests/test_bench_misses.py`` as an expected failure
+(``xfail`` with ``strict=True``). CI runs the pytest suite over ``tests``,
+which reports it as ``XFAIL`` and fails if the run ever ends with ``BENCH
+PASS``. A failed build, a missing tool or file, or a bench failure of any
+other rule fails the test as well. The build takes about four minutes with
+two jobs, and the run itself under a second.
