@@ -236,9 +236,11 @@ which adds it. The RTL is the same in both and was last changed in commit
 
 The counted runs are the twelve of ``design.json`` and the four of the extra
 bench (``lost_rx_half``, ``lost_tx_probe``, ``bank_stride`` and
-``busy_bank``). The design's own twelve runs alone, which is what binds at a
-release, reach 99.3% of the lines and 97.6% of the branches, and catch 25 of
-the first draw and 14 of the control draw.
+``busy_bank``). At a release (``signoff run --release``) the extra bench
+does not count. The design's own twelve runs alone reach 99.3% of the lines
+and 97.6% of the branches, and catch 25 of the first draw and 14 of the
+control draw, so the mutant check would miss its bar of 26 of 30 there by
+one mutant. No release run has been made, because sign-off is not passed.
 
 ``busy_bank`` catches two control mutants that survived every other run.
 With the age of an update counting on from its old value at its commit
@@ -343,3 +345,10 @@ which reports it as ``XFAIL`` and fails if the run ever ends with ``BENCH
 PASS``. A failed build, a missing tool or file, or a bench failure of any
 other rule fails the test as well. The build takes about four minutes with
 two jobs, and the run itself under a second.
+
+A scratch trace outside the bench showed a second effect that no run
+checks. From an empty eviction buffer with evictions at full rate, no
+install went out for about 68 cycles while 32 lines arrived back to back,
+because the beat writes held the buffer's port. ``install_cycles_per_line``
+of ``workload`` counts from the first install, so it does not see this
+start-up delay.
