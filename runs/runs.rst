@@ -100,3 +100,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations, after the ECO as well
      - 22,350 (65% utilization)
      - run9.rst
+   * - 10 (``make signoff`` from a clean checkout of 535093e, the release run)
+     - GDS and full sign-off from the router's database; the routed ECO was stopped at 8 violations after nine iterations
+     - at SS in sign-off -2.7 on 2 registers and -28.0 on the TX lanes
+     - -1,587 in sign-off at SS, TX lanes
+     - -8.1 in func and -6.9 in shift (FF, registers), -7.9 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations (the router's database)
+     - 22,436 (65% utilization)
+     - run10.rst
