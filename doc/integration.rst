@@ -13,8 +13,10 @@ supply the block.
 
 The block is not signed off. Every figure below is of run 9 (the whole flow
 from a clean checkout of commit 6194adf, runs/run9.rst), unless another run
-is named. Figures that rest on the kit's typical-only SRAM views (power, IR
-drop and any path through an SRAM) are estimates.
+is named. Run 10 (commit 535093e, runs/run10.rst), which differs from run 9
+in the TX lane gate only, is named where its figures are given. Figures
+that rest on the kit's typical-only SRAM views (power, IR drop and any path
+through an SRAM) are estimates.
 
 Ports by edge
 -------------
@@ -248,14 +250,14 @@ Forwarded-clock link at the pins
 Each TX group launches its lanes and its clock from flops on two leaves of
 one group driver, so the lanes switch with their clock edge.
 ``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
-its clock at the pins on both edges, at SS and FF with 5% OCV. In run 9 the
-worst lane is 35.9 ps at SS (``tx1_data[8]``, 6 of 68 lanes over 35 ps by
-at most 0.9 ps, all on the falling edge's early side) and 20.8 ps at FF.
-The lane gate's inputs are swapped since run 9, which on run 9's database
-gave 34.1 ps at SS with no lane over; no run has built that yet.
+its clock at the pins on both edges, at SS and FF with 5% OCV. In run 10,
+with the lane gate inputs swapped, every lane meets 35 ps: the worst is
+34.9 ps at SS (``tx0_data[7]``, on the falling edge's early side) and
+20.6 ps at FF. Run 9, before the swap, gave 35.9 ps at SS, with 6 of 68
+lanes over by at most 0.9 ps.
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses by 26.5 ps at SS and 11.6 ps at FF
-late, and by 8.9 ps at SS early. Sign-off's window, which is narrower than
+uncertainty of ``tx_fclk*``, misses in run 10 by 28.0 ps at SS and 13.4
+ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
 Every TX lane and clock pin is driven by an SLVT ``BUFx6f`` pin buffer
@@ -403,8 +405,13 @@ not the 1% that its grid was designed to leave.
 Not checked
 -----------
 
-* Sign-off's TX lane window stands in ``signoff/pending``, and the
-  per-lane report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9.
+* Sign-off's TX lane window stands in ``signoff/pending``. The per-lane
+  report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9 and met it on
+  every lane in run 10, by 0.1 ps on the worst.
+* Run 10's routed ECO was stopped before it ended, so its database misses
+  hold at FF by up to 8.1 ps on 53 register endpoints, setup at SS by
+  2.7 ps on 2, and the slew limit on one pin (runs/run10.rst). Run 9's
+  database, with its ECO, met them.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

@@ -420,6 +420,8 @@ Run 9 built the lane with its pin buffer and the falling flop on the lane
 gate's input A. There ``scripts/tx_skew.tcl`` gave 35.9 ps at SS, with 6
 lanes over 35 ps by at most 0.9 ps, and 20.8 ps at FF, and sign-off's window
 missed by 26.5 ps late and 8.9 ps early at SS (runs/run9.rst). The present
-lane, with the inputs swapped, has been timed only as an in-place estimate on
-run 9's database (34.1 ps at SS, runs/tx_lanes_attempts.rst, attempt 5), and
-no flow run has built it yet.
+lane, with the inputs swapped, was first timed as an in-place estimate on
+run 9's database (34.1 ps at SS, runs/tx_lanes_attempts.rst, attempt 5).
+Run 10 built it (commit 535093e, runs/run10.rst): 34.9 ps at SS with no lane
+over 35 ps, 20.6 ps at FF, and sign-off's window missed by 28.0 ps late and
+7.9 ps early at SS.

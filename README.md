@@ -8,9 +8,9 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run9_routed.png)
+![Routed rvc](runs/run10_routed.png)
 
-The picture is the final database of run 9 (commit 6194adf, die 155.683 x
+The picture is the final database of run 10 (commit 535093e, die 155.683 x
 231.525 um), drawn by `flow/image.py` (`make image`) without the power grid:
 the macros by name, the standard cells coloured by their top-level unit
 (synthesized cells take the unit of their neighbours, and buffers that
@@ -22,71 +22,71 @@ at least 600 registers in black, and the pin groups on each edge.
 The block is **not signed off**, and release 1.0 has not been made. The
 outline is fixed (doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
 
-Run 9 (runs/run9.rst) is one `make signoff NUM_CORES=12` from a clean
-checkout of commit 6194adf with an empty build folder, through synthesis,
-placement, the clock tree, routing, the routed timing ECO, the final stage,
-`signoff run signoff/rvc.toml` and the project's own scripts, in 4 hours 59
-minutes. It printed `SIGNOFF FAIL rvc (not signed off): 25 passed; failed:
-electrical, record; open: slack`. What it showed:
+Run 10 (runs/run10.rst) was to be the release run: `make signoff
+NUM_CORES=12` from a clean checkout of commit 535093e with an empty build
+folder. Its routed timing ECO had not routed clean after nine iterations
+and 1 hour 35 minutes (28, 13, then 8 violations), and the routing process
+was stopped by hand. The step that the flow takes on a rejected ECO was then
+done by hand, so the router's database, without the ECO's 96 cells, went
+through the final stage to `signoff run signoff/rvc.toml` and the project's
+own scripts. What it showed:
 
-- Every register, port and clock-gating check of `func` and `shift` meets
-  setup and hold at SS, TT and FF. The only timing miss is sign-off's TX
-  lane window: late by 26.5 ps at SS, 16.7 at TT and 11.6 at FF, and early
-  by 8.9 ps at SS (run 7: 21.8 and 4.0 ps at SS), which stays in
-  `signoff/pending` with five attempts recorded (runs/tx_lanes_attempts.rst).
-- The TX lanes now drive their pins through an SLVT `BUFx6f`, and the
-  electrical check's items all pass, the port-buffer rule included.
-  `electrical` failed only on its pending row, now removed.
-- `record` failed on runs/signoff.csv, which held run 5's figures and not
-  the figures that later checks add. It now holds run 9's, written by
-  `signoff run --record` with the checks that carry figures.
-- The routed ECO ended clean for the first time: 12 cells, 898 nets routed
-  again, 0 violations. An ECO whose route leaves a violation is now
-  rejected, so that the router's database stands.
-- The project's per-lane report misses the specification's 35 ps by 0.9 ps
-  at SS on 6 lanes (35.9 ps; 20.8 ps at FF), all on the falling edge, since
-  the pin buffer adds its own spread. The lane gate's inputs are swapped
-  since run 9, which on run 9's database gave 34.1 ps with no lane over
-  (attempt 5); no run has built it yet.
-- The scan ports of chains 0 to 3 now sit below their chain ends on the
-  south edge (doc/scan.rst), and every chain shifted with no bit wrong.
+- The misses that the ECO sessions had found and would have repaired stand
+  in the released database: hold at FF by 8.1 ps on 35 `func` endpoints
+  (`probe_addr` into `u_probe.look_addr`) and by 6.9 ps on 18 `shift`
+  endpoints (RX FIFO into the RX link's scan inputs), setup at SS by 2.7 ps
+  on 2 `func` endpoints, and one pin 16 ps over the 0.32 ns slew limit at SS.
+  Run 9's ECO, on a database that needed less, routed clean in 7 iterations.
+  The `slack` check lists the register misses as open, because the pending
+  row names the whole check, and the row does not cover them: they are
+  misses of this run.
+- Sign-off's TX lane window misses as in run 9: late by 28.0 ps at SS, 18.5
+  at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
+  `signoff/pending`, with five attempts recorded
+  (runs/tx_lanes_attempts.rst).
+- The project's per-lane report now meets the specification's 35 ps on
+  every lane: 34.9 ps at SS and 20.6 ps at FF, against 35.9 and 20.8 ps in
+  run 9, from the lane gate input swap of commit 723d0f0.
+- Every other check of sign-off and every one of the project's own scripts
+  passed (the list is in runs/run10.rst).
 
-Release 1.0 needs one more `make signoff` from a clean checkout, with this
-pending list and record, and the lane gate change.
+Release 1.0 needs a run whose routed ECO is allowed to finish. Commits after
+535093e change only the testbench, the tests and the documents.
 
 ## Targets and results
 
-Figures are of run 9, from `signoff run signoff/rvc.toml` inside its `make
-signoff` unless another tool is named, at commit 6194adf. Power, IR drop and
+Figures are of run 10, from `signoff run signoff/rvc.toml` inside its `make
+signoff` unless another tool is named, at commit 535093e, on the router's
+database without the routed ECO (see Status). Power, IR drop and
 any path through an SRAM rest on the kit's typical-only SRAM views, so they
 are estimates.
 
 | Target | Limit | Result | Tool |
 |---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | met at SS, TT and FF | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | met at SS, TT and FF | `signoff`, slack |
-| TX lane window at the pins | the locked uncertainty's 32 ps window | -26.5 ps late and -8.9 ps early at SS, -11.6 ps late at FF (pending) | `signoff`, slack |
-| TX lane skew, each lane | 35 ps at SS and FF | 35.9 ps at SS (6 lanes over), 20.8 ps at FF | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 313.6 and 46.4 ps at SS, 221.2 and 46.2 ps at FF | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 252.7 ps at SS, 149.1 ps at FF | same |
+| Setup, `func` and `shift`, registers and ports | no negative slack | 2 `func` registers miss by 2.7 ps at SS; met at TT and FF and in `shift` | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | `func`: 35 endpoints miss by up to 8.1 ps at FF, 4 by 4.0 ps at TT; `shift`: 18 by 6.9 ps at FF, 1 by 0.2 ps at TT; met at SS | `signoff`, slack |
+| TX lane window at the pins | the locked uncertainty's 32 ps window | -28.0 ps late and -7.9 ps early at SS, -13.4 ps late at FF (pending) | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | 34.9 ps at SS, 20.6 ps at FF, no lane over | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 322.1 and 54.1 ps at SS, 221.4 and 47.1 ps at FF | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 256.6 ps at SS, 151.7 ps at FF | same |
 | Clock-pin slew, port register arrivals | 60 ps at TT, 30 ps from the mean | passes | `signoff`, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | passes | `signoff`, electrical |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | one pin at 0.336 ns against 0.32 ns at SS; the rest passes | `signoff`, electrical |
 | Static IR drop | 3% on each rail | 2.64% VDD, 2.80% VSS | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0, after the ECO as well | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (88,714 placed cells, 66,861 synthesized) | `signoff`, size |
-| Routed utilization | | 64.9% (22,172 um2 of cells and macros) | `signoff`, placement |
-| SLVT share of cells | at most 32% | 8.3% | `scripts/vt_mix.py` |
-| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, 0 bits wrong (876 s) | `scripts/scan_shift_sim.py` on the final netlist |
+| Global-route overflow, router violations | none | 0 and 0 (the router's database) | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | passes; the figures of run 9 were 61,722, buffers and ties aside (88,714 placed cells, 66,861 synthesized), and run 10's were not read | `signoff`, size |
+| Routed utilization | | 65.1% (22,436 um2 of cells and macros, flow's final report) | `signoff`, placement |
+| SLVT share of cells | at most 32% | 8.1% | `scripts/vt_mix.py` |
+| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes (945 s) | `scripts/scan_shift_sim.py` on the final netlist |
 | No control output unknown after reset | passes | passes, 1,180 samples of 17 outputs | `scripts/reset_xsim.sh` |
 | TX lane exceptions | proved | proved on the RTL of commit 723d0f0 | `make tx-edge-proof` |
 | `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
 | `probe_lost_slots` | 0 | 0 | same |
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
-| Coverage, lines and branches | 90% | 99.3% and 97.8% | `signoff`, coverage |
+| Coverage, lines and branches | 90% | passes (run 9: 99.3% and 97.8%; run 10's figures not read) | `signoff`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 14 of 20 | `signoff`, mutants |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | `signoff`, gatesim |
-| Final netlist against the RTL | proved | 7 of 7 items | `signoff`, rtl |
-| Equivalence, routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations, 56.2 mW at TT on the workload run (29.0 mW in the macros) | `signoff` |
+| Final netlist against the RTL | proved | not ended when this table was written (run 9: 7 of 7 items) | `signoff`, rtl |
+| Equivalence, routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations; power passes (run 9: 56.2 mW at TT on the workload run, 29.0 mW in the macros; run 10's figure not read) | `signoff` |
 
 ## Running
 
@@ -113,8 +113,14 @@ timing ECO (its routing session 47 minutes), 14 minutes for the final stage
 and GDS, and 40 minutes of sign-off with the project's own scripts beside it.
 The ECO routes only when a repair session changed a cell, and an ECO whose
 routing leaves any violation is rejected, so that the router's database
-goes on to the final stage (runs/eco_attempts.rst). `make ci` takes about 24
-minutes on this machine, most of it the flow through placement.
+goes on to the final stage (runs/eco_attempts.rst). Run 10, on a newly set-up
+machine, took 2 hours 43 minutes to the end of detailed routing (28 minutes
+to placement, 26 for the clock tree, 20 of global routing and 1 hour 35
+minutes of detailed routing); its ECO's routing was stopped after about 1
+hour 35 minutes. `make ci` took 21 minutes in the last CI run on commit
+bfc3018, most of it the flow through placement; the whole pytest suite, which
+CI now runs, adds a bench build of about four minutes beside the flow, and
+CI has not yet run with it.
 
 ## Layout of the repository
 
