@@ -111,15 +111,17 @@ with the pending row's text, left out here):
            fail hold/func/TT: -0.003964 ns (at least 0), probe_addr[8] to u_probe.look_addr[8]$_DFF_P_/D; 4 of 29571 endpoints miss, by 0.007811 ns in all
            fail output_setup/func/FF: -0.013421 ns (at least 0), u_tx.gen_group[1].gen_data[16].u_lane.u_rise/QN to tx1_data[16]; 68 of 385 endpoints miss, by 0.6624 ns in all
            fail hold/func/FF: -0.008108 ns (at least 0), probe_addr[8] to u_probe.look_addr[8]$_DFF_P_/D; 35 of 29571 endpoints miss, by 0.09667 ns in all
-           fail hold/shift/TT: -0.00023 ns (at least 0), u_rx.u_group0.memory[7][49]$_DFFE_PP_/QN to u_rx.u_link.checked_payload[44]$_DFFE_PP_/SI; 1 of 29742 endpoints miss, by 0.00023 ns in al
-           fail hold/shift/FF: -0.006883 ns (at least 0), u_rx.u_group0.memory[7][49]$_DFFE_PP_/QN to u_rx.u_link.checked_payload[44]$_DFFE_PP_/SI; 18 of 29742 endpoints miss, by 0.05328 ns in 
+           fail hold/shift/TT: -0.00023 ns (at least 0), u_rx.u_group0.memory[7][49]$_DFFE_PP_/QN to u_rx.u_link.checked_payload[44]$_DFFE_PP_/SI; 1 of 29742 endpoints miss, by 0.00023 ns in all
+           fail hold/shift/FF: -0.006883 ns (at least 0), u_rx.u_group0.memory[7][49]$_DFFE_PP_/QN to u_rx.u_link.checked_payload[44]$_DFFE_PP_/SI; 18 of 29742 endpoints miss, by 0.05328 ns in all
+   FAIL  record       18 of 20 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): wire_length_um
+           fail excepted_endpoints: 970, recorded as 962 (within 0.02)
+   SIGNOFF FAIL rvc (not signed off): 25 passed; failed: electrical, record; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every other check passed: placement, size, grid, structure, design, bench,
 coverage, crossings, parasitics, macros, corners, equivalence, gate-level
 simulation, LVS, power, IR, routing, DRC, mutants, clocks, exceptions,
-constrained and sdc. The last checks, ``rtl``, ``goals`` and ``record``,
-had not ended when this record was written, so the verdict line is not given
-here. ``lock`` had nothing to compare in a clean clone
+constrained, sdc, rtl and goals. ``lock`` had nothing to compare in a clean clone
 outside the project's own folder, and ``frozen``, ``rebuilt`` and
 ``antenna`` had nothing to judge.
 
@@ -130,6 +132,8 @@ outside the project's own folder, and ``frozen``, ``rebuilt`` and
   and would have repaired. The pending row names the whole ``slack`` check,
   so sign-off lists them as open, but the row covers only the TX lane
   window, and they are misses of this run.
+* Record: runs/signoff.csv lacks the wire length, and the excepted
+  endpoints rose from 962 to 970. The record was not rewritten.
 * Electrical: one net that the ``shift`` session at SS had buffered, one of
   7 over the slew limit there, is 16 ps over 0.32 ns without the ECO.
 
@@ -194,3 +198,23 @@ What was not done
 * ``make views`` and ``signoff run --release`` were not run on this
   database: it is not signed off, and the session ended after sign-off.
 * The record figures in runs/signoff.csv were not rewritten from this run.
+
+.. list-table:: Run 10's main figures, from sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, buffers and ties aside; placed; synthesized
+     - 61,722; 89,972; 66,861
+   * - Cell and macro area, utilization
+     - 13,014 and 9,245 um2, 65.1%
+   * - Wire, vias
+     - 668,471 um, 951,424
+   * - Power at TT, workload run
+     - 56.3 mW (29.0 in the macros, 8.0 in the clock network, 1.3 leakage)
+   * - Static IR drop
+     - 2.64% on VDD, 2.80% on VSS (19.6 mV)
+   * - Coverage, lines and branches
+     - 99.3% and 97.8%
+   * - Mutants caught, all and control
+     - 27 of 30 and 14 of 20

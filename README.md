@@ -29,7 +29,8 @@ and 1 hour 35 minutes (28, 13, then 8 violations), and the routing process
 was stopped by hand. The step that the flow takes on a rejected ECO was then
 done by hand, so the router's database, without the ECO's 96 cells, went
 through the final stage to `signoff run signoff/rvc.toml` and the project's
-own scripts. What it showed:
+own scripts. It printed `SIGNOFF FAIL rvc (not signed off): 25 passed;
+failed: electrical, record; open: slack`. What it showed:
 
 - The misses that the ECO sessions had found and would have repaired stand
   in the released database: hold at FF by 8.1 ps on 35 `func` endpoints
@@ -47,6 +48,9 @@ own scripts. What it showed:
 - The project's per-lane report now meets the specification's 35 ps on
   every lane: 34.9 ps at SS and 20.6 ps at FF, against 35.9 and 20.8 ps in
   run 9, from the lane gate input swap of commit 723d0f0.
+- `record` failed on two figures that runs/signoff.csv does not match: the
+  wire length, which it lacks, and 970 excepted endpoints against 962
+  recorded. The record was not rewritten from this run.
 - Every other check of sign-off and every one of the project's own scripts
   passed (the list is in runs/run10.rst).
 
@@ -73,7 +77,7 @@ are estimates.
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | one pin at 0.336 ns against 0.32 ns at SS; the rest passes | `signoff`, electrical |
 | Static IR drop | 3% on each rail | 2.64% VDD, 2.80% VSS | `signoff`, ir |
 | Global-route overflow, router violations | none | 0 and 0 (the router's database) | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | passes; the figures of run 9 were 61,722, buffers and ties aside (88,714 placed cells, 66,861 synthesized), and run 10's were not read | `signoff`, size |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (89,972 placed cells, 66,861 synthesized) | `signoff`, size |
 | Routed utilization | | 65.1% (22,436 um2 of cells and macros, flow's final report) | `signoff`, placement |
 | SLVT share of cells | at most 32% | 8.1% | `scripts/vt_mix.py` |
 | Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes (945 s) | `scripts/scan_shift_sim.py` on the final netlist |
@@ -82,11 +86,11 @@ are estimates.
 | `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
 | `probe_lost_slots` | 0 | 0 | same |
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
-| Coverage, lines and branches | 90% | passes (run 9: 99.3% and 97.8%; run 10's figures not read) | `signoff`, coverage |
+| Coverage, lines and branches | 90% | 99.3% and 97.8% | `signoff`, coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 14 of 20 | `signoff`, mutants |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | `signoff`, gatesim |
-| Final netlist against the RTL | proved | not ended when this table was written (run 9: 7 of 7 items) | `signoff`, rtl |
-| Equivalence, routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations; power passes (run 9: 56.2 mW at TT on the workload run, 29.0 mW in the macros; run 10's figure not read) | `signoff` |
+| Final netlist against the RTL | proved | 7 of 7 items | `signoff`, rtl |
+| Equivalence, routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations, 56.3 mW at TT on the workload run (29.0 mW in the macros) | `signoff` |
 
 ## Running
 
