@@ -19,7 +19,7 @@ RTL = $(wildcard rtl/*.sv)
 SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all synth floorplan place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
+.PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
 	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
@@ -54,6 +54,15 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl fl
 
 # placement, global then detailed, each step's database kept in $(RESULTS)
 place: $(RESULTS)/3_place.odb
+
+# global placement with scan stitched, legalized without the placement stage's resizing, where CI stops
+global-place: $(RESULTS)/3_3_place_legal.odb
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_3_place_legal.odb: $(RESULTS)/3_3_place_gp.odb flow/ci_legalize.tcl
+	$(ORFS) run RUN_SCRIPT=flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_3_place_legal
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
 	$(ORFS) do-place
@@ -149,15 +158,17 @@ views: final
 	@ls -l $(VIEWS)
 
 # checks on the placed design, which never start a flow run
+PLACED ?= $(RESULTS)/3_place.odb
+
 early:
-	signoff run signoff/rvc.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/rvc.toml --early $(PLACED)
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED) --config flow/config.mk
 
 # The check must fail on a bad settings file and on a missing database.
 check-floorplan-cases:
-	! $(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --config tests/cases/floorplan_bad.mk
+	! $(PYTHON) scripts/check_floorplan.py --odb $(PLACED) --config tests/cases/floorplan_bad.mk
 	! $(PYTHON) scripts/check_floorplan.py --odb $(RESULTS)/missing.odb --config flow/config.mk
 
 # own checks on the final database, one corner a session

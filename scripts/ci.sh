@@ -31,27 +31,32 @@ verdict() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$out.log" && ! grep -q "^FAIL" "$out.log"
 }
 
-# Simulation, proof and bench steps.
+# Simulation, proof and bench steps. The pytest suite, whose bench build takes about four minutes on two
+# cores, runs beside the sign-off bench step, with its output shown after it.
 checks() {
-  step pytest python3 -m pytest -q -rxX tests
+  mkdir -p build/ci_logs
+  step pytest python3 -m pytest -q -rxX tests > build/ci_logs/pytest.log 2>&1 &
+  local pytest_job=$!
   step bench verdict build/signoff-ci-bench --only lock,design,bench,coverage,mutants -j 8
+  wait "$pytest_job"
+  cat build/ci_logs/pytest.log
   step reset-sim scripts/reset_xsim.sh
   step reset-sim-cases bash -c '! scripts/reset_xsim.sh --skip rst_cfg_n --work build/scan/reset_skip'
   step tx-edge-proof make tx-edge-proof
 }
 
-# Flow to placement, then the checks on the placed design side by side, each with its output in a log of its own
-# shown in order.
+# Flow to global placement and legalization, then the checks on the placed design side by side, each with its
+# output in a log of its own shown in order.
 flow() {
-  step place make place NUM_CORES=6
-  local placed=build/flow/results/asap7/rvc/base/3_place.odb
+  step place make global-place NUM_CORES=6
+  local placed=build/flow/results/asap7/rvc/base/3_3_place_legal.odb
   mkdir -p build/ci_logs
   step supply env ODB=$placed openroad -no_init -exit -no_splash scripts/check_supply.tcl > build/ci_logs/supply.log 2>&1 &
   step supply-cases bash -c "! env ODB=$placed EDIT=tests/cases/supply_cut.tcl openroad -no_init -exit -no_splash scripts/check_supply.tcl" \
     > build/ci_logs/supply-cases.log 2>&1 &
   step early verdict build/signoff-ci-early --early $placed > build/ci_logs/early.log 2>&1 &
-  step floorplan make check-floorplan > build/ci_logs/floorplan.log 2>&1 &
-  step floorplan-cases make check-floorplan-cases > build/ci_logs/floorplan-cases.log 2>&1 &
+  step floorplan make check-floorplan PLACED=$placed > build/ci_logs/floorplan.log 2>&1 &
+  step floorplan-cases make check-floorplan-cases PLACED=$placed > build/ci_logs/floorplan-cases.log 2>&1 &
   wait
   cat build/ci_logs/supply.log build/ci_logs/supply-cases.log build/ci_logs/early.log build/ci_logs/floorplan.log \
     build/ci_logs/floorplan-cases.log

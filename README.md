@@ -101,7 +101,7 @@ the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through placement, the supply check, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean |
 | `make final` | filler, final report and GDS |
@@ -121,10 +121,14 @@ goes on to the final stage (runs/eco_attempts.rst). Run 10, on a newly set-up
 machine, took 2 hours 43 minutes to the end of detailed routing (28 minutes
 to placement, 26 for the clock tree, 20 of global routing and 1 hour 35
 minutes of detailed routing); its ECO's routing was stopped after about 1
-hour 35 minutes. `make ci` took 21 minutes in the last CI run on commit
-bfc3018, most of it the flow through placement; the whole pytest suite, which
-CI now runs, adds a bench build of about four minutes beside the flow, and
-CI has not yet run with it.
+hour 35 minutes. CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
+placement stage and the pytest suite after the bench step. It now stops the
+flow at global placement (`make global-place`), legalizes that in about half
+a minute, and runs the pytest suite beside the bench step. On this machine,
+with three cores, `make global-place` took 14 minutes from synthesis and
+the four placed-design checks other than `signoff --early` 3 minutes one
+after another; the bench step at `-j 3` took 16 minutes and the pytest suite
+4 minutes.
 
 ## Layout of the repository
 
