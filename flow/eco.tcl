@@ -91,11 +91,23 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  }
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
+}
+
+# legalize with two free sites beside each new cell
+# Run 11's ECO route ended its 24 iterations with 15 violations, 12 of them around five hold buffers that
+# legalization had put between routed neighbours with no free site, where the router could not reach their
+# pins past the kept wires.
+foreach inst $added {
+  dpl::set_padding_inst $inst 2 2
 }
 detailed_placement
 check_placement -verbose
@@ -122,12 +134,57 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# take the wires off the small signal nets of the cells beside each new cell
+# Those nets keep the route stage's guides, so that the router can move them too around the new cell's pins.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach_x [$block micronsToDbu 0.25]
+set buckets [dict create]
+set bucket_size [$block micronsToDbu 5.0]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]
+  dict lappend buckets $key $inst
+}
+set neighbours 0
+foreach inst $added {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
+  for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+      if {![dict exists $buckets $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $buckets $bx,$by] {
+        set near [$other getBBox]
+        if {[$near xMax] <= $x0 || [$near xMin] >= $x1 || [$near yMax] <= $y0 || [$near yMin] >= $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+              || [llength [$net getITerms]] + [llength [$net getBTerms]] > 8 || ![llength [$net getGuides]]} {
+            continue
+          }
+          odb::dbWire_destroy [$net getWire]
+          incr neighbours
+        }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco.tcl: $tag, $changed cells new, resized or moved, wires taken off $touched nets"
+puts "eco.tcl: $tag, $changed cells new, resized or moved, wires taken off $touched nets and $neighbours nets beside [llength $added] new cells"
 report_worst_slack -max
 report_worst_slack -min
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
