@@ -11,12 +11,13 @@ every port and register is specified in the Paignton-RVC interface
 document, and this note covers what you need to place, clock, reset and
 supply the block.
 
-The block is not signed off. Every figure below is of run 9 (the whole flow
-from a clean checkout of commit 6194adf, runs/run9.rst), unless another run
-is named. Run 10 (commit 535093e, runs/run10.rst), which differs from run 9
-in the TX lane gate only, is named where its figures are given. Figures
-that rest on the kit's typical-only SRAM views (power, IR drop and any path
-through an SRAM) are estimates.
+The block is not signed off. Release 1.0 is the design and flow of commit
+4acb713, as run 11 built them (runs/run11.rst). Every figure below is of run
+9 (the whole flow from a clean checkout of commit 6194adf, runs/run9.rst),
+unless another run is named. Runs 10 and 11 differ from run 9 in the TX
+lane gate and the timing ECO, and are named where their figures are given.
+Figures that rest on the kit's typical-only SRAM views (power, IR drop and
+any path through an SRAM) are estimates.
 
 Ports by edge
 -------------
@@ -250,13 +251,13 @@ Forwarded-clock link at the pins
 Each TX group launches its lanes and its clock from flops on two leaves of
 one group driver, so the lanes switch with their clock edge.
 ``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
-its clock at the pins on both edges, at SS and FF with 5% OCV. In run 10,
-with the lane gate inputs swapped, every lane meets 35 ps: the worst is
+its clock at the pins on both edges, at SS and FF with 5% OCV. In runs 10
+and 11, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
 34.9 ps at SS (``tx0_data[7]``, on the falling edge's early side) and
 20.6 ps at FF. Run 9, before the swap, gave 35.9 ps at SS, with 6 of 68
 lanes over by at most 0.9 ps.
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses in run 10 by 28.0 ps at SS and 13.4
+uncertainty of ``tx_fclk*``, misses in run 11 by 28.0 ps at SS and 13.4
 ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
@@ -407,11 +408,11 @@ Not checked
 
 * Sign-off's TX lane window stands in ``signoff/pending``. The per-lane
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9 and met it on
-  every lane in run 10, by 0.1 ps on the worst.
-* Run 10's routed ECO was stopped before it ended, so its database misses
-  hold at FF by up to 8.1 ps on 53 register endpoints, setup at SS by
-  2.7 ps on 2, and the slew limit on one pin (runs/run10.rst). Run 9's
-  database, with its ECO, met them.
+  every lane in runs 10 and 11, by 0.1 ps on the worst.
+* Run 11's database misses setup at SS by 2.0 ps on 2 register endpoints
+  and hold at FF by 1.9 ps on 1 (runs/run11.rst). Its routed ECO, timing
+  on the route stage's parasitics, saw them as met, and no further ECO
+  round was run.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

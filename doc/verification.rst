@@ -208,7 +208,8 @@ below come from::
 
 on commit 535093e, before ``busy_bank`` was added, and on commit 3b45357,
 which adds it. The RTL is the same in both and was last changed in commit
-723d0f0.
+723d0f0. Run 11's full sign-off, at commit 4acb713 with the same RTL and
+bench, gave the figures of 3b45357.
 
 .. list-table::
    :header-rows: 1

@@ -347,3 +347,43 @@ minutes, so the stage ended clean for the first time. The session now stops
 after 24 iterations and rejects an ECO that leaves any violation, keeping
 the route stage's database, so a route like those of runs 6 and 7 can no
 longer reach the final stage (runs/run9.rst).
+
+The ECO on run 10's router database (run 11)
+---------------------------------------------
+
+Run 10's repair sessions changed 96 cells (45 hold buffers in ``func`` at
+FF, 34 in ``shift`` at FF, 11 slew cells in ``shift`` at SS and 6 cells
+for setup in ``func`` at SS), and the routing session took 1,062 nets (876
+of them named by the access-point check). Run 10 stopped it by hand in its
+tenth iteration. Run 11 let the same stage run again on the same database,
+at 12 threads, to its 24 iterations, in 1 hour 34 minutes:
+
+.. code-block:: text
+
+   9763 901 352 66 30 28 28 13 8 4 4 4 4 4 15 15 15 15 15 15 15
+
+The first nine counts equal run 10's, so the route repeats exactly at a
+fixed thread count. The count held at 4 from the tenth iteration and rose
+to 15 in the 17th, the first of the router's late rip-up iterations, and
+the ECO was rejected. The router's report of the last iteration
+(``5_2_eco_route_drc.rpt``) holds 12 end-of-line keep-outs, 2 shorts and 1
+spacing violation on M2 to M4. Twelve of them lie in one patch from (46,
+210) to (51, 215) um, and the database of the last repair session has five
+of the new hold buffers there (``hold26891``, ``hold26897``, ``hold26906``,
+``hold26910``, ``hold26914``), each placed by legalization between routed
+neighbours with no free site. The other three lie at one pin of
+``u_lookup.g_bank[3].u_bank.u_ram`` (``rdata[108]``).
+
+The repair sessions now give each new cell two free sites on either side
+when they legalize it, and take the wires off the signal nets of up to 8
+pins of every cell within 0.25 um and one row of a new cell. Those nets keep
+the route stage's guides, so the router can move them around the new pins
+(commit 4acb713). On the same database the sessions then took the wires off
+73, 274, 70 and 10 such nets, and the routing session took 1,489 nets.
+It went 10,179, 899, 352, 62, 30, 30, 11, 6, 3, 3 and then 1 for six
+iterations, reached 0 in the 17th and ended clean after 18 iterations in
+1 hour 34 minutes at 12 threads, so the ECO was accepted. Sign-off on the
+result still found setup at SS short by 2.0 ps on 2 ``func`` endpoints and
+hold at FF short by 1.9 ps on 1 (runs/run11.rst), which the sessions, timing
+on the parasitics of the route stage's wires, had seen as met by 0.4 and
+3.3 ps.

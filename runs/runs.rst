@@ -109,3 +109,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations (the router's database)
      - 22,436 (65% utilization)
      - run10.rst
+   * - 11 (run 10's build continued by ``make signoff`` at 4acb713: the timing ECO and later stages)
+     - GDS, the routed ECO accepted on its second try, full sign-off and the project's own scripts
+     - at SS in sign-off -2.0 on 2 registers and -28.0 on the TX lanes
+     - -1,587 in sign-off at SS, TX lanes
+     - -1.9 in func (FF, 1 register), -7.9 on the TX lanes' early side (SS), met in shift, sign-off
+     - 0
+     - 0 router violations, after the ECO as well
+     - 22,443 (65% utilization)
+     - run11.rst

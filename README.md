@@ -8,9 +8,9 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run10_routed.png)
+![Routed rvc](runs/run11_routed.png)
 
-The picture is the final database of run 10 (commit 535093e, die 155.683 x
+The picture is the final database of run 11 (commit 4acb713, die 155.683 x
 231.525 um), drawn by `flow/image.py` (`make image`) without the power grid:
 the macros by name, the standard cells coloured by their top-level unit
 (synthesized cells take the unit of their neighbours, and buffers that
@@ -19,75 +19,74 @@ at least 600 registers in black, and the pin groups on each edge.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-outline is fixed (doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
+Release 1.0 is the design and flow of commit 4acb713, as run 11 built them
+(runs/run11.rst). Commits after it change only the documents and
+runs/signoff.csv. The block is **not signed off**. The outline is fixed
+(doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
 
-Run 10 (runs/run10.rst) was to be the release run: `make signoff
-NUM_CORES=12` from a clean checkout of commit 535093e with an empty build
-folder. Its routed timing ECO had not routed clean after nine iterations
-and 1 hour 35 minutes (28, 13, then 8 violations), and the routing process
-was stopped by hand. The step that the flow takes on a rejected ECO was then
-done by hand, so the router's database, without the ECO's 96 cells, went
-through the final stage to `signoff run signoff/rvc.toml` and the project's
-own scripts. It printed `SIGNOFF FAIL rvc (not signed off): 25 passed;
-failed: electrical, record; open: slack`. What it showed:
+Run 11 is run 10's build folder (runs/run10.rst), whose stages from
+synthesis to detailed routing ran in one `make signoff NUM_CORES=12` from a
+clean clone of commit 535093e. `make signoff NUM_CORES=12` then went on in
+that clone at commit 4acb713, and ran the timing ECO, the final stage,
+`signoff run signoff/rvc.toml` and the project's own scripts. No commit
+since 535093e changes a file that the earlier stages read. The ECO's
+routing, which run 10 had stopped, ended clean on its second try, after the
+repair sessions began to leave free sites beside each new cell
+(runs/eco_attempts.rst). Sign-off printed `SIGNOFF FAIL rvc (not signed
+off): 26 passed; failed: record; open: slack`:
 
-- The misses that the ECO sessions had found and would have repaired stand
-  in the released database: hold at FF by 8.1 ps on 35 `func` endpoints
-  (`probe_addr` into `u_probe.look_addr`) and by 6.9 ps on 18 `shift`
-  endpoints (RX FIFO into the RX link's scan inputs), setup at SS by 2.7 ps
-  on 2 `func` endpoints, and one pin 16 ps over the 0.32 ns slew limit at SS.
-  Run 9's ECO, on a database that needed less, routed clean in 7 iterations.
-  The `slack` check lists the register misses as open, because the pending
-  row names the whole check, and the row does not cover them: they are
-  misses of this run.
-- Sign-off's TX lane window misses as in run 9: late by 28.0 ps at SS, 18.5
-  at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
+- Sign-off's TX lane window misses as in runs 9 and 10: late by 28.0 ps at
+  SS, 18.5 at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
   `signoff/pending`, with five attempts recorded
   (runs/tx_lanes_attempts.rst).
-- The project's per-lane report now meets the specification's 35 ps on
-  every lane: 34.9 ps at SS and 20.6 ps at FF, against 35.9 and 20.8 ps in
-  run 9, from the lane gate input swap of commit 723d0f0.
-- `record` failed on two figures that runs/signoff.csv does not match: the
-  wire length, which it lacks, and 970 excepted endpoints against 962
-  recorded. The record was not rewritten from this run.
-- Every other check of sign-off and every one of the project's own scripts
-  passed (the list is in runs/run10.rst).
+- Three register endpoints miss, which the pending row does not cover:
+  setup at SS by 2.0 ps on 2 `func` endpoints (`u_probe.look_addr` into
+  `u_evict.head_matched`) and hold at FF by 1.9 ps on 1 (`probe_addr[8]`).
+  The ECO, timing on the route stage's parasitics, saw them as met. They
+  are misses of this run.
+- `record` failed on the wire length, which runs/signoff.csv lacked, and
+  on 970 excepted endpoints against 962 recorded. `signoff run --record
+  --only routing,exceptions` on run 11's database has since written both,
+  and the whole sign-off has not run again with them.
+- The project's per-lane report meets the specification's 35 ps on every
+  lane: 34.9 ps at SS and 20.6 ps at FF.
+- Every other check of sign-off, the electrical check among them, and every
+  one of the project's own scripts passed.
 
-Release 1.0 needs a run whose routed ECO is allowed to finish. Commits after
-535093e change only the testbench, the tests and the documents.
+`make views` wrote the hand-off views from run 11's database
+(doc/integration.rst). `signoff run --release` was not run, because the
+block is not signed off.
 
 ## Targets and results
 
-Figures are of run 10, from `signoff run signoff/rvc.toml` inside its `make
-signoff` unless another tool is named, at commit 535093e, on the router's
-database without the routed ECO (see Status). Power, IR drop and
-any path through an SRAM rest on the kit's typical-only SRAM views, so they
-are estimates.
+Figures are of run 11, from `signoff run signoff/rvc.toml` inside its `make
+signoff` unless another tool is named, at commit 4acb713. Power, IR drop
+and any path through an SRAM rest on the kit's typical-only SRAM views, so
+they are estimates.
 
 | Target | Limit | Result | Tool |
 |---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | 2 `func` registers miss by 2.7 ps at SS; met at TT and FF and in `shift` | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | `func`: 35 endpoints miss by up to 8.1 ps at FF, 4 by 4.0 ps at TT; `shift`: 18 by 6.9 ps at FF, 1 by 0.2 ps at TT; met at SS | `signoff`, slack |
+| Setup, `func` and `shift`, registers and ports | no negative slack | 2 `func` registers miss by 2.0 ps at SS; met at TT and FF and in `shift` | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | `func`: 1 endpoint misses by 1.9 ps at FF; met at SS and TT and in `shift` (+3.1 ps at FF) | `signoff`, slack |
 | TX lane window at the pins | the locked uncertainty's 32 ps window | -28.0 ps late and -7.9 ps early at SS, -13.4 ps late at FF (pending) | `signoff`, slack |
 | TX lane skew, each lane | 35 ps at SS and FF | 34.9 ps at SS, 20.6 ps at FF, no lane over | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 322.1 and 54.1 ps at SS, 221.4 and 47.1 ps at FF | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 256.6 ps at SS, 151.7 ps at FF | same |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 322.2 and 54.1 ps at SS, 221.5 and 47.0 ps at FF | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 256.7 ps at SS, 151.7 ps at FF | same |
 | Clock-pin slew, port register arrivals | 60 ps at TT, 30 ps from the mean | passes | `signoff`, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | one pin at 0.336 ns against 0.32 ns at SS; the rest passes | `signoff`, electrical |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | passes | `signoff`, electrical |
 | Static IR drop | 3% on each rail | 2.64% VDD, 2.80% VSS | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0 (the router's database) | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (89,972 placed cells, 66,861 synthesized) | `signoff`, size |
-| Routed utilization | | 65.1% (22,436 um2 of cells and macros, flow's final report) | `signoff`, placement |
+| Global-route overflow, router violations | none | 0 and 0, after the ECO as well | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (90,067 placed cells, 66,861 synthesized) | `signoff`, size |
+| Routed utilization | | 65.1% (22,443 um2 of cells and macros, flow's final report) | `signoff`, placement |
 | SLVT share of cells | at most 32% | 8.1% | `scripts/vt_mix.py` |
-| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes (945 s) | `scripts/scan_shift_sim.py` on the final netlist |
+| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes (674 s) | `scripts/scan_shift_sim.py` on the final netlist |
 | No control output unknown after reset | passes | passes, 1,180 samples of 17 outputs | `scripts/reset_xsim.sh` |
 | TX lane exceptions | proved | proved on the RTL of commit 723d0f0 | `make tx-edge-proof` |
 | `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
 | `probe_lost_slots` | 0 | 0 | same |
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | same |
 | Coverage, lines and branches | 90% | 99.3% and 97.8% | `signoff`, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 14 of 20 | `signoff`, mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20 (25 of 30 by design.json's runs alone, which a release counts) | `signoff`, mutants |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | `signoff`, gatesim |
 | Final netlist against the RTL | proved | 7 of 7 items | `signoff`, rtl |
 | Equivalence, routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations, 56.3 mW at TT on the workload run (29.0 mW in the macros) | `signoff` |
@@ -121,7 +120,10 @@ goes on to the final stage (runs/eco_attempts.rst). Run 10, on a newly set-up
 machine, took 2 hours 43 minutes to the end of detailed routing (28 minutes
 to placement, 26 for the clock tree, 20 of global routing and 1 hour 35
 minutes of detailed routing); its ECO's routing was stopped after about 1
-hour 35 minutes. CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
+hour 35 minutes. Run 11, which went on from run 10's router database, took
+10 minutes for the ECO's repair sessions, 1 hour 34 minutes for its
+routing, 12 for the final stage and GDS, and 39 for sign-off with the
+project's own scripts beside it. CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
 placement stage and the pytest suite after the bench step. It now stops the
 flow at global placement (`make global-place`), legalizes that in about half
 a minute, and runs the pytest suite beside the bench step. On this machine,
