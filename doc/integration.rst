@@ -349,6 +349,8 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
+For release 1.0, ``make views NUM_CORES=2`` wrote them from run 11's
+database in about 6 minutes. None of them is committed.
 
 .. list-table::
    :header-rows: 1

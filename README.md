@@ -126,11 +126,11 @@ routing, 12 for the final stage and GDS, and 39 for sign-off with the
 project's own scripts beside it. CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
 placement stage and the pytest suite after the bench step. It now stops the
 flow at global placement (`make global-place`), legalizes that in about half
-a minute, and runs the pytest suite beside the bench step. On this machine,
-with three cores, `make global-place` took 14 minutes from synthesis and
-the four placed-design checks other than `signoff --early` 3 minutes one
-after another; the bench step at `-j 3` took 16 minutes and the pytest suite
-4 minutes.
+a minute, and runs the pytest suite beside the bench step. `make ci` in a
+clean clone of commit 1f6ecb6 on this machine passed 11 of 11 steps in 840 s
+(14 minutes): 702 s to the legalized placement, then 138 s for `signoff
+--early`, and beside them 437 s for the bench step and 243 s for the pytest
+suite.
 
 ## Layout of the repository
 
