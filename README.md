@@ -20,8 +20,8 @@ at least 600 registers in black, and the pin groups on each edge.
 ## Status
 
 Release 1.0 is the design and flow of commit 4acb713, as run 11 built them
-(runs/run11.rst). Commits after it change only the documents and
-runs/signoff.csv. The block is **not signed off**. The outline is fixed
+(runs/run11.rst). Commits after it change only the documents, the
+pending row and runs/signoff.csv. The block is **not signed off**. The outline is fixed
 (doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
 
 Run 11 is run 10's build folder (runs/run10.rst), whose stages from
