@@ -117,12 +117,38 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/e
 	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO by Vt swaps on the routed and filled database, one mode at one corner a session: hold at FF,
+# setup at SS, and each again after the other's swaps (flow/eco_vt.tcl). A swap keeps the cell's footprint and
+# pins, so the step needs no routing and times on the extraction of the routed ECO. Its result replaces
+# 5_route.odb, which the final stage reads; 5_3_fillcell.odb stays as the routed ECO left it, so the step
+# starts from there when it runs again. From here on the flow loads RVT cells too, which hold repair may take.
+VT_LIBS = ASAP7_USE_VT='LVT SLVT RVT'
+VT_MARGINS = VT_SETUP_MARGIN=2 VT_HOLD_MARGIN=2
+VT_STEPS = func:BC shift:BC func:WC func:BC shift:BC func:WC
+
+$(RESULTS)/5_4_route_vt.odb: $(RESULTS)/5_route.odb flow/eco_vt.tcl flow/eco_extract.tcl flow/shift_pins.tcl \
+		$(SDC) constraints/rvc_shift.sdc
+	ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_vt_input.spef \
+		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_vt_extract
+	rm -f $(RESULTS)/5_4_vt_swaps.txt
+	input=5_3_fillcell.odb; n=0; \
+	for step in $(VT_STEPS); do \
+		n=$$((n + 1)); mode=$${step%:*}; corner=$${step#*:}; output=5_4_vt_$${n}_$${mode}_$$corner.odb; \
+		VT_MODE=$$mode VT_INPUT=$$input VT_OUTPUT=$$output VT_SPEF=5_4_vt_input.spef \
+			$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_vt_$${n}_$${mode}_$$corner \
+			CORNERS=$$corner $(VT_MARGINS) || exit 1; \
+		input=$$output; \
+	done; \
+	cp $(RESULTS)/$$input $(RESULTS)/5_4_route_vt.odb
+	cp $(RESULTS)/5_4_route_vt.odb $(RESULTS)/5_route.odb
+	touch $(RESULTS)/5_4_route_vt.odb
+
 # final database, report and GDS
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
-	$(ORFS) SKIP_REPORT_METRICS=0 do-finish
-	$(ORFS) do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_4_route_vt.odb flow/final_report.tcl
+	$(ORFS) $(VT_LIBS) SKIP_REPORT_METRICS=0 do-finish
+	$(ORFS) $(VT_LIBS) do-gds
 
 # hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both modes
 # The Liberty views are written from the functional SDC without its driving cells, one corner a session.
@@ -130,10 +156,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl
 VIEWS = build/views
 
 views: final
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_WC CORNERS=WC RVC_VIEW=timing
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_BC CORNERS=BC RVC_VIEW=timing
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_func CORNERS=WC RVC_VIEW=func
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_shift CORNERS=WC RVC_VIEW=shift
+	$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_WC CORNERS=WC RVC_VIEW=timing
+	$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_BC CORNERS=BC RVC_VIEW=timing
+	$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_func CORNERS=WC RVC_VIEW=func
+	$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_shift CORNERS=WC RVC_VIEW=shift
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/rvc.gds
