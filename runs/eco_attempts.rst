@@ -387,3 +387,55 @@ result still found setup at SS short by 2.0 ps on 2 ``func`` endpoints and
 hold at FF short by 1.9 ps on 1 (runs/run11.rst), which the sessions, timing
 on the parasitics of the route stage's wires, had seen as met by 0.4 and
 3.3 ps.
+
+Vt swaps after the routed ECO (run 13)
+--------------------------------------
+
+The flow's own extraction of run 11's final database (``6_final.spef``)
+gave the same two register misses as sign-off: setup -1.96 ps at SS to
+``u_evict.head_matched`` and hold -1.52 ps at FF from ``probe_addr[8]``
+(sign-off -1.86 ps). The gap is therefore not between two extractions. The
+repair sessions time on the router's parasitics from before the ECO's own
+routing, and the hold path runs through ``hold26838``, a buffer that the
+same ECO added, whose wires the sessions could only estimate.
+
+A second routed round would take pin access and the router's first
+iterations again, about 40 minutes. A swap between the Vt flavours of a
+cell keeps its footprint and its pins, so it needs no routing, and the
+extraction read before the swaps still holds after them. Commit a3e6a7e
+adds that step after the routed ECO and filler cells
+(``flow/eco_vt.tcl``): one session a mode and corner, setup at SS moving
+cells of a failing path to a faster flavour and hold at FF to a slower one,
+each swap kept only if the endpoint gains, margins of 2 ps, and no cell
+moved back the way an earlier session moved it. The TX lane cells, the
+clock network and the macros are left alone. RVT cells, which the earlier
+stages do not use, are loaded from this step on.
+
+On run 11's database (run 13) the six sessions took 9 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Swaps
+     - After
+   * - ``func`` at FF, hold
+     - -1.52 ps, 2 endpoints under 2 ps
+     - ``input681``, ``hold26838``, ``input675``: BUFx2 LVT to RVT
+     - +2.05 ps
+   * - ``shift`` at FF, hold
+     - +3.13 ps
+     - none
+     - +3.13 ps
+   * - ``func`` at SS, setup
+     - -1.96 ps, 8 endpoints under 2 ps, then 1 more
+     - ``u_evict.head_matched`` (SDFHx1) and 8 AO21x1 into ``u_tx.inst_buffer``: LVT to SLVT
+     - +2.31 ps
+   * - ``func`` at FF, ``shift`` at FF, ``func`` at SS again
+     - +2.05, +3.13, +2.31 ps
+     - none
+     - unchanged
+
+The flow's timing after the step is its own extraction's. Sign-off's
+figures for the same database are in runs/run13.rst.
