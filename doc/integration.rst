@@ -12,10 +12,12 @@ document, and this note covers what you need to place, clock, reset and
 supply the block.
 
 The block is not signed off. Release 1.0 is the design and flow of commit
-4acb713, as run 11 built them (runs/run11.rst). Every figure below is of run
-9 (the whole flow from a clean checkout of commit 6194adf, runs/run9.rst),
-unless another run is named. Runs 10 and 11 differ from run 9 in the TX
-lane gate and the timing ECO, and are named where their figures are given.
+2e65e3c, as run 12 built them (runs/run12.rst), and sign-off gives SIGNOFF
+OPEN: only the TX lane window, which stands in ``signoff/pending``, fails.
+Every figure below is of run 9 (the whole flow from a clean checkout of
+commit 6194adf, runs/run9.rst), unless another run is named. Runs 10 to 13
+differ from run 9 in the TX lane gate, the timing ECO and the Vt-swap step
+after it, and are named where their figures are given.
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
 any path through an SRAM) are estimates.
 
@@ -252,13 +254,13 @@ Each TX group launches its lanes and its clock from flops on two leaves of
 one group driver, so the lanes switch with their clock edge.
 ``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
 its clock at the pins on both edges, at SS and FF with 5% OCV. In runs 10
-and 11, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
+to 13, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
 34.9 ps at SS (``tx0_data[7]``, on the falling edge's early side) and
 20.6 ps at FF. Run 9, before the swap, gave 35.9 ps at SS, with 6 of 68
 lanes over by at most 0.9 ps.
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses in run 11 by 28.0 ps at SS and 13.4
-ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
+uncertainty of ``tx_fclk*``, misses in runs 11 to 13 by 28.0 ps at SS and
+13.4 ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
 Every TX lane and clock pin is driven by an SLVT ``BUFx6f`` pin buffer
@@ -349,8 +351,10 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For release 1.0, ``make views NUM_CORES=2`` wrote them from run 11's
-database in about 6 minutes. None of them is committed.
+For release 1.0, ``make views NUM_CORES=2`` wrote them from run 12's
+database in about 6 minutes. None of them is committed. The netlist holds
+RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
+SLVT cells, so a flow that reads it needs the kit's views of all three.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +414,12 @@ Not checked
 
 * Sign-off's TX lane window stands in ``signoff/pending``. The per-lane
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9 and met it on
-  every lane in runs 10 and 11, by 0.1 ps on the worst.
-* Run 11's database misses setup at SS by 2.0 ps on 2 register endpoints
-  and hold at FF by 1.9 ps on 1 (runs/run11.rst). Its routed ECO, timing
-  on the route stage's parasitics, saw them as met, and no further ECO
-  round was run.
+  every lane in runs 10 to 13, by 0.1 ps on the worst.
+* The register paths meet setup and hold with little to spare: +2.3 ps
+  at SS and +1.7 ps at FF in ``func`` in run 12. The Vt-swap step repairs
+  to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
+  hold slack than sign-off on the worst path of run 13. The chip level
+  should keep its own margin for the block's port paths.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

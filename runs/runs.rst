@@ -118,6 +118,15 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations, after the ECO as well
      - 22,443 (65% utilization)
      - run11.rst
+   * - 12 (``make signoff`` from a clean checkout of 17300ef to the routed ECO, then at 2e65e3c the Vt-swap step and later stages; the release run)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF OPEN
+     - at SS in sign-off +2.3 on registers and -28.0 on the TX lanes (pending)
+     - -1,587 in sign-off at SS, TX lanes
+     - +1.7 in func and +3.1 in shift (FF, registers), -7.9 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 22,443 (65% utilization)
+     - run12.rst
    * - 13 (run 11's build continued by ``make signoff NUM_CORES=4`` at a3e6a7e: the Vt-swap step and later stages)
      - GDS, full sign-off and the project's own scripts: SIGNOFF OPEN
      - at SS in sign-off +2.3 on registers and -28.0 on the TX lanes (pending)

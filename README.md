@@ -8,66 +8,67 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run11_routed.png)
+![Routed rvc](runs/run12_routed.png)
 
-The picture is the final database of run 11 (commit 4acb713, die 155.683 x
-231.525 um), drawn by `flow/image.py` (`make image`) without the power grid:
-the macros by name, the standard cells coloured by their top-level unit
-(synthesized cells take the unit of their neighbours, and buffers that
-repair and the tree builder added are grey), the `clk_core` nets that carry
-at least 600 registers in black, and the pin groups on each edge.
+The picture is the final database of run 12 (die 155.683 x 231.525 um),
+drawn by `flow/image.py` (`make image`) without the power grid: the macros
+by name, the standard cells coloured by their top-level unit (synthesized
+cells take the unit of their neighbours, and buffers that repair and the
+tree builder added are grey), the `clk_core` nets that carry at least 600
+registers in black, and the pin groups on each edge.
 
 ## Status
 
-Release 1.0 is the design and flow of commit 4acb713, as run 11 built them
-(runs/run11.rst). Commits after it change only the documents, the
-pending row and runs/signoff.csv. The block is **not signed off**. The outline is fixed
+Release 1.0 is the design and flow of commit 2e65e3c (those of a3e6a7e,
+which added the last flow step), as run 12 built them (runs/run12.rst).
+Commits after it change only the documents, the pending row's text and the
+run records. Sign-off printed `SIGNOFF OPEN rvc (not
+signed off): 27 passed; open: slack`: the block is **not signed off**, and
+the one item open is on the pending list. The outline is fixed
 (doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
 
-Run 11 is run 10's build folder (runs/run10.rst), whose stages from
-synthesis to detailed routing ran in one `make signoff NUM_CORES=12` from a
-clean clone of commit 535093e. `make signoff NUM_CORES=12` then went on in
-that clone at commit 4acb713, and ran the timing ECO, the final stage,
-`signoff run signoff/rvc.toml` and the project's own scripts. No commit
-since 535093e changes a file that the earlier stages read. The ECO's
-routing, which run 10 had stopped, ended clean on its second try, after the
-repair sessions began to leave free sites beside each new cell
-(runs/eco_attempts.rst). Sign-off printed `SIGNOFF FAIL rvc (not signed
-off): 26 passed; failed: record; open: slack`:
+Run 12 began as `make signoff NUM_CORES=12` in a clean clone of commit
+17300ef with an empty build folder, and ran synthesis, placement, the clock
+tree, routing and the timing ECO on the routed database. It was stopped as
+its final stage began. The clone was then brought to commit 2e65e3c, whose
+commit a3e6a7e adds a step of Vt swaps after the routed ECO
+(runs/eco_attempts.rst); no file that the earlier stages read changed, and
+`make signoff NUM_CORES=12` went on in it: the Vt-swap step, the final stage and GDS,
+`signoff run signoff/rvc.toml` and the project's own scripts. So every
+stage ran in one build folder from a clean checkout, in two `make`
+invocations. A single `make signoff` of commit 2e65e3c from an empty build
+folder has not been run; its stages before the Vt-swap step have the same
+inputs as run 12's, whose logs to detailed routing equal run 10's line for line but for run
+times.
 
-- Sign-off's TX lane window misses as in runs 9 and 10: late by 28.0 ps at
+- Sign-off's TX lane window misses, as in runs 9 to 13: late by 28.0 ps at
   SS, 18.5 at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
-  `signoff/pending`, with five attempts recorded
-  (runs/tx_lanes_attempts.rst).
-- Three register endpoints miss, which the pending row does not cover:
-  setup at SS by 2.0 ps on 2 `func` endpoints (`u_probe.look_addr` into
-  `u_evict.head_matched`) and hold at FF by 1.9 ps on 1 (`probe_addr[8]`).
-  The ECO, timing on the route stage's parasitics, saw them as met. They
-  are misses of this run.
-- `record` failed on the wire length, which runs/signoff.csv lacked, and
-  on 970 excepted endpoints against 962 recorded. `signoff run --record
-  --only routing,exceptions` on run 11's database has since written both,
-  and the whole sign-off has not run again with them.
+  `signoff/pending`, with five attempts at its cause recorded
+  (runs/tx_lanes_attempts.rst): the locked 30 ps setup uncertainty of
+  `tx_fclk*` leaves a 32 ps window, and the lanes span about 66 ps at SS.
+- Every register path meets setup and hold in both modes at SS, TT and FF
+  (worst: setup +2.3 ps at SS, hold +1.7 ps in `func` and +3.1 ps in
+  `shift` at FF).
 - The project's per-lane report meets the specification's 35 ps on every
   lane: 34.9 ps at SS and 20.6 ps at FF.
-- Every other check of sign-off, the electrical check among them, and every
-  one of the project's own scripts passed.
+- Every other check of sign-off, `record` among them, and every one of the
+  project's own scripts passed.
 
-`make views` wrote the hand-off views from run 11's database
+`make views` wrote the hand-off views from run 12's database
 (doc/integration.rst). `signoff run --release` was not run, because the
 block is not signed off.
 
 ## Targets and results
 
-Figures are of run 11, from `signoff run signoff/rvc.toml` inside its `make
-signoff` unless another tool is named, at commit 4acb713. Power, IR drop
+Figures are of run 12, from `signoff run signoff/rvc.toml` inside its `make
+signoff` unless another tool is named, at commit 2e65e3c. Power, IR drop
 and any path through an SRAM rest on the kit's typical-only SRAM views, so
 they are estimates.
 
 | Target | Limit | Result | Tool |
 |---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | 2 `func` registers miss by 2.0 ps at SS; met at TT and FF and in `shift` | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | `func`: 1 endpoint misses by 1.9 ps at FF; met at SS and TT and in `shift` (+3.1 ps at FF) | `signoff`, slack |
+| Setup, `func` and `shift`, registers and ports | no negative slack | met on every register path: +2.3 ps at SS in `func`; `shift` +964 ps at SS | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | met: +1.7 ps in `func` and +3.1 ps in `shift` at FF | `signoff`, slack |
 | TX lane window at the pins | the locked uncertainty's 32 ps window | -28.0 ps late and -7.9 ps early at SS, -13.4 ps late at FF (pending) | `signoff`, slack |
 | TX lane skew, each lane | 35 ps at SS and FF | 34.9 ps at SS, 20.6 ps at FF, no lane over | `scripts/tx_skew.tcl` |
 | `clk_core` insertion and skew | 350 ps and 80 ps | 322.2 and 54.1 ps at SS, 221.5 and 47.0 ps at FF | `scripts/clock_report.tcl` |
@@ -77,9 +78,9 @@ they are estimates.
 | Static IR drop | 3% on each rail | 2.64% VDD, 2.80% VSS | `signoff`, ir |
 | Global-route overflow, router violations | none | 0 and 0, after the ECO as well | flow, `signoff` routing |
 | Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (90,067 placed cells, 66,861 synthesized) | `signoff`, size |
-| Routed utilization | | 65.1% (22,443 um2 of cells and macros, flow's final report) | `signoff`, placement |
+| Routed utilization | | 65.1% (13,021 um2 of cells and 9,245 um2 of macros) | `signoff`, placement |
 | SLVT share of cells | at most 32% | 8.1% | `scripts/vt_mix.py` |
-| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes (674 s) | `scripts/scan_shift_sim.py` on the final netlist |
+| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes | `scripts/scan_shift_sim.py` on the final netlist |
 | No control output unknown after reset | passes | passes, 1,180 samples of 17 outputs | `scripts/reset_xsim.sh` |
 | TX lane exceptions | proved | proved on the RTL of commit 723d0f0 | `make tx-edge-proof` |
 | `install_cycles_per_line` | at most 5.0 | 5 | `signoff`, bench |
@@ -102,35 +103,32 @@ the project's sign-off tool. Nothing else is downloaded.
 |---|---|
 | `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
-| `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean |
-| `make final` | filler, final report and GDS |
+| `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean, and filler cells |
+| `make final` | the Vt-swap step on the routed database (no routing), the final report and GDS |
 | `make views` | after `make signoff`, the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF for SS and for FF and both SDC files |
 | `make signoff` | the flow to GDS, then `signoff run signoff/rvc.toml` and the project's own checks |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed. Run 9, one `make signoff
-NUM_CORES=12` from a clean checkout, took 4 hours 59 minutes: 21 minutes to
-placement, about 20 for the clock tree and the shift hold session, 24 of
-global routing, 1 hour 51 minutes of detailed routing, about 1 hour of
-timing ECO (its routing session 47 minutes), 14 minutes for the final stage
-and GDS, and 40 minutes of sign-off with the project's own scripts beside it.
-The ECO routes only when a repair session changed a cell, and an ECO whose
-routing leaves any violation is rejected, so that the router's database
-goes on to the final stage (runs/eco_attempts.rst). Run 10, on a newly set-up
-machine, took 2 hours 43 minutes to the end of detailed routing (28 minutes
-to placement, 26 for the clock tree, 20 of global routing and 1 hour 35
-minutes of detailed routing); its ECO's routing was stopped after about 1
-hour 35 minutes. Run 11, which went on from run 10's router database, took
-10 minutes for the ECO's repair sessions, 1 hour 34 minutes for its
-routing, 12 for the final stage and GDS, and 39 for sign-off with the
-project's own scripts beside it. CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
+`build/` holds every result and is never committed. Run 12, at 12 threads
+on this machine, took 2 hours 23 minutes from a clean checkout to the end
+of detailed routing (5 minutes of synthesis, 2 of floorplan, 11 to
+placement, 17 for the clock tree and the shift hold session, 20 of global
+routing and 1 hour 25 minutes of detailed routing), then 1 hour 38 minutes
+for the timing ECO (10 minutes of repair sessions and 1 hour 28 minutes of
+its routing), 9 minutes for the Vt-swap step, 11 for the final stage and
+GDS, and 40 for sign-off with the project's own scripts beside it: 5
+hours 1 minute in all. The ECO routes only when a repair session changed a
+cell, and an ECO whose routing leaves any violation is rejected, so that the
+router's database goes on (runs/eco_attempts.rst).
+
+CI took 1,610 s (27 minutes) on commit 51ee9c0, the flow through the whole
 placement stage and the pytest suite after the bench step. It now stops the
 flow at global placement (`make global-place`), legalizes that in about half
 a minute, and runs the pytest suite beside the bench step. `make ci` in a
 clean clone of commit 1f6ecb6 on this machine passed 11 of 11 steps in 840 s
 (14 minutes): 702 s to the legalized placement, then 138 s for `signoff
 --early`, and beside them 437 s for the bench step and 243 s for the pytest
-suite.
+suite. CI passed in 824 s on the landing of commit 17300ef.
 
 ## Layout of the repository
 
