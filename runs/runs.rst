@@ -136,3 +136,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations, 0 deck violations
      - 22,443 (65% utilization)
      - run13.rst
+   * - 14 (one ``make signoff NUM_CORES=12`` from a clean checkout of 7e18a26 with an empty build folder; the release run)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF OPEN
+     - at SS in sign-off -28.0 on the TX lanes (pending); registers met
+     - -1,587 in sign-off at SS, TX lanes
+     - -7.9 on the TX lanes' early side (SS), sign-off; registers met
+     - 0
+     - 0 router violations, 0 deck violations
+     - 22,443 (65% utilization)
+     - run14.rst

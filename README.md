@@ -19,27 +19,20 @@ registers in black, and the pin groups on each edge.
 
 ## Status
 
-Release 1.0 is the design and flow of commit 2e65e3c (those of a3e6a7e,
-which added the last flow step), as run 12 built them (runs/run12.rst).
-Commits after it change only the documents, the pending row's text and the
-run records. Sign-off printed `SIGNOFF OPEN rvc (not
-signed off): 27 passed; open: slack`: the block is **not signed off**, and
-the one item open is on the pending list. The outline is fixed
-(doc/plan.rst): die 155.683 x 231.525 um, 36,044.5 um2.
+Release 1.0 is the design and flow of commit 7e18a26, as run 14 built it
+(runs/run14.rst): one `make signoff NUM_CORES=12` in a clean clone of that
+commit with an empty build folder, 5 hours 4 minutes, exit status 0.
+Commits after it change only the run records and this file. Sign-off printed
+`SIGNOFF OPEN rvc (not signed off): 27 passed; open: slack`: the block is
+**not signed off**, and the one item open is on the pending list, whose
+text names run 12. The outline is fixed (doc/plan.rst): die 155.683 x
+231.525 um, 36,044.5 um2.
 
-Run 12 began as `make signoff NUM_CORES=12` in a clean clone of commit
-17300ef with an empty build folder, and ran synthesis, placement, the clock
-tree, routing and the timing ECO on the routed database. It was stopped as
-its final stage began. The clone was then brought to commit 2e65e3c, whose
-commit a3e6a7e adds a step of Vt swaps after the routed ECO
-(runs/eco_attempts.rst); no file that the earlier stages read changed, and
-`make signoff NUM_CORES=12` went on in it: the Vt-swap step, the final stage and GDS,
-`signoff run signoff/rvc.toml` and the project's own scripts. So every
-stage ran in one build folder from a clean checkout, in two `make`
-invocations. A single `make signoff` of commit 2e65e3c from an empty build
-folder has not been run; its stages before the Vt-swap step have the same
-inputs as run 12's, whose logs to detailed routing equal run 10's line for line but for run
-times.
+Run 14's logs to the ECO's repair sessions equal run 12's line for line but
+for run times, and its sign-off verdict and slack failures equal run 12's.
+The detailed figures below and in doc/integration.rst are run 12's (commit
+2e65e3c, the same design and flow, built in two `make` invocations in one
+clone; runs/run12.rst); they were not read again from run 14 one by one.
 
 - Sign-off's TX lane window misses, as in runs 9 to 13: late by 28.0 ps at
   SS, 18.5 at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
