@@ -77,7 +77,7 @@
       "+test=same_line",
       "+test=link_errors",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=bank_stride",
       "+test=reset_rx",
       "+test=full_tables",
       "+test=install_order",

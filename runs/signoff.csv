@@ -1,4 +1,8 @@
 name,figure,value
+rvc,bench_bank_stride_installs_0,120
+rvc,bench_bank_stride_installs_1,119
+rvc,bench_bank_stride_refused_probes_0,9
+rvc,bench_bank_stride_refused_probes_1,6
 rvc,bench_cancel_flit_latency,5
 rvc,bench_cycles,7219
 rvc,bench_install_cycles_per_line,5
