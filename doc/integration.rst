@@ -12,12 +12,10 @@ document, and this note covers what you need to place, clock, reset and
 supply the block.
 
 The block is not signed off. Release 1.0 is the design and flow of commit
-2e65e3c, as run 12 built them (runs/run12.rst), and sign-off gives SIGNOFF
-OPEN: only the TX lane window, which stands in ``signoff/pending``, fails.
-Every figure below is of run 9 (the whole flow from a clean checkout of
-commit 6194adf, runs/run9.rst), unless another run is named. Runs 10 to 13
-differ from run 9 in the TX lane gate, the timing ECO and the Vt-swap step
-after it, and are named where their figures are given.
+7e18a26, as runs 14 and 15 built them, each with one ``make signoff`` from
+a clean checkout (runs/run15.rst), and sign-off gives SIGNOFF OPEN: only
+the TX lane window, which stands in ``signoff/pending``, fails. Every
+figure below is of run 15, unless another run is named.
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
 any path through an SRAM) are estimates.
 
@@ -56,7 +54,8 @@ Ports by edge
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver. The LLC slice
 ports are timed with a 5 fF load and every other port with 10 fF.
 
-The pin positions below were read from run 9's final database. Positions
+The pin positions below were read from run 15's final database with
+OpenROAD. Positions
 are the pin centres along the edge, in um from the die's southwest corner
 (x for the north and south edges, y for the west edge).
 
@@ -103,10 +102,10 @@ are the pin centres along the edge, in um from the die's southwest corner
      - 35
      - 115.308 to 151.164
      - 1.008 to 1.056
-   * - South: ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, in pairs below their chains
+   * - South: ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, each below the first or last flop of its chain
      - M5
      - 8
-     - 6.732 to 83.196
+     - 5.868 to 82.764
      - none
    * - South: ``cfg_`` (AXI4-Lite, write then read channels)
      - M5
@@ -116,15 +115,18 @@ are the pin centres along the edge, in um from the die's southwest corner
    * - South: ``scan_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of chains 4 to 7
      - M5
      - 10
-     - 142.812 to 147.996
-     - 0.432
+     - 142.812 to 148.860
+     - 0.432, and 2.592 before ``scan_out[7]``
    * - South: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core``
      - M5
      - 4
      - 150.588 to 153.180
      - 0.432
 
-Each lane group's clock pin sits in the middle of its 34 lanes. The lanes of
+The scan stitching places the ``scan_in`` and ``scan_out`` pins of each
+chain below its first and last flop, so their positions follow the
+placement of a run; every other pin is placed by the floorplan. Each lane
+group's clock pin sits in the middle of its 34 lanes. The lanes of
 a group are edge-aligned (TX) or centre-aligned (RX) at the block pins, so
 the wiring from the pins to the PHY must keep the lanes of a group matched
 to their clock.
@@ -156,7 +158,7 @@ Clocks
      - 1.0 GHz
      - forwarded by the stacked die, asynchronous to ``clk_core`` and to each other
 
-.. list-table:: Clock insertion in run 9, from the pin, ps
+.. list-table:: Clock insertion in run 15, from the pin, ps
    :header-rows: 1
 
    * - Clock
@@ -168,28 +170,28 @@ Clocks
    * - ``clk_core``
      - ``clk_core``, south
      - 350, skew 80
-     - 313.6, skew 46.4
-     - 221.2, skew 46.2
-     - 283.2 and 189.0
+     - 322.2, skew 54.1
+     - 221.5, skew 47.0
+     - 286.7 and 192.8
    * - ``clk_cfg``
      - from ``clk_core``, through the divider
      - 420
-     - 252.7, skew 9.0
-     - 149.1, skew 9.4
-     - 243.8 and 142.8
+     - 256.7, skew 7.7
+     - 151.7, skew 8.1
+     - 247.8 and 145.4
    * - ``rx_fclk0``, ``rx_fclk1``
      - north, in their groups
      - none
-     - 152.0 and 159.0, skew 16.4 and 22.4
-     - 91.9 and 98.4, skew 10.2 and 17.4
-     - 135.9 and 83.6, 141.2 and 87.7
+     - 150.6 and 156.8, skew 14.9 and 18.5
+     - 90.8 and 95.7, skew 8.6 and 12.4
+     - 136.0 and 83.3, 138.6 and 85.1
 
-Insertion and skew come from ``scripts/clock_report.tcl`` on run 9's final
+Insertion and skew come from ``scripts/clock_report.tcl`` on run 15's final
 database, and the mean arrivals from sign-off's timing of it. The 350 ps cap on ``clk_core`` matches the
 neighbouring slices. Drive every slice's ``clk_core`` pin with the same
 arrival, and balance the chip tree against the insertion above at both
 corners, because the LLC ports between this block and its slice are timed
-from the mean arrival at the port registers (283.2 ps at SS). A difference
+from the mean arrival at the port registers (286.7 ps at SS). A difference
 in insertion between this block and its slice comes straight off the 400 ps
 budgets of those ports.
 
@@ -219,13 +221,13 @@ core reset keeps the register contents.
 Port budgets
 ------------
 
-.. list-table:: Budgets outside the block and run 9's figures
+.. list-table:: Budgets outside the block and run 15's figures
    :header-rows: 1
 
    * - Ports
      - Mode
      - Budget outside the block
-     - Run 9
+     - Run 15
    * - ``evict_``, ``probe_``, ``ret_``
      - ``func``
      - 400 ps input and output delay on ``clk_core``, from the mean arrival at the port registers
@@ -254,12 +256,12 @@ Each TX group launches its lanes and its clock from flops on two leaves of
 one group driver, so the lanes switch with their clock edge.
 ``scripts/tx_skew.tcl`` (``make tx-skew``) gives every lane's offset from
 its clock at the pins on both edges, at SS and FF with 5% OCV. In runs 10
-to 13, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
+to 15, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
 34.9 ps at SS (``tx0_data[7]``, on the falling edge's early side) and
 20.6 ps at FF. Run 9, before the swap, gave 35.9 ps at SS, with 6 of 68
 lanes over by at most 0.9 ps.
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses in runs 11 to 13 by 28.0 ps at SS and
+uncertainty of ``tx_fclk*``, misses in runs 11 to 15 by 28.0 ps at SS and
 13.4 ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
@@ -330,7 +332,7 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced and ordered by placement, of 1,771 or 1,772 flops each in run 9,
+balanced and ordered by placement, of 1,771 or 1,772 flops each in run 15,
 with lockup latches where a chain crosses between clock edges. For shift,
 hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk_core`` at 100 MHz.
 Every chain then runs on the ``clk_core`` pin, the RX clocks are not needed,
@@ -339,8 +341,8 @@ Change ``scan_in`` and the functional inputs from 1 ns after the clock edge.
 A chain load takes about 17.7 us. In functional use ``scan_mode`` and
 ``scan_en`` must be 0.
 
-``scripts/scan_shift_sim.py`` shifted every chain of run 9's final netlist
-with no bit wrong (876 s). The reset synchronizers and the RX FIFO write pointers
+``scripts/scan_shift_sim.py`` shifted every chain of run 15's final netlist
+with no bit wrong (422 s). The reset synchronizers and the RX FIFO write pointers
 are not on the chains. The block is timed in two modes, ``func`` and
 ``shift``, so capture at speed is not part of its sign-off.
 
@@ -351,8 +353,8 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For release 1.0, ``make views NUM_CORES=2`` wrote them from run 12's
-database in about 6 minutes. None of them is committed. The netlist holds
+For release 1.0, ``make views NUM_CORES=2`` wrote them from run 15's
+database in about 11 minutes, beside sign-off. None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.
 
@@ -395,15 +397,15 @@ designed for 2%, which leaves 1% for the levels above, and the block is
 signed off at the full 3% on its own. If your chip budget for the levels
 above is larger than 1%, agree the split before the grid is frozen.
 
-Sign-off's power analysis of run 9 used the activity of the testbench's
-sustained workload run (7,219 ns) in ``func`` at TT: 56.2 mW, of which
-29.0 mW in the macros, 8.1 mW in the clock network and 1.3 mW leakage (run 7:
-56.0 mW). This is an estimate, because the SRAM views are typical-only. Power
+Sign-off's power analysis of run 15 used the activity of the testbench's
+sustained workload run (7,219 ns) in ``func`` at TT: 56.3 mW, of which
+29.0 mW in the macros, 8.0 mW in the clock network and 1.3 mW leakage
+(run 9: 56.2 mW). This is an estimate, because the SRAM views are typical-only. Power
 in ``shift`` was not analysed.
 
 The IR analysis feeds each rail at 1.6 um points on the M9 straps, on a
 staggered grid with 40 um between columns and 80 um between the points of
-one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 9, with the M8 and M9 straps over the
+one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 15, with the M8 and M9 straps over the
 centre macros and along the north edge, it gave 2.64% on VDD and 2.80%
 (19.6 mV) on VSS against the 3% limit (run 5, without the straps: 3.53% and
 3.36%). The block therefore leaves the levels above about 0.2% of the 3%,
@@ -414,9 +416,9 @@ Not checked
 
 * Sign-off's TX lane window stands in ``signoff/pending``. The per-lane
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9 and met it on
-  every lane in runs 10 to 13, by 0.1 ps on the worst.
+  every lane in runs 10 to 15, by 0.1 ps on the worst.
 * The register paths meet setup and hold with little to spare: +2.3 ps
-  at SS and +1.7 ps at FF in ``func`` in run 12. The Vt-swap step repairs
+  at SS and +1.7 ps at FF in ``func`` in runs 12 to 15. The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.

@@ -424,6 +424,7 @@ lane, with the inputs swapped, was first timed as an in-place estimate on
 run 9's database (34.1 ps at SS, runs/tx_lanes_attempts.rst, attempt 5).
 Run 10 built it (commit 535093e, runs/run10.rst): 34.9 ps at SS with no lane
 over 35 ps, 20.6 ps at FF, and sign-off's window missed by 28.0 ps late and
-7.9 ps early at SS. Runs 11 to 13, the same layout with the timing ECO and
-the Vt-swap step (runs/run11.rst, run12.rst, run13.rst), gave the same lane
-figures; neither step changes a lane cell.
+7.9 ps early at SS. Runs 11 to 15, the same layout with the timing ECO and
+the Vt-swap step (runs/run11.rst to run15.rst; runs 14 and 15 are release
+1.0 from a clean checkout), gave the same lane figures; neither step
+changes a lane cell.

@@ -25,11 +25,16 @@ holds no more. You run them with::
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
 The sign-off command takes at most twelve runs of a bench, so the runs
-``lost_rx_half``, ``lost_tx_probe``, ``bank_stride`` and ``busy_bank`` are
+``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and ``busy_bank`` are
 listed as an extra bench of the same top in ``signoff/rvc.toml``. The
-coverage and mutant checks run them with the others, but the bench check
-does not. You run one of them alone from the ``.cmd`` file of any run, with
-its ``+test=NAME`` in place of the one there.
+coverage and mutant checks run them with the others, and every one of them
+must pass there with no mutant on, but the bench check and the gate-level
+simulation do not run them, and a release counts only the twelve runs of
+``design.json``. ``bank_stride`` took the place of ``reset_cfg`` in
+``design.json`` in commit 6d94d9d, because it catches a mutant of the
+first draw that no other run catches (see Coverage and mutants). You run
+one of them alone from the ``.cmd`` file of any run, with its
+``+test=NAME`` in place of the one there.
 
 ``full_rate_bank`` is in neither list, because it fails on the frozen RTL and
 every run there must pass with no mutant on. The pytest suite runs it as an
@@ -236,12 +241,67 @@ bench, gave the figures of 3b45357.
      - 16 of 20
 
 The counted runs are the twelve of ``design.json`` and the four of the extra
-bench (``lost_rx_half``, ``lost_tx_probe``, ``bank_stride`` and
-``busy_bank``). At a release (``signoff run --release``) the extra bench
-does not count. The design's own twelve runs alone reach 99.3% of the lines
-and 97.6% of the branches, and catch 25 of the first draw and 14 of the
-control draw, so the mutant check would miss its bar of 26 of 30 there by
-one mutant. No release run has been made, because sign-off is not passed.
+bench, sixteen in all. At a release (``signoff run --release``) the extra
+bench does not count, and sign-off prints in a note what the design's own
+twelve runs reach alone. From commit 3b45357 to commit 58a4670, release
+1.0 (commit 7e18a26) among them, ``bank_stride`` was in the extra bench and
+``reset_cfg`` in ``design.json``; the twelve runs alone then caught 25 of
+the first draw, under the release bar of 26 of 30. The mutants that no run
+of ``design.json`` caught, and the run that caught each, were read from
+``mutants/mutants.csv`` of::
+
+    signoff run signoff/rvc.toml --only design,bench,coverage,mutants -j 3
+
+on commit 58a4670:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - 1: bit 0 of the probe entries' age stuck at 1 (``rtl/rvc_probe.sv:910``)
+     - ``lost_tx_probe``
+   * - 6: ``row_free[0]`` stuck at 0 where an update ages (``rtl/rvc_lookup.sv:377``)
+     - ``bank_stride``
+   * - 93 and 107 (control): the age of update entry 0 at its commit, and the row-free condition of entry 1, inverted (``rtl/rvc_lookup.sv:370`` and ``437``)
+     - ``busy_bank``
+
+Commit 6d94d9d moves ``bank_stride`` into ``design.json`` and
+``reset_cfg`` to the extra bench; no run and no RTL changed. The same
+command on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - All sixteen runs
+     - ``design.json``'s twelve alone
+   * - Lines covered
+     - 90%
+     - 99.3% (1,361 of 1,370)
+     - 99.3%
+   * - Branches covered
+     - 90%
+     - 97.8% (533 of 545)
+     - 97.6%
+   * - Mutants caught
+     - 26 of 30
+     - 27 of 30
+     - 26 of 30 (86.7%)
+   * - Control mutants caught
+     - 14 of 20
+     - 16 of 20
+     - 14 of 20 (70.0%)
+
+So the design's own bench now meets both mutant bars of a release, by no
+margin on either. The bench check and the gate-level simulation run
+``bank_stride`` in place of ``reset_cfg``; ``reset_cfg`` still runs, and
+must pass, in the coverage and mutant checks. Sign-off's gate-level
+simulation on commit 6d94d9d (``--only gatesim``), on the synthesized and
+final netlists of run 15 (runs/run15.rst), passed 24 of 24, ``bank_stride``
+on both among them. No release run has been made, because sign-off is not
+passed.
 
 ``busy_bank`` catches two control mutants that survived every other run.
 With the age of an update counting on from its old value at its commit
