@@ -2159,6 +2159,7 @@ module rvc_tb;
     late_answers();
     lost_flit_case(1, 2048, 3090, 32'h80, 0);
     lost_flit_case(1, 2048, 3090, 32'h80, 33);
+    lost_flit_case(1, 2048, 3090, 32'h80, 34);
   endtask
 
   // Link answers that come late, but inside 2,048 cycles of their probes, never time out.
