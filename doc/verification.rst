@@ -187,7 +187,8 @@ Runs
        be answered miss and the link must train again with no live entry
        left. The loss is repeated with entries 0 to 32 held by answered link
        probes and probes that wait on them, so that the lost probe waits
-       alone in entry 33.
+       alone in entry 33, and then with entries 0 to 33 held, so that it
+       waits in entry 34.
    * - ``full_rate_bank``
      - Not a sign-off run (see Known misses). A probe in every cycle on the
        sets of one mirror bank, beside evictions at full rate into 32 other
@@ -310,6 +311,20 @@ only the groups of two or more evictions reach), an update whose bank is
 read in every cycle takes no probe cycle, and it waits in the buffer until
 the probe stream stops.
 
+Commit 9309ebc adds a third loss to ``lost_tx_probe``, in probe entry 34,
+for control mutant 109: with the saturation compare of the age of entry 34
+inverted, that entry never ages, the lost probe never times out, and the run
+fails with no link error 4,091 cycles after the loss (the run alone, built
+as sign-off's mutant bench builds it, with ``+signoff_mutant=109``; with no
+mutant it passes in 16 us of simulated time). The compare is repeated in
+each of the 48 probe entries, and a run tests one entry per time-out of
+2,048 to 3,072 cycles, so the bench reaches entries 0, 33 and 34 only, and
+the compares of the other entries are not tested. Sign-off's function
+checks on commit 9309ebc (the command above) gave 17 of 20 control mutants
+over all runs, and every other figure of the table above unchanged;
+``lost_tx_probe`` is in the extra bench, so ``design.json``'s runs alone
+still catch 14 of 20.
+
 No run catches the following mutants.
 
 .. list-table::
@@ -345,13 +360,6 @@ No run catches the following mutants.
        more updates 3 to 7 cycles apart and first probe offsets of 0 to 23
        cycles. None held both entries for two cycles with an install
        waiting.
-   * - Saturation compare of the age of probe entry 34 inverted
-     - Entry 34 then never ages, so a link probe lost in it never times
-       out. The compare is repeated in each of the 48 probe entries, and a
-       time-out takes 2,048 to 3,072 cycles and takes the link down, so a
-       run tests one entry per time-out. ``lost_tx_probe`` times out two
-       entries, the second of them entry 33. Every entry would take about
-       120,000 cycles. Not yet answered.
 
 Known misses
 ------------
