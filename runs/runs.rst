@@ -154,3 +154,12 @@ from extracted parasitics one corner at a time, are in the run records.
      - 0 router violations, 0 deck violations
      - 22,443 (65% utilization)
      - run15.rst
+   * - 16 (one ``make signoff NUM_CORES=12`` from a clean checkout of 5f4567d: release 1.0's design and flow with ``bank_stride`` in design.json)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF OPEN
+     - at SS in sign-off +2.3 on registers and -28.0 on the TX lanes (pending)
+     - -1,587 in sign-off at SS, TX lanes
+     - +1.7 in func and +3.1 in shift (FF, registers), -7.9 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 22,443 (65% utilization)
+     - run16.rst

@@ -30,7 +30,7 @@ open: slack`: the block is **not signed off**, and the one item open is on
 the pending list. The outline is fixed (doc/plan.rst): die 155.683 x
 231.525 um, 36,044.5 um2.
 
-- Sign-off's TX lane window misses, as in runs 9 to 15: late by 28.0 ps at
+- Sign-off's TX lane window misses, as in runs 9 to 16: late by 28.0 ps at
   SS, 18.5 at TT and 13.4 at FF, and early by 7.9 ps at SS. It stays in
   `signoff/pending`, with five attempts at its cause recorded
   (runs/tx_lanes_attempts.rst): the locked 30 ps setup uncertainty of
@@ -48,17 +48,22 @@ the pending list. The outline is fixed (doc/plan.rst): die 155.683 x
 block is not signed off.
 
 Commits after 7e18a26 change the run records, the documents, the text of
-the pending row, and the bench. In commit 6d94d9d, the bench list: `bank_stride`
-takes the place of `reset_cfg` among the twelve runs of `design.json`, and
-`reset_cfg` moves to the extra bench in `signoff/rvc.toml`, so that the
-design's own bench, which a release counts, catches 26 of the 30 mutants
-(25 before). No flow stage reads either file, so the flow of the latest
-commit has run 15's inputs. Sign-off's function checks on that commit
-(`--only design,bench,coverage,mutants`) gave the mutant figures of
-design.json's runs in the table below, and its gate-level simulation on run 15's netlists
-(`--only gatesim`) passed 24 of 24, `bank_stride` on both netlists among
-them. Commit 9309ebc adds a third lost probe to `lost_tx_probe`, a run of
-the extra bench, which catches one more control mutant (doc/verification.rst).
+the pending row, and the bench, which no flow stage reads:
+
+- Commit 6d94d9d puts `bank_stride` among the twelve runs of `design.json`
+  in place of `reset_cfg`, which moves to the extra bench in
+  `signoff/rvc.toml`, so that the design's own bench, which a release
+  counts, catches 26 of the 30 mutants (25 before). Run 16, one `make
+  signoff NUM_CORES=12` of commit 5f4567d (6d94d9d and the records of run
+  15) from a clean checkout, built the same database as run 15 (the same
+  final netlist and DEF, byte for byte) and printed the same verdict and
+  figures, with `bank_stride` in the bench and gate-level items and 26 of
+  30 by design.json's runs alone (runs/run16.rst). `make views` ran after
+  it as well.
+- Commit 9309ebc adds a third lost probe to `lost_tx_probe`, a run of the
+  extra bench, which catches one more control mutant. Sign-off's function
+  checks (`--only design,bench,coverage,mutants`) ran on it, and no whole
+  `make signoff` of it has run (doc/verification.rst).
 
 ## Targets and results
 
