@@ -137,7 +137,9 @@ clean clone of commit 1f6ecb6 on the earlier machine passed 11 of 11 steps in 84
 (14 minutes): 702 s to the legalized placement, then 138 s for `signoff
 --early`, and beside them 437 s for the bench step and 243 s for the pytest
 suite. CI passed in 824 s on the landing of commit 17300ef, and in 961 s
-on the landing of commit 58a4670.
+on the landing of commit 58a4670. On the present machine, `make ci` in a
+clean clone of commit 846091d passed 11 of 11 steps in about 7 minutes, the
+mutant check with 27 of 30 and 17 of 20.
 
 ## Layout of the repository
 
