@@ -20,7 +20,7 @@ SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
-	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
+	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci eco-rtl
 
 all: place
 
@@ -252,6 +252,19 @@ IMAGE_JSON = $(FLOW_WORK)/routed.json
 image:
 	IMAGE_STAGE=dump ODB=$(RESULTS)/6_final.odb IMAGE_JSON=$(IMAGE_JSON) openroad -python -no_splash -exit flow/image.py
 	IMAGE_JSON=$(IMAGE_JSON) IMAGE_PNG=$(FLOW_WORK)/routed.png $(PYTHON_EXE) flow/image.py
+
+# functional ECO on release 1.0: the RTL of the release with the patches of eco/ applied, in a copy
+ECO_RTL = build/eco/rtl
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-rtl: $(ECO_RTL)/.patched
+
+$(ECO_RTL)/.patched: $(RTL) $(ECO_PATCHES)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp $(RTL) $(ECO_RTL)/
+	for patch in $(ECO_PATCHES); do patch -d build/eco -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
 
 # model and bench
 model:
