@@ -31,8 +31,8 @@ verdict() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$out.log" && ! grep -q "^FAIL" "$out.log"
 }
 
-# Simulation, proof and bench steps. The pytest suite, whose bench build takes about four minutes on two
-# cores, runs beside the sign-off bench step, with its output shown after it.
+# Simulation, proof and bench steps. The pytest suite, which builds the bench of the frozen and of the
+# patched RTL in turn on two cores, runs beside the sign-off bench step, with its output shown after it.
 checks() {
   mkdir -p build/ci_logs
   step pytest python3 -m pytest -q -rxX tests > build/ci_logs/pytest.log 2>&1 &

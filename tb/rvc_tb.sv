@@ -1576,6 +1576,98 @@ module rvc_tb;
     check_counters(1, "after the busy bank stream");
   endtask
 
+  // The stream of busy_bank, judged against the specification's one probe cycle per mirror
+  // update. Every figure is printed before the run judges them.
+  task automatic test_busy_bank_one_slot();
+    int bank;
+    int rows[$];
+    int update_sets[$];
+    int sizes[$] = '{1, 2, 4, 8};
+    int refused[$];
+    int window;
+    int first;
+    int next_set;
+    int updates;
+    int total;
+    bit over;
+    string summary;
+    line_t group[$];
+    line_t evicted[$];
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    bank = rnd_below(4);
+    next_set = 0;
+
+    // pick one set in each of 32 rows of the bank for the updates
+    while (update_sets.size() < 32) begin
+      int s;
+      s = rnd_below(SETS);
+      if (bank_of(s) != bank) continue;
+      if ((s >> 3) inside {rows}) continue;
+      rows.push_back(s >> 3);
+      update_sets.push_back(s);
+    end
+    u_slice.stream_sets.delete();
+    for (int s = 0; s < SETS; s++)
+      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
+    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+
+    // groups of evictions into the busy bank
+    u_slice.stream = STREAM_SETS;
+    cycles(40);
+    updates = 0;
+    total = 0;
+    foreach (sizes[g]) begin
+      group.delete();
+      for (int i = 0; i < sizes[g]; i++) begin
+        group.push_back(fresh_in_set(update_sets[next_set], 16'h0001));
+        next_set = (next_set + 1) % update_sets.size();
+      end
+      window = 60 + 30 * sizes[g];
+      first = install_start_edges.size();
+      u_slice.lost_slots = 0;
+      u_slice.slot_cycles = 0;
+      u_slice.measure_slots = 1;
+      foreach (group[i]) u_slice.req_evict(group[i]);
+      cycles(window);
+      u_slice.measure_slots = 0;
+      info($sformatf("%0d mirror updates: %0d of %0d probe cycles refused", sizes[g], u_slice.lost_slots, u_slice.slot_cycles));
+      if (u_slice.slot_cycles < window)
+        fail($sformatf("probe stream offered in only %0d of %0d cycles", u_slice.slot_cycles, window));
+      if (install_start_edges.size() - first != sizes[g])
+        fail($sformatf("%0d of %0d lines installed in %0d cycles", install_start_edges.size() - first, sizes[g], window));
+      refused.push_back(u_slice.lost_slots);
+      updates += sizes[g];
+      total += u_slice.lost_slots;
+      foreach (group[i]) evicted.push_back(group[i]);
+    end
+    foreach (sizes[g]) $display("FIGURE busy_bank_one_slot_refused_probes_%0d %0d", sizes[g], refused[g]);
+    $display("FIGURE busy_bank_one_slot_updates %0d", updates);
+    $display("FIGURE busy_bank_one_slot_refused_probes %0d", total);
+
+    u_slice.stream = STREAM_OFF;
+    u_slice.stream_sets.delete();
+    wait_quiet(2000, "after the busy bank stream");
+
+    // every update must have reached the mirror
+    foreach (evicted[i]) probe_now(evicted[i]);
+    settle(2000, "lines installed beside the busy bank stream");
+    foreach (evicted[i]) expect_hit(evicted[i], "line installed beside the busy bank stream");
+    check_counters(1, "after the busy bank stream");
+
+    // judge every group against one refused probe cycle per update
+    over = 0;
+    summary = "";
+    foreach (sizes[g]) begin
+      if (g > 0) summary = {summary, ", "};
+      summary = {summary, $sformatf("%0d for %0d", refused[g], sizes[g])};
+      if (refused[g] > sizes[g]) over = 1;
+    end
+    if (over)
+      fail($sformatf("probe_ready low in %0d cycles for %0d mirror updates (%s), above one probe cycle per mirror update",
+                     total, updates, summary));
+  endtask
+
   // Evictions at full rate into rows of one mirror bank, while probes read the other rows of
   // that bank in every cycle. In 600 cycles at least 120 lines must be installed, one every
   // five cycles. In five more trials a single probe reads the row of the update that has just
@@ -2227,6 +2319,7 @@ module rvc_tb;
       "install_order": test_install_order();
       "bank_stride": test_bank_stride();
       "busy_bank": test_busy_bank();
+      "busy_bank_one_slot": test_busy_bank_one_slot();
       "full_rate_bank": test_full_rate_bank();
       "random": test_random(seed);
       "contract": test_contract();

@@ -1,4 +1,4 @@
-"""Bench runs that miss the specification"""
+"""Bench misses on the frozen RTL, and full_rate_bank on the patched RTL"""
 
 import glob
 import json
@@ -27,16 +27,15 @@ def need_file(path):
     return path
 
 
-def bench_sources():
-    # Take the RTL and bench lists from the project's own files, as the sign-off bench check does.
-    with open(need_file(os.path.join(ROOT, "design.json"))) as handle:
+def bench_sources(design_file):
+    # Take the RTL and bench lists from a design file, and the macro models from the sign-off configuration.
+    with open(need_file(design_file)) as handle:
         design = json.load(handle)
     with open(need_file(os.path.join(ROOT, "signoff", "rvc.toml")), "rb") as handle:
         signoff = tomllib.load(handle)
-    extra = signoff["extra_bench"][0]
+    bench = design["bench"]
     models = [path for macro in signoff["macro"] for path in macro["model"]]
-    rtl = design["files"]
-    return extra["top"], extra["timescale"], models, rtl, extra["files"]
+    return bench["top"], bench["timescale"], models, design["files"], bench["files"]
 
 
 def kit_cells(work):
@@ -58,19 +57,23 @@ def kit_cells(work):
     return mapped
 
 
-def build_bench(work):
+def build_bench(work, design_file):
     verilator = shutil.which("verilator")
     if verilator is None:
         pytest.fail("verilator is not on PATH")
-    top, timescale, models, rtl, bench = bench_sources()
+    top, timescale, models, rtl, bench = bench_sources(design_file)
     files = [need_file(os.path.join(ROOT, path)) for path in models + rtl + bench]
+    includes = sorted({os.path.join(ROOT, os.path.dirname(path)) for path in rtl + bench})
     cells = kit_cells(work)
+
+    # Compile the model without optimization. Each run then takes a few seconds, and the build about 30 s
+    # on two jobs, against more than two minutes at -O1.
     command = [verilator, "--binary", "--timing", "-j", "2", "--timescale", timescale, *WARNINGS,
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-initial", "unique", "--x-assign", "unique",
-               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
+               "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                "--top-module", top, "--Mdir", os.path.join(work, "obj"), "-o", "bench",
-               "-I" + os.path.join(ROOT, "tb"), "-I" + os.path.join(ROOT, "rtl"), *cells, *files]
-    progress(f"building {top} from {len(rtl)} RTL files in {work}, 2 jobs")
+               *["-I" + path for path in includes], *cells, *files]
+    progress(f"building {top} from {len(rtl)} RTL files of {os.path.relpath(design_file, ROOT)} in {work}, 2 jobs")
     log = os.path.join(work, "build.log")
     with open(log, "w") as handle:
         status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -90,21 +93,111 @@ def run_bench(binary, test):
     return lines
 
 
-# The bench run must end in BENCH PASS. Only an AssertionError counts as the listed miss, so that a
-# failed build, a missing tool or file, or a bench failure of another rule fails the test plainly.
-@pytest.mark.xfail(
-    strict=True, raises=AssertionError,
-    reason="full_rate_bank misses one install every five cycles: at full eviction rate, with probes in every cycle on "
-           "one mirror bank, one probe of an update's row at its install start leaves 86 installs in 600 cycles "
-           "against 120, because the single-port eviction buffer serves the next line's beat writes ahead of the "
-           "reads that stage each later install")
-def test_full_rate_bank(tmp_path):
-    binary = build_bench(str(tmp_path))
-    lines = run_bench(binary, "full_rate_bank")
+def verdict_of(lines):
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     if not verdicts:
         pytest.fail("the bench ended without BENCH PASS or BENCH FAIL")
-    if verdicts[0] != "BENCH PASS" and "below one every five cycles" not in verdicts[0]:
-        pytest.fail(f"the bench failed on another rule: {verdicts[0]}")
+    return verdicts[0]
+
+
+def figures_of(lines, name):
+    return {line.split()[1]: int(line.split()[2]) for line in lines if line.startswith(f"FIGURE {name}")}
+
+
+def eco_design():
+    # The ECO's design file must name the release's RTL files, moved to the patched copy.
+    path = os.path.join(ROOT, "eco", "design.json")
+    with open(need_file(path)) as handle:
+        eco = json.load(handle)
+    with open(need_file(os.path.join(ROOT, "design.json"))) as handle:
+        design = json.load(handle)
+    moved = [os.path.join("build", "eco", file) for file in design["files"]]
+    if eco["files"] != moved:
+        pytest.fail("the RTL files of eco/design.json are not those of design.json under build/eco/rtl")
+    if "+test=full_rate_bank" not in eco["bench"]["plusargs"]:
+        pytest.fail("eco/design.json does not run +test=full_rate_bank")
+    return path
+
+
+@pytest.fixture(scope="module")
+def frozen_bench(tmp_path_factory):
+    return build_bench(str(tmp_path_factory.mktemp("frozen")), os.path.join(ROOT, "design.json"))
+
+
+@pytest.fixture(scope="module")
+def eco_bench(tmp_path_factory):
+    for tool in ["make", "patch"]:
+        if shutil.which(tool) is None:
+            pytest.fail(f"{tool} is not on PATH, so make eco-rtl cannot patch the RTL")
+    design_file = eco_design()
+
+    # apply eco/ to a copy of rtl/
+    progress("patching a copy of rtl/ in build/eco/rtl (make eco-rtl)")
+    result = subprocess.run(["make", "--no-print-directory", "eco-rtl"], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        pytest.fail(f"make eco-rtl exited with {result.returncode}: {(result.stdout + result.stderr)[-2000:]}")
+    return build_bench(str(tmp_path_factory.mktemp("eco")), design_file)
+
+
+def check_full_rate_bank(binary):
+    lines = run_bench(binary, "full_rate_bank")
+    verdict = verdict_of(lines)
+    if verdict != "BENCH PASS" and "below one every five cycles" not in verdict:
+        pytest.fail(f"the bench failed on another rule: {verdict}")
     figures = ", ".join(line.split(None, 1)[1] for line in lines if line.startswith("FIGURE full_rate_bank"))
-    assert verdicts[0] == "BENCH PASS", f"{verdicts[0]} ({figures})"
+    assert verdict == "BENCH PASS", f"{verdict} ({figures})"
+
+
+def check_busy_bank_one_slot(binary):
+    lines = run_bench(binary, "busy_bank_one_slot")
+    verdict = verdict_of(lines)
+    if verdict != "BENCH PASS" and "above one probe cycle per mirror update" not in verdict:
+        pytest.fail(f"the bench failed on another rule: {verdict}")
+    figures = figures_of(lines, "busy_bank_one_slot")
+    for name in ["busy_bank_one_slot_updates", "busy_bank_one_slot_refused_probes"]:
+        if name not in figures:
+            pytest.fail(f"the run printed no figure {name}")
+    assert verdict == "BENCH PASS", \
+        f"{verdict} ({figures['busy_bank_one_slot_refused_probes']} refused for {figures['busy_bank_one_slot_updates']})"
+
+
+# A listed miss must end in BENCH FAIL on its own rule. Only an AssertionError counts as that miss, so that a
+# failed build, a missing tool or file, or a bench failure of another rule fails the test plainly.
+FULL_RATE_BANK = (
+    "full_rate_bank misses one install every five cycles: at full eviction rate, with probes in every cycle on "
+    "one mirror bank, one probe of an update's row at its install start leaves 86 installs in 600 cycles "
+    "against 120, because the single-port eviction buffer serves the next line's beat writes ahead of the "
+    "reads that stage each later install")
+
+ONE_SLOT = (
+    "busy_bank_one_slot misses one probe cycle per mirror update: with probes in every cycle on one mirror "
+    "bank and off the rows of the updates, 15 updates take 30 probe cycles against at most 15, one for the "
+    "row read and one for the write, because the mirror macros have no write mask")
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=FULL_RATE_BANK)
+def test_full_rate_bank(frozen_bench):
+    check_full_rate_bank(frozen_bench)
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=ONE_SLOT)
+def test_busy_bank_one_slot(frozen_bench):
+    check_busy_bank_one_slot(frozen_bench)
+
+
+# The ECO of eco/ must bring every trial of full_rate_bank to 120 installs in 600 cycles.
+def test_full_rate_bank_eco(eco_bench):
+    lines = run_bench(eco_bench, "full_rate_bank")
+    verdict = verdict_of(lines)
+    figures = figures_of(lines, "full_rate_bank")
+    if len(figures) != 6:
+        pytest.fail(f"the run printed {len(figures)} full_rate_bank figures, not 6")
+    low = {name: value for name, value in figures.items() if value < 120}
+    assert verdict == "BENCH PASS", f"{verdict} ({figures})"
+    assert not low, f"installs in 600 cycles below 120: {low}"
+
+
+# The ECO leaves the mirror as it is, so the one-slot miss stays.
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=f"{ONE_SLOT}; the ECO does not change the mirror")
+def test_busy_bank_one_slot_eco(eco_bench):
+    check_busy_bank_one_slot(eco_bench)
