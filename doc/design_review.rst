@@ -119,8 +119,8 @@ prevents.
      - A probe in every cycle on a 4 KB stride, beside evictions whose sets fall into the same bank. The hash ``set[1:0] ^ set[3:2] ^ set[5:4]`` sends every stride of 64 sets to one bank, and a mirror write waited for an idle cycle of its bank and was never forced. On the frozen RTL ``bank_stride`` gave 1 install in 600 cycles (120 required), ``evict_ready`` low in 596 of 600 offered cycles.
      - high
      - The bank hash folds ``set[10:6]`` as well, so every power-of-two stride up to 32 KB spreads over the four banks. A mirror read or write that has waited 3 cycles takes one probe slot, and a write behind a forced read asks for its slot two cycles after the read.
-     - ``+test=bank_stride``, ``+test=full_tables``, ``+test=busy_bank``, ``probe_lost_slots`` of ``+test=workload``, the bank spread test in ``tests/test_model.py``
-     - ``bank_stride`` passed with 120 installs per 600 cycles and, at the link rate, 119 installs, 6 probes refused and ``evict_ready`` never low. Open, against the specification's one probe cycle per mirror update: a stream that keeps every probe in the update's bank and off its row costs two probe slots per update, because the macros have no write mask (``busy_bank`` requires exactly two and passed on commit 3b45357), and so does an update whose row comes from a probe read in the cycle in which its read is forced (seen in one ``bank_stride`` trial, which the run's check allows as a read and write pair).
+     - ``+test=bank_stride``, ``+test=full_tables``, ``+test=busy_bank``, ``probe_lost_slots`` of ``+test=workload``, the bank spread test in ``tests/test_model.py``; the open part by ``+test=busy_bank_one_slot``, run as a strict expected failure by ``tests/test_bench_misses.py``
+     - ``bank_stride`` passed with 120 installs per 600 cycles and, at the link rate, 119 installs, 6 probes refused and ``evict_ready`` never low. Open, against the specification's one probe cycle per mirror update: a stream that keeps every probe in the update's bank and off its row costs two probe slots per update, because the macros have no write mask (``busy_bank`` requires exactly two and passed on commit 3b45357), and so does an update whose row comes from a probe read in the cycle in which its read is forced (seen in one ``bank_stride`` trial, which the run's check allows as a read and write pair). ``busy_bank_one_slot`` holds the ``busy_bank`` stream to one probe cycle per update and fails, with 30 refused probe cycles for 15 updates on commit 7b86f82.
    * - S6
      - A one-flit answer lost its valid on RX group 0 with no traffic after it, so group 1 held its half for ever. A TX probe that lost one group's half was never answered. With no time-out the probe entry leaked. On the frozen RTL ``lost_rx_half`` and ``lost_tx_probe`` failed 1,033 and 4,081 cycles after the loss, with ``STATUS`` 0x101 (link up, one live entry).
      - high

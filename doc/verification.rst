@@ -36,9 +36,9 @@ first draw that no other run catches (see Coverage and mutants). You run
 one of them alone from the ``.cmd`` file of any run, with its
 ``+test=NAME`` in place of the one there.
 
-``full_rate_bank`` is in neither list, because it fails on the frozen RTL and
-every run there must pass with no mutant on. The pytest suite runs it as an
-expected failure (see Known misses).
+``full_rate_bank`` and ``busy_bank_one_slot`` are in neither list, because
+they fail on the frozen RTL and every run there must pass with no mutant on.
+The pytest suite runs them as expected failures (see Known misses).
 
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
@@ -189,6 +189,15 @@ Runs
        probes and probes that wait on them, so that the lost probe waits
        alone in entry 33, and then with entries 0 to 33 held, so that it
        waits in entry 34.
+   * - ``busy_bank_one_slot``
+     - Not a sign-off run (see Known misses). The stream and groups of
+       ``busy_bank``, held to the specification's bound instead: each group
+       of 1, 2, 4 and 8 updates may take at most one refused probe cycle per
+       update, and every line must be installed within its group's window.
+       The run prints the refused cycles of each group and the totals
+       (``busy_bank_one_slot_refused_probes`` and
+       ``busy_bank_one_slot_updates``), and checks that every evicted line
+       hits, before it judges the figures.
    * - ``full_rate_bank``
      - Not a sign-off run (see Known misses). A probe in every cycle on the
        sets of one mirror bank, beside evictions at full rate into 32 other
@@ -364,12 +373,22 @@ No run catches the following mutants.
 Known misses
 ------------
 
-``+test=full_rate_bank`` fails on the frozen RTL, which is not changed for
-it. The plan requires one install every five cycles on a saturated link,
-which is 120 installs in a window of 600 cycles with evictions offered in
-every cycle. The figures below come from ``python3 -m pytest -q -rxX
-tests/test_bench_misses.py`` on commit 345708c, which builds the bench with
-Verilator 5.046 and runs it with seed 1. Seeds 2 to 8 gave the same figures.
+Two runs fail on the frozen RTL, which is not changed for them, and stay in
+``tests/test_bench_misses.py`` as expected failures (``xfail`` with
+``strict=True``). The test counts only the run's own failure as the miss. A
+failed build, a missing tool or file, or a bench failure of any other rule
+fails the test, and so does a run that ends with ``BENCH PASS``.
+
+Installs at full rate into a busy bank (review row S7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=full_rate_bank`` fails on the frozen RTL. The plan requires one
+install every five cycles on a saturated link, which is 120 installs in a
+window of 600 cycles with evictions offered in every cycle. The figures below
+come from ``python3 -m pytest -q -rxX tests/test_bench_misses.py`` on commit
+345708c, which builds the bench with Verilator 5.046 and runs it with seed 1.
+Seeds 2 to 8 gave the same figures. The same command on commit 7b86f82 gave
+the same installs.
 
 .. list-table::
    :header-rows: 1
@@ -408,12 +427,15 @@ update skips its forced read, and its write then keeps both buffer entries
 in use in the cycle of the next commit. Probes that never read an update's
 row are not enough to show the miss, as the first trial gives 120.
 
-The run stays in ``tests/test_bench_misses.py`` as an expected failure
-(``xfail`` with ``strict=True``). CI runs the pytest suite over ``tests``,
-which reports it as ``XFAIL`` and fails if the run ever ends with ``BENCH
-PASS``. A failed build, a missing tool or file, or a bench failure of any
-other rule fails the test as well. The build takes about four minutes with
-two jobs, and the run itself under a second.
+The functional ECO of this row, ``eco/s7_first_beat_read.patch``, reads the
+first beat of an install in its start cycle. ``make eco-rtl`` applies it to
+a copy of the RTL in ``build/eco/rtl``, and ``eco/design.json`` lists that
+copy, with ``+test=full_rate_bank`` added to its bench runs. The test
+``test_full_rate_bank_eco`` runs ``make eco-rtl``, builds the bench from
+that list and requires ``BENCH PASS`` with all six installs figures at 120
+or more. On commit 7b86f82 it passed with 120 in every trial, and seeds 2 to
+8 of the same build gave 120 as well. The ECO has no flow run and no sign-off
+of its own yet, so the row stays open on release 1.0.
 
 A scratch trace outside the bench showed a second effect that no run
 checks. From an empty eviction buffer with evictions at full rate, no
@@ -421,3 +443,53 @@ install went out for about 68 cycles while 32 lines arrived back to back,
 because the beat writes held the buffer's port. ``install_cycles_per_line``
 of ``workload`` counts from the first install, so it does not see this
 start-up delay.
+
+Probe cycles per mirror update in a busy bank (review row S5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows one refused probe per mirror update. When every
+probe reads the update's bank and none reads its row, the update takes two,
+one for its row read and one for its write, because the mirror macros have
+no write mask (Paignton-RVC interface, section Probes and answers). ``busy_bank``
+requires exactly two and passes. ``+test=busy_bank_one_slot`` runs the same
+stream with the bound of the specification and fails. The figures come from
+the pytest command above on commit 7b86f82, with seed 1, and seeds 2 to 8
+gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Updates in the group
+     - Probe cycles refused
+     - Allowed
+   * - 1
+     - 2
+     - 1
+   * - 2
+     - 4
+     - 2
+   * - 4
+     - 8
+     - 4
+   * - 8
+     - 16
+     - 8
+   * - All (``busy_bank_one_slot_updates`` 15)
+     - 30 (``busy_bank_one_slot_refused_probes``)
+     - 15
+
+The ECO of row S7 does not change the mirror, and the run gives the same
+figures on the patched RTL. The test runs it there as a strict expected
+failure too.
+
+The pytest suite
+~~~~~~~~~~~~~~~~
+
+CI runs the pytest suite over ``tests``, which reports the three expected
+failures as ``XFAIL`` and the test of the patched RTL as passed. The suite
+builds two benches, one from ``design.json`` and one from
+``eco/design.json``, each once per session with two jobs and without C++
+optimization. On commit 7b86f82 the whole suite (``python3 -m pytest -q
+-rxX tests``) took 68 s on the present machine: about 30 s for each build
+and 2 s for each run. Before it the suite took 132 s here, nearly all of it
+one build at ``-O1``, and about four minutes on the earlier machine.

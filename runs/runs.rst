@@ -5,7 +5,9 @@ Each row is one flow run on the full design, in ``build/flow`` (variant
 ``base``), at SS in the functional mode as the flow's own session sees it
 (both corners loaded, placement or global-route parasitics). Slack and
 area are taken at the last stage that the run reached. Sign-off figures,
-from extracted parasitics one corner at a time, are in the run records.
+from extracted parasitics one corner at a time, are in the run records. The
+runs that built release 1.0, their machine and CI times, and the commits
+after it are in the record Release 1.0 history.
 
 .. list-table::
    :header-rows: 1
