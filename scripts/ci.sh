@@ -6,6 +6,10 @@ mkdir -p build
 results=build/ci_results.txt
 : > "$results"
 
+# NUM_CORES, where it is set, caps the sign-off runs and the flow alike.
+signoff_cores=${NUM_CORES:-8}
+flow_cores=${NUM_CORES:-6}
+
 # Run one step, report it and record its result.
 step() {
   local name=$1
@@ -23,12 +27,19 @@ step() {
 
 # Judge the sign-off report of a partial run, which exits 0 when nothing ran too.
 verdict() {
-  local out=$1
-  shift
-  signoff run signoff/rvc.toml "$@" --out "$out" > "$out.log" 2>&1
+  local config=$1
+  local out=$2
+  shift 2
+  signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
   local status=$?
   cat "$out.log"
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$out.log" && ! grep -q "^FAIL" "$out.log"
+}
+
+# Patch a copy of the RTL with the ECO, then run the ECO's function checks on it.
+eco_bench() {
+  make eco-rtl &&
+    verdict signoff/rvc_eco.toml build/signoff-ci-eco --only lock,design,bench,coverage,mutants -j "$signoff_cores"
 }
 
 # Simulation, proof and bench steps. The pytest suite, whose bench build takes about four minutes on two
@@ -37,9 +48,10 @@ checks() {
   mkdir -p build/ci_logs
   step pytest python3 -m pytest -q -rxX tests > build/ci_logs/pytest.log 2>&1 &
   local pytest_job=$!
-  step bench verdict build/signoff-ci-bench --only lock,design,bench,coverage,mutants -j 8
+  step bench verdict signoff/rvc.toml build/signoff-ci-bench --only lock,design,bench,coverage,mutants -j "$signoff_cores"
   wait "$pytest_job"
   cat build/ci_logs/pytest.log
+  step eco-bench eco_bench
   step reset-sim scripts/reset_xsim.sh
   step reset-sim-cases bash -c '! scripts/reset_xsim.sh --skip rst_cfg_n --work build/scan/reset_skip'
   step tx-edge-proof make tx-edge-proof
@@ -48,13 +60,13 @@ checks() {
 # Flow to global placement and legalization, then the checks on the placed design side by side, each with its
 # output in a log of its own shown in order.
 flow() {
-  step place make global-place NUM_CORES=6
+  step place make global-place NUM_CORES="$flow_cores"
   local placed=build/flow/results/asap7/rvc/base/3_3_place_legal.odb
   mkdir -p build/ci_logs
   step supply env ODB=$placed openroad -no_init -exit -no_splash scripts/check_supply.tcl > build/ci_logs/supply.log 2>&1 &
   step supply-cases bash -c "! env ODB=$placed EDIT=tests/cases/supply_cut.tcl openroad -no_init -exit -no_splash scripts/check_supply.tcl" \
     > build/ci_logs/supply-cases.log 2>&1 &
-  step early verdict build/signoff-ci-early --early $placed > build/ci_logs/early.log 2>&1 &
+  step early verdict signoff/rvc.toml build/signoff-ci-early --early $placed > build/ci_logs/early.log 2>&1 &
   step floorplan make check-floorplan PLACED=$placed > build/ci_logs/floorplan.log 2>&1 &
   step floorplan-cases make check-floorplan-cases PLACED=$placed > build/ci_logs/floorplan-cases.log 2>&1 &
   wait
@@ -75,4 +87,4 @@ passed=$(grep -c "^PASS" "$results")
 failed=$(grep -c "^FAIL" "$results")
 grep "^FAIL" "$results" | sed 's/^FAIL /ci: failed step /'
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]

@@ -31,7 +31,7 @@ def bench_sources():
     # Take the RTL and bench lists from the project's own files, as the sign-off bench check does.
     with open(need_file(os.path.join(ROOT, "design.json"))) as handle:
         design = json.load(handle)
-    with open(need_file(os.path.join(ROOT, "signoff", "rvc.toml")), "rb") as handle:
+    with open(need_file(os.path.join(ROOT, "signoff", "rvc.block.toml")), "rb") as handle:
         signoff = tomllib.load(handle)
     extra = signoff["extra_bench"][0]
     models = [path for macro in signoff["macro"] for path in macro["model"]]
