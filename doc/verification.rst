@@ -26,7 +26,8 @@ holds no more. You run them with::
 
 The sign-off command takes at most twelve runs of a bench, so the runs
 ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and ``busy_bank`` are
-listed as an extra bench of the same top in ``signoff/rvc.toml``. The
+listed as an extra bench of the same top in ``signoff/rvc.block.toml``,
+which ``signoff/rvc.toml`` includes. The
 coverage and mutant checks run them with the others, and every one of them
 must pass there with no mutant on, but the bench check and the gate-level
 simulation do not run them, and a release counts only the twelve runs of
@@ -421,3 +422,20 @@ install went out for about 68 cycles while 32 lines arrived back to back,
 because the beat writes held the buffer's port. ``install_cycles_per_line``
 of ``workload`` counts from the first install, so it does not see this
 start-up delay.
+
+The ECO of review row S7 (``eco/s7_first_beat_read.patch``) starts the
+first staging read of an install in its start cycle. ``make eco-rtl``
+applies it to a copy of the RTL in ``build/eco/rtl``, and
+``signoff/rvc_eco.toml`` judges that copy through ``eco/design.json``, which
+adds ``+test=full_rate_bank`` to the runs. The configuration has the limits
+and block settings of ``signoff/rvc.toml``, and its own goals hold each of
+the six ``full_rate_bank`` figures to 120 installs or more. You run its
+function checks with::
+
+    make eco-rtl
+    signoff run signoff/rvc_eco.toml --only lock,design,bench --out build/signoff-eco-bench
+
+On commit c62395a this gave 120 installs in all six trials, and every run
+passed. The design check failed, because the sign-off command takes at most
+twelve runs and ``eco/design.json`` lists 13. CI runs these checks with
+coverage and mutants as well.

@@ -108,7 +108,7 @@ the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
+| `make ci` | the test command: the pytest suite in `tests` (model tests, and `full_rate_bank` as an expected failure), `signoff` on the RTL (lock, design, bench, coverage, mutants), the same checks of `signoff/rvc_eco.toml` on the RTL that `make eco-rtl` patches for the S7 ECO, the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean, and filler cells |
 | `make final` | the Vt-swap step on the routed database (no routing), the final report and GDS |
@@ -141,6 +141,15 @@ on the landing of commit 58a4670. On the present machine, `make ci` in a
 clean clone of commit 846091d passed 11 of 11 steps in about 7 minutes, the
 mutant check with 27 of 30 and 17 of 20.
 
+The ECO step, the twelfth, runs after the bench step. `make ci NUM_CORES=4`
+in a clean clone of commit c62395a, held to four cores with `taskset`, took
+1,094 s (18 minutes): 557 s for the bench step, then 519 s for the ECO step,
+beside 587 s to the legalized placement and 171 s for `signoff --early`.
+Eleven steps passed. The ECO step failed, because `eco/design.json` lists 13
+bench runs and the design check allows at most 12. Its bench, coverage
+(99.3% of lines, 97.8% of branches) and mutant (27 of 30, 17 of 20) checks
+passed, with 120 installs in every trial of `full_rate_bank`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -152,7 +161,7 @@ mutant check with 27 of 30 and 17 of 20.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the flow settings and hooks |
 | `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, floorplan) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the release (`rvc.toml`) and of the S7 ECO (`rvc_eco.toml`), the block settings that both include, the locked limits and the pending list |
 | `doc/` | the plan, the interface, verification, the lane budget, scan, integration notes and the review table |
 | `runs/` | the record of the flow runs and `signoff.csv` |
 | `tests/` | model tests, the TX lane proof and the cases that the checks must fail on |
