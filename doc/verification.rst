@@ -26,7 +26,8 @@ holds no more. You run them with::
 
 The sign-off command takes at most twelve runs of a bench, so the runs
 ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and ``busy_bank`` are
-listed as an extra bench of the same top in ``signoff/rvc.toml``. The
+listed as an extra bench of the same top in ``signoff/rvc.block.toml``,
+which ``signoff/rvc.toml`` includes. The
 coverage and mutant checks run them with the others, and every one of them
 must pass there with no mutant on, but the bench check and the gate-level
 simulation do not run them, and a release counts only the twelve runs of
@@ -493,3 +494,20 @@ optimization. On commit 7b86f82 the whole suite (``python3 -m pytest -q
 -rxX tests``) took 68 s on the present machine: about 30 s for each build
 and 2 s for each run. Before it the suite took 132 s here, nearly all of it
 one build at ``-O1``, and about four minutes on the earlier machine.
+
+The ECO of review row S7 (``eco/s7_first_beat_read.patch`` and
+``eco/s7_write_on_commit.patch``) starts the first staging read of an install
+in its start cycle, and has a mirror update that holds its row take a probe
+slot for its write when the next commit enters. ``make eco-rtl`` applies the
+patches to a copy of the RTL in ``build/eco/rtl``, and
+``signoff/rvc_eco.toml`` judges that copy through ``eco/design.json``. Its
+twelve runs are those of ``design.json`` with ``+test=full_rate_bank`` in
+place of ``+test=reset_rx``, which runs among the configuration's extra runs.
+The configuration has the limits and block settings of ``signoff/rvc.toml``,
+and its own goals hold each of the six ``full_rate_bank`` figures to 120
+installs or more. You run its function checks with::
+
+    make eco-rtl
+    signoff run signoff/rvc_eco.toml --only lock,design,bench --out build/signoff-eco-bench
+
+CI runs these checks with coverage and mutants as well.

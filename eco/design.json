@@ -78,7 +78,6 @@
       "+test=link_errors",
       "+test=reset_core",
       "+test=bank_stride",
-      "+test=reset_rx",
       "+test=full_tables",
       "+test=install_order",
       "+test=random +seed=1",

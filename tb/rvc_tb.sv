@@ -1672,11 +1672,12 @@ module rvc_tb;
   // that bank in every cycle. In 600 cycles at least 120 lines must be installed, one every
   // five cycles. In five more trials a single probe reads the row of the update that has just
   // committed, one cycle later in each trial, and the 600 cycles after it must keep that rate.
+  // In the last, a probe reads the row of every third update as its install starts.
   task automatic test_full_rate_bank();
     int bank;
     int rows[$];
     int update_sets[$];
-    int installs[6];
+    int installs[7];
     string summary;
     bit slow;
     u_die.latency = 12;
@@ -1697,17 +1698,20 @@ module rvc_tb;
       if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
     info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
 
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 7; trial++) begin
       line_t ls[$];
       int first;
       int offered;
       int refused;
       int link_probes;
+      int seen;
+      int row_probes;
       longint start;
 
       // The slice queues each line that a probe missed behind these 200, which last the trial.
       if (trial == 0) info("trial: no probe on the update rows");
-      else info($sformatf("trial: one probe on the row of an update, at its install start plus %0d", trial - 1));
+      else if (trial < 6) info($sformatf("trial: one probe on the row of an update, at its install start plus %0d", trial - 1));
+      else info("trial: a probe on the row of every third update, at its install start");
       u_slice.owned_q.delete();
       for (int i = 0; i < 200; i++) begin
         ls.push_back(fresh_in_set(update_sets[i % update_sets.size()], 16'h0001));
@@ -1719,7 +1723,7 @@ module rvc_tb;
       cycles(80);
 
       // probe the row of the line whose install has just started
-      if (trial > 0) begin
+      if (trial > 0 && trial < 6) begin
         int n;
         n = install_start_edges.size();
         while (install_start_edges.size() == n) next_cycle();
@@ -1736,8 +1740,19 @@ module rvc_tb;
       refused = 0;
       link_probes = counts.tx_probes;
       start = cyc;
+      seen = install_start_edges.size();
+      row_probes = 0;
       for (int i = 0; i < 600; i++) begin
         next_cycle();
+
+        // in the last trial, probe the row of every third line whose install starts
+        while (install_start_edges.size() > seen) begin
+          seen++;
+          if (trial == 6 && (seen - first) % 3 == 0 && i < 580) begin
+            u_slice.req_probe(fresh_filtered_in(set_of(ls[seen - first - 1]) ^ 5));
+            row_probes++;
+          end
+        end
         #(0.6 * period_ns);
         if (evict_valid) offered++;
         if (evict_valid && !evict_ready) refused++;
@@ -1751,7 +1766,11 @@ module rvc_tb;
       info($sformatf("%0d installs in 600 cycles, %0d of %0d probe cycles refused, evict_ready low in %0d of %0d offered cycles",
                      installs[trial], u_slice.lost_slots, u_slice.slot_cycles, refused, offered));
       if (trial == 0) $display("FIGURE full_rate_bank_installs %0d", installs[trial]);
-      else $display("FIGURE full_rate_bank_row_probe_installs_%0d %0d", trial - 1, installs[trial]);
+      else if (trial < 6) $display("FIGURE full_rate_bank_row_probe_installs_%0d %0d", trial - 1, installs[trial]);
+      else begin
+        info($sformatf("%0d row probes, one every third install", row_probes));
+        $display("FIGURE full_rate_bank_periodic_row_probe_installs %0d", installs[trial]);
+      end
       if (u_slice.slot_cycles < 590) fail($sformatf("probe stream offered in only %0d of 600 cycles", u_slice.slot_cycles));
       if (offered < 590) fail($sformatf("evictions offered in only %0d of 600 cycles", offered));
       if (link_probes > 0) fail($sformatf("%0d probes passed the mirror and took link flits", link_probes));
@@ -1767,10 +1786,9 @@ module rvc_tb;
     slow = 0;
     summary = $sformatf("%0d with no row probe, and", installs[0]);
     for (int trial = 1; trial < 6; trial++) summary = {summary, $sformatf(" %0d", installs[trial])};
+    summary = {summary, $sformatf(" with a row probe 0 to 4 cycles after an install start, and %0d with one at every third", installs[6])};
     foreach (installs[trial]) if (installs[trial] < 120) slow = 1;
-    if (slow)
-      fail($sformatf("installs in 600 cycles below one every five cycles (120): %s with a row probe 0 to 4 cycles after an install start",
-                     summary));
+    if (slow) fail($sformatf("installs in 600 cycles below one every five cycles (120): %s", summary));
   endtask
 
   // link errors in both directions, error report and training again

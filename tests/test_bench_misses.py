@@ -31,7 +31,7 @@ def bench_sources(design_file):
     # Take the RTL and bench lists from a design file, and the macro models from the sign-off configuration.
     with open(need_file(design_file)) as handle:
         design = json.load(handle)
-    with open(need_file(os.path.join(ROOT, "signoff", "rvc.toml")), "rb") as handle:
+    with open(need_file(os.path.join(ROOT, "signoff", "rvc.block.toml")), "rb") as handle:
         signoff = tomllib.load(handle)
     bench = design["bench"]
     models = [path for macro in signoff["macro"] for path in macro["model"]]
@@ -185,13 +185,14 @@ def test_busy_bank_one_slot(frozen_bench):
     check_busy_bank_one_slot(frozen_bench)
 
 
-# The ECO of eco/ must bring every trial of full_rate_bank to 120 installs in 600 cycles.
+# The ECO of eco/ must bring every trial of full_rate_bank to 120 installs in 600 cycles, the trial with a row
+# probe at every third install start too.
 def test_full_rate_bank_eco(eco_bench):
     lines = run_bench(eco_bench, "full_rate_bank")
     verdict = verdict_of(lines)
     figures = figures_of(lines, "full_rate_bank")
-    if len(figures) != 6:
-        pytest.fail(f"the run printed {len(figures)} full_rate_bank figures, not 6")
+    if len(figures) != 7:
+        pytest.fail(f"the run printed {len(figures)} full_rate_bank figures, not 7")
     low = {name: value for name, value in figures.items() if value < 120}
     assert verdict == "BENCH PASS", f"{verdict} ({figures})"
     assert not low, f"installs in 600 cycles below 120: {low}"

@@ -103,7 +103,7 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pytest suite in `tests` (model tests, `full_rate_bank` and `busy_bank_one_slot` as strict expected failures, and `full_rate_bank` on the patched RTL), `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
+| `make ci` | the test command: the pytest suite in `tests` (model tests, `full_rate_bank` and `busy_bank_one_slot` as strict expected failures, and `full_rate_bank` on the patched RTL), `signoff` on the RTL (lock, design, bench, coverage, mutants), the same checks of `signoff/rvc_eco.toml` on the RTL that `make eco-rtl` patches for the S7 ECO, the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
 | `python3 -m pytest -q -rxX tests` | the pytest suite alone (68 s on commit 7b86f82) |
 | `make bench` | `signoff` on the bench alone (lock, design, bench) |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
@@ -118,6 +118,15 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 minutes from a clean checkout to the end of sign-off at 12 threads, and `make
 ci` about 7 minutes on commit 846091d.
 
+The ECO step, the twelfth, runs after the bench step. `make ci NUM_CORES=4`
+in a clean clone of commit c62395a, held to four cores with `taskset`, took
+1,094 s (18 minutes): 557 s for the bench step, then 519 s for the ECO step,
+beside 587 s to the legalized placement and 171 s for `signoff --early`.
+Eleven steps passed. The ECO step failed, because `eco/design.json` lists 13
+bench runs and the design check allows at most 12. Its bench, coverage
+(99.3% of lines, 97.8% of branches) and mutant (27 of 30, 17 of 20) checks
+passed, with 120 installs in every trial of `full_rate_bank`.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -129,8 +138,8 @@ ci` about 7 minutes on commit 846091d.
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the flow settings and hooks |
 | `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, floorplan) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `eco/` | the functional ECO of review row S7: its RTL patch and `design.json` for the patched copy |
+| `signoff/` | the sign-off configurations of the release (`rvc.toml`) and of the S7 ECO (`rvc_eco.toml`), the block settings that both include, the locked limits and the pending list |
+| `eco/` | the functional ECO of review row S7: its RTL patches and `design.json` for the patched copy |
 | `doc/` | the plan, the interface, verification, the lane budget, scan, integration notes and the review table |
 | `runs/` | the record of the flow runs and `signoff.csv` |
 | `tests/` | model tests, the bench misses, the TX lane proof and the cases that the checks must fail on |
