@@ -1791,6 +1791,127 @@ module rvc_tb;
     if (slow) fail($sformatf("installs in 600 cycles below one every five cycles (120): %s", summary));
   endtask
 
+  // Evictions into an empty eviction buffer at one line every 2, 3 and 4 cycles, and at
+  // the link rate for reference, with no probes. From the first accepted line on, the
+  // link always has an install waiting, so the first install must start as soon as a lone
+  // line's does and the rest must follow one every five cycles: 60 in 300 cycles.
+  task automatic test_burst_install();
+    int paces[$] = '{2, 3, 4, 5};
+    int installs[$];
+    int lone;
+    string summary;
+    bit slow;
+    line_t alone[$];
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+
+    // time a lone line from its acceptance to its first install flit
+    alone.push_back(fresh_owned());
+    u_slice.req_evict(alone[0]);
+    wait_installed(alone, 400);
+    lone = int'(install_first_edge_of[alone[0]] - lines[alone[0]].accept_edge);
+    info($sformatf("lone line installed %0d cycles after its acceptance", lone));
+    $display("FIGURE burst_install_lone_latency %0d", lone);
+    wait_quiet(2000, "after the lone line");
+
+    foreach (paces[p]) begin
+      line_t ls[$];
+      longint from;
+      int count;
+      int late;
+      int gap;
+      int longest;
+      info($sformatf("phase: one eviction every %0d cycles into an empty eviction buffer", paces[p]));
+      for (int i = 0; i < (320 + lone) / paces[p]; i++) ls.push_back(fresh_owned());
+
+      // offer the lines at the pace, and count from the first install that is due
+      from = -1;
+      for (int i = 0; i < 320 + lone; i++) begin
+        if (i % paces[p] == 0 && i / paces[p] < ls.size()) u_slice.req_evict(ls[i / paces[p]]);
+        next_cycle();
+        if (from < 0 && lines[ls[0]].state == ST_BLOCK) from = lines[ls[0]].accept_edge + lone;
+      end
+      cycles(4);
+      if (from < 0) fail("first line of the burst not accepted");
+      count = 0;
+      late = 0;
+      longest = 0;
+
+      // count the installs of the window and their gaps, the first one from its due cycle
+      foreach (install_start_edges[i]) begin
+        if (install_start_edges[i] < from || install_start_edges[i] >= from + 300) continue;
+        gap = (count == 0) ? int'(install_start_edges[i] - from) + 5 : int'(install_start_edges[i] - install_start_edges[i - 1]);
+        if (gap > 5) late++;
+        if (gap > longest) longest = gap;
+        count++;
+      end
+      installs.push_back(count);
+      info($sformatf("%0d installs in the 300 cycles from cycle %0d, %0d gaps above five cycles, the longest %0d",
+                     count, from, late, longest));
+      $display("FIGURE burst_install_installs_%0d %0d", paces[p], count);
+      wait_quiet(6000, "after the burst");
+    end
+    check_counters(1, "after the bursts");
+
+    // judge all paces together, so that every figure is printed
+    slow = 0;
+    summary = "";
+    foreach (paces[p]) begin
+      if (p > 0) summary = {summary, ", "};
+      summary = {summary, $sformatf("%0d at one line every %0d cycles", installs[p], paces[p])};
+      if (installs[p] < 60) slow = 1;
+    end
+    if (slow) fail($sformatf("installs in 300 cycles from the first one due below one every five cycles (60): %s", summary));
+  endtask
+
+  // LINK_EN cleared while evictions come at full rate, at each phase of the install period,
+  // so that each drop meets an install that is committed and not yet wholly sent. Every
+  // accepted line must be counted once, in INSTALLS or in DROPPED_EVICTIONS.
+  task automatic test_link_drop_count();
+    logic [31:0] installs;
+    logic [31:0] dropped;
+    int accepted;
+    int missing;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    for (int i = 0; i < 3000; i++) u_slice.add_owned(fresh_owned());
+    u_slice.evict_stream = 1;
+    cycles(120);
+
+    // Drop the link 0 to 9 cycles after an install start. The write reaches the core on a
+    // clk_cfg edge, so ten offsets are needed to meet each of the five install phases.
+    for (int drop = 0; drop < 10; drop++) begin
+      int n;
+      n = install_start_edges.size();
+      while (install_start_edges.size() == n) next_cycle();
+      cycles(drop);
+      ref_disturb($sformatf("LINK_EN cleared %0d cycles after an install start", drop));
+      wr(REG_CTRL, 32'h0);
+      cycles(40);
+      enable_link();
+      cycles(150);
+    end
+    u_slice.evict_stream = 0;
+    u_slice.owned_q.delete();
+    wait_quiet(4000, "after the link drops");
+
+    // every other counter against the bench, then the eviction counts
+    check_counters(0, "after the link drops");
+    rd(REG_INSTALLS, installs);
+    rd(REG_DROPPED_EVICTIONS, dropped);
+    accepted = counts.lines_accepted - counts_base.lines_accepted;
+    missing = accepted - int'(installs) - int'(dropped);
+    info($sformatf("%0d lines accepted, INSTALLS %0d, DROPPED_EVICTIONS %0d", accepted, installs, dropped));
+    $display("FIGURE link_drop_count_drops 10");
+    $display("FIGURE link_drop_count_accepted %0d", accepted);
+    $display("FIGURE link_drop_count_installs %0d", installs);
+    $display("FIGURE link_drop_count_dropped_evictions %0d", dropped);
+    $display("FIGURE link_drop_count_unaccounted %0d", missing);
+    if (missing != 0)
+      fail($sformatf("%0d accepted lines counted in neither INSTALLS nor DROPPED_EVICTIONS after 10 link drops (%0d accepted, %0d and %0d)",
+                     missing, accepted, installs, dropped));
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -2339,6 +2460,8 @@ module rvc_tb;
       "busy_bank": test_busy_bank();
       "busy_bank_one_slot": test_busy_bank_one_slot();
       "full_rate_bank": test_full_rate_bank();
+      "burst_install": test_burst_install();
+      "link_drop_count": test_link_drop_count();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();

@@ -1,4 +1,4 @@
-"""Bench misses on the frozen RTL, and full_rate_bank on the patched RTL"""
+"""Bench misses on the frozen and the patched RTL, and full_rate_bank on the patched RTL"""
 
 import glob
 import json
@@ -161,6 +161,28 @@ def check_busy_bank_one_slot(binary):
         f"{verdict} ({figures['busy_bank_one_slot_refused_probes']} refused for {figures['busy_bank_one_slot_updates']})"
 
 
+def check_burst_install(binary):
+    lines = run_bench(binary, "burst_install")
+    verdict = verdict_of(lines)
+    if verdict != "BENCH PASS" and "below one every five cycles (60)" not in verdict:
+        pytest.fail(f"the bench failed on another rule: {verdict}")
+    figures = figures_of(lines, "burst_install_installs")
+    if len(figures) != 4:
+        pytest.fail(f"the run printed {len(figures)} burst_install_installs figures, not 4")
+    assert verdict == "BENCH PASS", f"{verdict} ({figures})"
+
+
+def check_link_drop_count(binary):
+    lines = run_bench(binary, "link_drop_count")
+    verdict = verdict_of(lines)
+    if verdict != "BENCH PASS" and "counted in neither INSTALLS nor DROPPED_EVICTIONS" not in verdict:
+        pytest.fail(f"the bench failed on another rule: {verdict}")
+    figures = figures_of(lines, "link_drop_count")
+    if "link_drop_count_unaccounted" not in figures:
+        pytest.fail("the run printed no figure link_drop_count_unaccounted")
+    assert verdict == "BENCH PASS", f"{verdict} ({figures})"
+
+
 # A listed miss must end in BENCH FAIL on its own rule. Only an AssertionError counts as that miss, so that a
 # failed build, a missing tool or file, or a bench failure of another rule fails the test plainly.
 FULL_RATE_BANK = (
@@ -175,6 +197,18 @@ ONE_SLOT = (
     "row read and one for the write, because the mirror macros have no write mask")
 
 
+BURST = (
+    "burst_install misses one install every five cycles: from an empty eviction buffer, with no probes, "
+    "evictions at one line every 2, 3 and 4 cycles give {} installs in the 300 cycles from the first one due, "
+    "against 60, because the beat writes of arriving lines take the single-port eviction buffer ahead of the "
+    "reads that stage the installs")
+
+LINK_DROP = (
+    "link_drop_count misses the eviction counts: with evictions at full rate, 10 link drops 1 to 5 cycles after "
+    "a commit leave 10 accepted lines counted in neither INSTALLS nor DROPPED_EVICTIONS (2011 accepted, 241 and "
+    "1760), because an install that is committed and not wholly sent is abandoned at the drop without a count")
+
+
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=FULL_RATE_BANK)
 def test_full_rate_bank(frozen_bench):
     check_full_rate_bank(frozen_bench)
@@ -183,6 +217,16 @@ def test_full_rate_bank(frozen_bench):
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=ONE_SLOT)
 def test_busy_bank_one_slot(frozen_bench):
     check_busy_bank_one_slot(frozen_bench)
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=BURST.format("48, 48 and 50"))
+def test_burst_install(frozen_bench):
+    check_burst_install(frozen_bench)
+
+
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=LINK_DROP)
+def test_link_drop_count(frozen_bench):
+    check_link_drop_count(frozen_bench)
 
 
 # The ECO of eco/ must bring every trial of full_rate_bank to 120 installs in 600 cycles, the trial with a row
@@ -202,3 +246,16 @@ def test_full_rate_bank_eco(eco_bench):
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=f"{ONE_SLOT}; the ECO does not change the mirror")
 def test_busy_bank_one_slot_eco(eco_bench):
     check_busy_bank_one_slot(eco_bench)
+
+
+# The ECO leaves beat writes ahead of the staging reads, so bursts still delay the installs.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason=f"{BURST.format('48, 54 and 57')}; the ECO keeps beat writes ahead of staging reads")
+def test_burst_install_eco(eco_bench):
+    check_burst_install(eco_bench)
+
+
+# The ECO does not change the link-down path, so the count miss stays.
+@pytest.mark.xfail(strict=True, raises=AssertionError, reason=f"{LINK_DROP}; the ECO does not change the link-down path")
+def test_link_drop_count_eco(eco_bench):
+    check_link_drop_count(eco_bench)
