@@ -7,8 +7,10 @@ to R10 are from the first review of the plan. Rows S1 to S6 are from the
 second review, of the plan as changed by the first. S5 and S6 changed the RTL
 after its freeze at commit cc8e955, each with the failing bench runs given
 below as its reason. Row S7 was found after the freeze, by a bench
-run outside the listed ones, and is open. No finding eased a
-requirement.
+run outside the listed ones. Release 1.0 (commit 7e18a26) keeps it as a
+miss, and a functional ECO on release 1.0, which makes release 1.1, fixes
+it. The review of that ECO is given in its own table below. No finding eased
+a requirement.
 
 The Covered by column names the checks, with bench runs named as the
 testbench's ``+test=NAME`` and model runs as in ``model/run.sh``. The Result
@@ -16,9 +18,10 @@ column gives what was run. Bench results of rows R1 to S2 are from the
 top-level testbench on the frozen RTL (commit cc8e955), run by ``signoff run
 signoff/rvc.toml`` on run 5 (variant ``drt``, the routed database before its
 ECO), where all 12 runs passed. Rows S3 to S6 give the bench runs on the RTL
-that carries S5 and S6, before the next synthesis. Layout results are from that run. Every model run named passed,
-and every model run with a fix removed found the failure that the fix
-prevents.
+that carries S5 and S6, before the next synthesis. Layout results are from
+that run. Row S7 gives the runs of commit 814f287 on the frozen RTL and on
+the RTL of release 1.1. Every model run named passed, and every model run
+with a fix removed found the failure that the fix prevents.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +133,82 @@ prevents.
    * - S7
      - Evictions at full rate into one mirror bank, with a probe in every cycle on the other rows of that bank. One probe reads the row of the update whose install has just started. The update takes its row from it, skips its forced read, and its write keeps both write buffer entries in use in the next commit cycle, so that install commits one cycle late. The next line's beats then reach the single-port eviction buffer in the cycles of the staging reads, which beat writes go ahead of, and every later install commits 7 cycles after the one before. Without the row probe the installs keep one every five cycles.
      - medium
-     - None. The RTL is frozen and is not changed for this row, which stays listed as a miss.
-     - ``+test=full_rate_bank``, run as a strict expected failure by ``tests/test_bench_misses.py``
-     - Open. On commit 345708c the run gave 120 installs in 600 cycles with no row probe, 86 with the row probe at the install start and 120 with it 1 to 4 cycles later, against 120 required. The pytest suite reports it as ``XFAIL``.
+     - A functional ECO on release 1.0, release 1.1, in two patches that ``make eco-rtl`` applies to a copy of the frozen RTL. ``eco/s7_first_beat_read.patch`` (``rvc_evict``) reads the first beat of the head line from the eviction buffer in the cycle in which its staging starts, so that the next line's two beat writes always leave room for both staging reads in five cycles. This removes the lock at 7 cycles. ``eco/s7_write_on_commit.patch`` (``rvc_lookup``) has a mirror update that holds its row take a probe slot for its write when the next commit enters, so that the update has left the write buffer before the install after next commits (row E1).
+     - ``+test=full_rate_bank`` with seven trials, the last with a row probe at every third install start, among the listed runs and goals of ``signoff/rvc_eco.toml``. ``tests/test_bench_misses.py`` runs it as a strict expected failure on the frozen RTL and requires it to pass on the patched RTL.
+     - Fixed in release 1.1, open in release 1.0. On commit 814f287 the patched RTL gave 120 installs in 600 cycles in all seven trials, and ``signoff run signoff/rvc_eco.toml --only lock,design,bench`` passed the twelve listed runs and the extra runs. The frozen RTL gave 120, 86, 120, 120, 120, 120 and 86, and the pytest suite reports it as ``XFAIL``. With the ECO, ``bank_stride`` refuses 18 and 11 probe cycles at full rate and at the link rate, against 9 and 6 on the frozen RTL, for 120 and 119 installs. The ECO has no routed database yet.
 
-The plan carries every fix above. S7 has none. ``+test=random``, which passed, also runs
-the collisions of these rows in random traffic. ``+test=contract`` (R3) is not
-a listed bench run and still ends with its intended ``BENCH FAIL``.
+The plan carries every fix above, S7's as a note on release 1.1.
+``+test=random``, which passed, also runs the collisions of these rows in
+random traffic. ``+test=contract`` (R3) is not a listed bench run and still
+ends with its intended ``BENCH FAIL``.
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The ECO of row S7 was reviewed as an ECO on release 1.0, by a reviewer who
+had no part in it, given the requirements, the plan and the change. The
+review came before the second patch, so it judged
+``eco/s7_first_beat_read.patch`` alone. It worked these cases through the
+patched RTL, with the RTL's assertions and the patch's own live, and found
+no fault in them:
+
+* the twelve listed bench runs and the four extra runs, and ``busy_bank``,
+  ``bank_stride``, ``random`` and ``workload`` with further seeds
+* ``full_rate_bank`` with seeds 1 to 3, 120 installs in each of its six
+  trials of that time
+* one probe of an update's row 0 to 20 cycles after its install start, a
+  probe of a later update's row, two row probes, and one row probed twice
+  (119 or 120 installs in each)
+* a local hit on the next head line in each cycle from 0 to 14 after a
+  commit, which withdraws the line in the start cycle of its staging, in
+  staging and after it
+* a core reset and a cleared ``CTRL.LINK_EN`` at each phase of staging, the
+  start cycle with its read among them, and a training stopped inside the
+  mirror clear while evictions went on
+* the rule that a staging start never pops a line, over about 1,350 start
+  cycles, and answer reads that take the buffer's port ahead of a staging read
+
+The review ran no sign-off check, synthesis, timing, equivalence,
+gate-level simulation, coverage, mutants or protocol model, and it took the
+link down only by ``CTRL.LINK_EN``, never by a CRC error or an RX reset in
+staging. Rows E2 and E3 are faults of release 1.0 as well, which the ECO
+does not fix. Their runs fail on both RTLs and are in no list of runs. The
+results are from commit 814f287, by ``python3 -m pytest -q -rxX
+tests/test_bench_misses.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The stream of S7 with a probe of an update's row at the install start of every third install. With the first patch alone each such probe still held one commit back a cycle. The update took its row from the probe, its own read in an idle cycle then restarted the wait of its write, and it held its write buffer entry for 9 cycles, into the cycle in which the install after next was due.
+     - medium
+     - ``eco/s7_write_on_commit.patch``: an update that holds its row takes a probe slot for its write when the next commit enters.
+     - the seventh trial of ``+test=full_rate_bank`` (``full_rate_bank_periodic_row_probe_installs``), a goal of ``signoff/rvc_eco.toml``
+     - Fixed in release 1.1. The trial gives 120 installs in 600 cycles with both patches, 112 with the first patch alone (a scratch build of it) and 86 on the frozen RTL, against 120.
+   * - E2
+     - Evictions faster than the link rate into an eviction buffer with free lines, with no probes. The beat writes of the arriving lines take the single-port eviction buffer ahead of the staging reads, so the link idles while lines wait. Back to back into an empty buffer, the first install starts about 60 cycles late, once all 32 lines have been written.
+     - medium
+     - None in release 1.1. Staging reads need the port first, which takes a queue for the beat writes behind the port register and a new ``evict_ready`` rule at the port. The ECO changes neither.
+     - ``+test=burst_install``, run as a strict expected failure on both RTLs by ``tests/test_bench_misses.py``
+     - Open. At one line every 2, 3 and 4 cycles the patched RTL gives 48, 54 and 57 installs in the 300 cycles from the first install due, and the frozen RTL 48, 48 and 50, against 60. Both give 60 at the link rate.
+   * - E3
+     - ``CTRL.LINK_EN`` cleared 1 to 5 cycles after a commit, with evictions at full rate. The install that was committed and not wholly sent is abandoned, and its line is counted neither in ``INSTALLS`` nor in ``DROPPED_EVICTIONS``, although the interface document says that a committed install is always sent.
+     - low
+     - None in release 1.1. The line can be counted as dropped, or the exception stated in the interface document and held by the testbench.
+     - ``+test=link_drop_count``, run as a strict expected failure on both RTLs by ``tests/test_bench_misses.py``
+     - Open. After 10 drops both RTLs leave 10 of 2,011 accepted lines uncounted (``INSTALLS`` 241, ``DROPPED_EVICTIONS`` 1,760).
+
+Second review of the release 1.1 ECO
+------------------------------------
+
+A second review, of both patches together and on the same terms, is under
+way. Its findings will be entered here, in the form of the table above,
+with the run that covers each.
+

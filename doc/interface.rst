@@ -219,6 +219,21 @@ then on the install is always sent.
 A line accepted while the link is not up is dropped and counted in
 ``DROPPED_EVICTIONS``.
 
+In both releases a link that goes down while an install is committed and
+not yet wholly sent abandons that install. Its line is then counted neither
+in ``INSTALLS`` nor in ``DROPPED_EVICTIONS``. This is a known miss of the
+design, seen with the link taken down 1 to 5 cycles after a commit (design
+review, row E3).
+
+Release 1.1 (ECO). The ECO of review row S7 changes no rule of this
+section. ``evict_ready`` follows the rule above in both releases, and
+installs leave in the same order, to the same ways. Only the timing of the
+installs changes. The block reads the first half of the next line for its
+install a cycle sooner, so the first flit of a lone line's install is on the
+lanes a cycle earlier than in release 1.0. With evictions at full rate and
+probes that read the rows of the updates, one install still leaves every
+five cycles, where release 1.0 could fall to one every seven.
+
 Probes and answers
 ------------------
 
@@ -271,6 +286,15 @@ which the read is forced, the update still takes both cycles. This falls
 short of the specification's one probe cycle per mirror update, and is a
 known miss of the design. The bank of a set is given in the Paignton-RVC plan, section
 Memories.
+
+Release 1.1 (ECO). An update that holds its row also takes a probe cycle for
+its row write when the next install commits, if the write has not gone by
+then. An update still takes at most two probe cycles, and one when a probe
+read gives it its row before its own read is forced. Where release 1.0 would
+have waited for an idle cycle of the bank, the update can now take the
+probe cycle instead, so a probe stream that reads the update's bank often
+can see more refused probes than in release 1.0, within these bounds
+(design review, row S7).
 
 Contract of the slice
 ~~~~~~~~~~~~~~~~~~~~~

@@ -156,6 +156,17 @@ A forced read asks for the slot of its write two cycles after its own, so the
 write goes in the cycle in which its row arrives. These are the only slots
 that the lookup takes.
 
+Release 1.1 (ECO). Release 1.1 is release 1.0 with a functional ECO for
+review row S7, in two changes. The head line of the eviction buffer is
+staged for its install by two reads, one a beat, and the first of them now
+goes in the cycle in which staging starts, a cycle earlier than in release
+1.0. A mirror update that holds its row also takes a probe slot for its
+write when the next install commits, if the write has not gone by then. In
+release 1.0 a row that came without a slot, from a probe read or from the
+update's own read in an idle cycle, started the wait of the write again, so
+the update could still hold its entry when the install after next was ready
+to commit.
+
 Protocol
 --------
 
@@ -791,6 +802,27 @@ Even in this case an update leaves the write buffer 8 cycles after it
 enters, so the two entries keep up with one install every five cycles, and
 ``evict_ready`` does not fall for want of a mirror write.
 
+Release 1.1 (ECO). In release 1.0 the 8-cycle bound fails when an update
+has waited and its row then comes without a slot, from a probe read or from
+its own read in an idle cycle (review row S7). The wait of its write starts
+again, the update stays 9 cycles, and the next install commits a cycle late. The eviction buffer is a single-port macro,
+and the beat writes from the port go ahead of the two reads that stage each
+install. With the buffer full, the next line's beats then land on both
+staging reads, and every later install commits 7 cycles after the one
+before, for as long as evictions come at full rate. Release 1.1 reads the
+first beat in the cycle in which staging starts, so the two beat writes of
+a line always leave room for both reads in five cycles. Its updates take the
+slot for their write at the next commit, so each has left the buffer before
+the install after next commits. ``full_rate_bank`` then gives 120 installs
+in 600 cycles in each of its seven trials (Paignton-RVC verification,
+section Known misses).
+
+The eviction port is the same in both releases, and ``evict_ready`` keeps
+the rule of the interface document. In both, beat writes still go ahead of
+the staging reads. Evictions faster than the link rate into a buffer with
+free lines therefore delay the installs, and the buffer absorbs such a
+burst only after a late start (review row E2).
+
 .. list-table::
    :header-rows: 1
 
@@ -970,6 +1002,10 @@ candidate way, with a local hit found in cycle 3, and for an install.
      - eviction entry stops matching once its row write is done and its last flit granted
      - five flits granted, the last one releases the probes held under rule 4
 
+In release 1.1 (ECO) the row write of an update that holds its row also
+takes a probe slot when the next install commits, and the first staging
+read of an install goes in the cycle in which its staging starts.
+
 Decisions recorded from the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -980,7 +1016,9 @@ specifies at the ports.
 and every training, while fewer than 5 probe entries or 6 return-buffer
 lines are free, and for one cycle when a mirror row read or row write has
 waited 3 cycles. A mirror update takes at most two such cycles, and one
-when a probe read gave its row before its own read was forced. The margins of 5 and 6 cover the entries and lines that can still
+when a probe read gave its row before its own read was forced. In release
+1.1 (ECO) the row write of an update that holds its row also takes such a
+cycle when the next install commits, and both bounds still hold. The margins of 5 and 6 cover the entries and lines that can still
 be taken between the count, which is two registers old, and their use.
 
 Answers leave the probe table in round-robin order of their entries. The

@@ -37,9 +37,11 @@ first draw that no other run catches (see Coverage and mutants). You run
 one of them alone from the ``.cmd`` file of any run, with its
 ``+test=NAME`` in place of the one there.
 
-``full_rate_bank`` and ``busy_bank_one_slot`` are in neither list, because
-they fail on the frozen RTL and every run there must pass with no mutant on.
-The pytest suite runs them as expected failures (see Known misses).
+``busy_bank_one_slot``, ``burst_install`` and ``link_drop_count`` are in no
+list of runs, and ``full_rate_bank`` is listed only for the ECO of release
+1.1, because they fail on the frozen RTL and every listed run must pass with
+no mutant on. The pytest suite runs them as expected failures (see Known
+misses).
 
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
@@ -200,13 +202,34 @@ Runs
        ``busy_bank_one_slot_updates``), and checks that every evicted line
        hits, before it judges the figures.
    * - ``full_rate_bank``
-     - Not a sign-off run (see Known misses). A probe in every cycle on the
-       sets of one mirror bank, beside evictions at full rate into 32 other
-       rows of that bank. In 600 cycles at least 120 lines must be
-       installed. Five more trials each add one probe of the row of the
-       update whose install has just started, 0 to 4 cycles after that
-       install start, and the 600 cycles after it must give 120 installs as
-       well. The run prints all six figures before it judges them.
+     - Not a sign-off run of release 1.0 (see Known misses), and a listed
+       run of the ECO's configuration. A probe in every cycle on the sets of
+       one mirror bank, beside evictions at full rate into 32 other rows of
+       that bank. In 600 cycles at least 120 lines must be installed. Five
+       more trials each add one probe of the row of the update whose install
+       has just started, 0 to 4 cycles after that install start, and a
+       seventh probes the row of every third update at its install start.
+       Each of them must give 120 installs in its 600 cycles as well. The
+       run prints all seven figures before it judges them.
+   * - ``burst_install``
+     - Not a sign-off run (see Known misses). A lone eviction gives the
+       latency from its acceptance to its first install flit
+       (``burst_install_lone_latency``). Evictions then come at one line
+       every 2, 3 and 4 cycles, and at the link rate for reference, into an
+       empty eviction buffer with no probes. The first install is due that
+       latency after the first accepted line, and 60 installs must start in
+       the 300 cycles from then (``burst_install_installs_2`` to ``_5``).
+       The run prints all four figures before it judges them.
+   * - ``link_drop_count``
+     - Not a sign-off run (see Known misses). With evictions at full rate,
+       ``CTRL.LINK_EN`` is cleared 0 to 9 cycles after an install start,
+       ten times, and the link trains again each time. The write reaches
+       the core on a ``clk_cfg`` edge, so it takes ten offsets to meet every
+       cycle of the install period. Every counter but ``DROPPED_EVICTIONS``
+       must match the bench, and ``INSTALLS`` plus ``DROPPED_EVICTIONS``
+       must equal the lines accepted. The run prints the lines accepted,
+       both counters and the lines counted in neither
+       (``link_drop_count_unaccounted``).
 
 In the sign-off run on commit 3b45357 given below, the sixteen runs together
 simulated 90,128 core cycles (about 90 us) in 8.6 s of wall time.
@@ -374,11 +397,13 @@ No run catches the following mutants.
 Known misses
 ------------
 
-Two runs fail on the frozen RTL, which is not changed for them, and stay in
+Four runs fail on the frozen RTL, which is not changed for them, and three
+of them fail on the patched RTL of release 1.1 as well. They stay in
 ``tests/test_bench_misses.py`` as expected failures (``xfail`` with
-``strict=True``). The test counts only the run's own failure as the miss. A
-failed build, a missing tool or file, or a bench failure of any other rule
-fails the test, and so does a run that ends with ``BENCH PASS``.
+``strict=True``) on each RTL on which they fail. The test counts only the
+run's own failure as the miss. A failed build, a missing tool or file, or a
+bench failure of any other rule fails the test, and so does a run that ends
+with ``BENCH PASS``.
 
 Installs at full rate into a busy bank (review row S7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,6 +435,15 @@ the same installs.
      - 120
      - 240
      - 360
+   * - Row probe at every third install start (28 probes)
+     - 86
+     - 145
+     - 426
+
+The seventh trial, the last row of the table, was added with the ECO's
+second patch. Its figures come from ``+test=full_rate_bank`` on commit
+814f287, built as the pytest suite builds it, which gave the other rows'
+figures again.
 
 The eviction buffer is one single-port macro, and the beat writes from the
 eviction port take it ahead of the two reads that stage the next install.
@@ -428,22 +462,23 @@ update skips its forced read, and its write then keeps both buffer entries
 in use in the cycle of the next commit. Probes that never read an update's
 row are not enough to show the miss, as the first trial gives 120.
 
-The functional ECO of this row, ``eco/s7_first_beat_read.patch``, reads the
-first beat of an install in its start cycle. ``make eco-rtl`` applies it to
-a copy of the RTL in ``build/eco/rtl``, and ``eco/design.json`` lists that
-copy, with ``+test=full_rate_bank`` added to its bench runs. The test
-``test_full_rate_bank_eco`` runs ``make eco-rtl``, builds the bench from
-that list and requires ``BENCH PASS`` with all six installs figures at 120
-or more. On commit 7b86f82 it passed with 120 in every trial, and seeds 2 to
-8 of the same build gave 120 as well. The ECO has no flow run and no sign-off
-of its own yet, so the row stays open on release 1.0.
+The functional ECO of this row, release 1.1, is two patches.
+``eco/s7_first_beat_read.patch`` reads the first beat of an install in its
+start cycle, and ``eco/s7_write_on_commit.patch`` has a mirror update that
+holds its row take a probe slot for its write when the next commit enters.
+``make eco-rtl`` applies them to a copy of the RTL in ``build/eco/rtl``, and
+``eco/design.json`` lists that copy, with ``+test=full_rate_bank`` added to
+its bench runs. The test ``test_full_rate_bank_eco`` runs ``make eco-rtl``,
+builds the bench from that list and requires ``BENCH PASS`` with all seven
+installs figures at 120 or more. On commit 814f287 it passed with 120 in
+every trial, with 39 row probes in the seventh. A scratch build with the
+first patch alone gave 112 in the seventh trial and 120 in the others
+(review row E1). The ECO has no routed database yet, so the row stays open
+on release 1.0.
 
-A scratch trace outside the bench showed a second effect that no run
-checks. From an empty eviction buffer with evictions at full rate, no
-install went out for about 68 cycles while 32 lines arrived back to back,
-because the beat writes held the buffer's port. ``install_cycles_per_line``
-of ``workload`` counts from the first install, so it does not see this
-start-up delay.
+``install_cycles_per_line`` of ``workload`` counts from the first install,
+so it does not see the start-up delay of a burst into an empty eviction
+buffer. ``burst_install`` measures it (see below).
 
 Probe cycles per mirror update in a busy bank (review row S5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,21 +514,108 @@ gave the same.
      - 30 (``busy_bank_one_slot_refused_probes``)
      - 15
 
-The ECO of row S7 does not change the mirror, and the run gives the same
-figures on the patched RTL. The test runs it there as a strict expected
+The ECO of row S7 does not change the mirror macros, and the run gives the
+same figures on the patched RTL. The test runs it there as a strict expected
 failure too.
+
+Eviction bursts into a buffer with free lines (review row E2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=burst_install`` fails on both RTLs. The plan requires one install
+every five cycles on a saturated link, and from the first accepted line on
+the link has an install waiting. The first install is therefore due at a
+lone line's latency after the first accepted line, and 60 installs must
+start in the 300 cycles from then. The figures come from ``python3 -m
+pytest -q -rxX tests/test_bench_misses.py`` on commit 814f287, with seed 1.
+Seeds 2 to 4 gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Evictions into an empty buffer
+     - Release 1.0
+     - Release 1.1
+     - Required
+   * - One line alone, cycles from its acceptance to its first install flit
+     - 7
+     - 6
+     -
+   * - One line every 2 cycles
+     - 48
+     - 48
+     - 60
+   * - One line every 3 cycles
+     - 48
+     - 54
+     - 60
+   * - One line every 4 cycles
+     - 50
+     - 57
+     - 60
+   * - One line every 5 cycles (link rate)
+     - 60
+     - 60
+     - 60
+
+The beat writes of the arriving lines take the single-port eviction buffer
+ahead of the staging reads. Back to back, all 32 lines are written before
+the first staging read, so the first install starts about 60 cycles late,
+and the full buffer then gives one install every five cycles. At one line
+every 3 or 4 cycles the beat writes keep landing on staging reads, and
+installs start up to 9 cycles apart on release 1.0 and up to 7 on release
+1.1. The review of the ECO counted from the first offered line, with its
+lines in 32 sets of one mirror bank, and got 47, 54 and 56 with the first
+patch and 47, 38 and 49 on release 1.0. Its figures differ from these by
+the stream and the window, and both fall short of 60.
+
+Committed installs at link-down (review row E3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=link_drop_count`` fails on both RTLs. The interface document has a
+committed install always sent and every dropped line counted in
+``DROPPED_EVICTIONS``, so each accepted line must be counted once, in
+``INSTALLS`` or in ``DROPPED_EVICTIONS``. A scratch trace of the RTL's
+commits placed the ten drops 5, 5, 5, 2, 2, 4, 4, 1, 1 and 3 cycles after
+a commit, on both RTLs. The figures come from the pytest command above on
+commit 814f287.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Lines accepted (``link_drop_count_accepted``)
+     - 2,011
+     - 2,011
+   * - ``INSTALLS``
+     - 241
+     - 241
+   * - ``DROPPED_EVICTIONS``
+     - 1,760
+     - 1,760
+   * - Counted in neither (``link_drop_count_unaccounted``)
+     - 10
+     - 10
+
+``INSTALLS`` matches the bench's count of installs that reached the stacked
+die whole, so each drop loses the one install that was on the link. The
+review of the ECO found the same, 2,046 against 2,056 after 10 drops. The
+reference model counts such a line in ``DROPPED_EVICTIONS``.
 
 The pytest suite
 ~~~~~~~~~~~~~~~~
 
-CI runs the pytest suite over ``tests``, which reports the three expected
+CI runs the pytest suite over ``tests``, which reports the seven expected
 failures as ``XFAIL`` and the test of the patched RTL as passed. The suite
 builds two benches, one from ``design.json`` and one from
 ``eco/design.json``, each once per session with two jobs and without C++
 optimization. On commit 7b86f82 the whole suite (``python3 -m pytest -q
 -rxX tests``) took 68 s on the present machine: about 30 s for each build
 and 2 s for each run. Before it the suite took 132 s here, nearly all of it
-one build at ``-O1``, and about four minutes on the earlier machine.
+one build at ``-O1``, and about four minutes on the earlier machine. On
+commit 814f287, with ``burst_install`` and ``link_drop_count`` run on both
+RTLs, ``tests/test_bench_misses.py`` alone took 80 s.
 
 The ECO of review row S7 (``eco/s7_first_beat_read.patch`` and
 ``eco/s7_write_on_commit.patch``) starts the first staging read of an install
@@ -504,10 +626,13 @@ patches to a copy of the RTL in ``build/eco/rtl``, and
 twelve runs are those of ``design.json`` with ``+test=full_rate_bank`` in
 place of ``+test=reset_rx``, which runs among the configuration's extra runs.
 The configuration has the limits and block settings of ``signoff/rvc.toml``,
-and its own goals hold each of the six ``full_rate_bank`` figures to 120
+and its own goals hold each of the seven ``full_rate_bank`` figures to 120
 installs or more. You run its function checks with::
 
     make eco-rtl
     signoff run signoff/rvc_eco.toml --only lock,design,bench --out build/signoff-eco-bench
 
-CI runs these checks with coverage and mutants as well.
+On commit 814f287 this gave ``SIGNOFF PARTIAL``, with design (14 of 14)
+and bench (15 of 15) passed and all seven ``full_rate_bank`` figures at
+120. The lock check had nothing to compare in that checkout. CI runs these
+checks with coverage and mutants as well.

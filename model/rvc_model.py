@@ -469,6 +469,8 @@ class RvcModel:
         self.evictions.append(Eviction(line_addr, bytes(data), way))
         return True
 
+    # The release 1.1 ECO moves only the cycles of the staging reads and the mirror writes,
+    # timing that this model does not represent.
     def commit(self):
         """Send the oldest uncommitted line's install request to the arbiter."""
         for eviction in self.evictions:
