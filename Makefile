@@ -100,34 +100,37 @@ endif
 ECO_MARGINS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3
 
 # A rejected route leaves the router's database, except in the functional ECO, whose changed nets have no wire
-# before this route.
+# before this route. The functional ECO starts from the release's final database, which holds the RVT cells of
+# its Vt-swap step, so its repair, routing and fill sessions load RVT too.
 ifeq ($(VARIANT),eco)
 ECO_ROUTE_REJECTED = exit 1
+ECO_ROUTE_LIBS = $(VT_LIBS)
 else
 ECO_ROUTE_REJECTED = cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
+ECO_ROUTE_LIBS =
 endif
 ECO_STEPS = func:BC shift:BC shift:WC func:WC
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/shift_pins.tcl \
 		$(SDC) constraints/rvc_shift.sdc
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
-		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+		$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	input=5_2_route_drt.odb; \
 	for step in $(ECO_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		ECO_MODE=$$mode ECO_INPUT=$$input ECO_SPEF=5_2_route_drt.spef ECO_OUTPUT=5_2_eco_$${mode}_$$corner.odb \
-			$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner CORNERS=$$corner $(ECO_MARGINS) \
+			$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner CORNERS=$$corner $(ECO_MARGINS) \
 			|| exit 1; \
 		input=5_2_eco_$${mode}_$$corner.odb; \
 	done
 	rm -f $(RESULTS)/5_2_eco_rejected.txt
 	ECO_INPUT=5_2_eco_func_WC.odb ECO_OUTPUT=5_2_route.odb \
-		$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+		$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	if [ -f $(RESULTS)/5_2_eco_rejected.txt ]; then \
 		cat $(RESULTS)/5_2_eco_rejected.txt; \
 		$(ECO_ROUTE_REJECTED); \
 	fi
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(ECO_ROUTE_LIBS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO by Vt swaps on the routed and filled database, one mode at one corner a session: hold at FF,
 # setup at SS, and each again after the other's swaps (flow/eco_vt.tcl). A swap keeps the cell's footprint and
@@ -328,7 +331,7 @@ $(RESULTS)/5_0_eco_edits.tcl: $(RELEASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosy
 # changed nets without a wire.
 $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/0_release.odb $(RESULTS)/5_0_eco_edits.tcl flow/eco_function.tcl $(SDC)
 	ECO_INPUT=0_release.odb ECO_EDITS=5_0_eco_edits.tcl ECO_OUTPUT=5_2_route_drt.odb \
-		$(ORFS) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_0_eco_function
+		$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_0_eco_function
 endif
 
 # model and bench

@@ -8,16 +8,17 @@
    logic stage_need;
    logic stage_beat;
    logic stage_read;
-@@ -359,7 +360,13 @@
+@@ -359,7 +360,14 @@
  
    assign stage_start = head_pending & ~head_doomed & link_up & ~stage_started & ~pop;
    assign stage_beat = stage_have[0] | stage_reading[0];
 -  assign stage_need = stage_started & ~(stage_have[stage_beat] | stage_reading[stage_beat]);
 +
-+  // Read the first beat in the start cycle, so that the two beat writes of
-+  // the next line always leave room for both staging reads in five cycles.
-+  // A start cycle never pops, so pop is left out to keep inst_ready off the
-+  // buffer's address.
++  // Read the first beat in the start cycle. Beat writes go ahead of staging
++  // reads, and with the read a cycle later the next line's writes could fall
++  // on both reads of every install, which then held each install at seven
++  // cycles. A start cycle never pops, so pop is left out to keep inst_ready
++  // off the buffer's address.
 +  assign stage_first = head_pending & ~head_doomed & link_up & ~stage_started;
 +  assign stage_need = (stage_started | stage_first) & ~(stage_have[stage_beat] | stage_reading[stage_beat]);
  
