@@ -1791,6 +1791,150 @@ module rvc_tb;
     if (slow) fail($sformatf("installs in 600 cycles below one every five cycles (120): %s", summary));
   endtask
 
+  // lines waiting in the eviction buffer, oldest first
+  function automatic void waiting_lines(output line_t queue[$]);
+    queue.delete();
+    foreach (lines[a]) begin
+      int place;
+      if (lines[a].state != ST_BLOCK || lines[a].installed || lines[a].dropped || lines[a].outstanding > 0) continue;
+      place = queue.size();
+      while (place > 0 && lines[queue[place - 1]].accept_edge > lines[a].accept_edge) place--;
+      queue.insert(place, a);
+    end
+  endfunction
+
+  // The stream of full_rate_bank, with a take every seventh install. At that install's start
+  // the third line waiting behind it is picked, and a probe of it 0 to 7 cycles later hits
+  // it in the eviction buffer and takes it back. Lines wait for the link throughout, so one
+  // install every five cycles gives 120 in 600 cycles. A taken line is counted as an
+  // install, because a take of the line being staged may waste that slot, so installs plus
+  // taken lines must reach 120.
+  task automatic test_full_rate_take();
+    int bank;
+    int rows[$];
+    int update_sets[$];
+    int installs[8];
+    int takes[8];
+    string summary;
+    bit slow;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    bank = rnd_below(4);
+
+    // pick one set in each of 32 rows of the bank for the updates
+    while (update_sets.size() < 32) begin
+      int s;
+      s = rnd_below(SETS);
+      if (bank_of(s) != bank) continue;
+      if ((s >> 3) inside {rows}) continue;
+      rows.push_back(s >> 3);
+      update_sets.push_back(s);
+    end
+    u_slice.stream_sets.delete();
+    for (int s = 0; s < SETS; s++)
+      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
+    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+
+    for (int offset = 0; offset < 8; offset++) begin
+      line_t due_lines[$];
+      longint due_edges[$];
+      longint take_edges[$];
+      int first;
+      int seen;
+      int offered;
+      int refused;
+      int drops;
+      int listed;
+      longint start;
+      string gaps;
+      info($sformatf("trial: a take of a waiting line %0d cycles after every seventh install start", offset));
+      u_slice.owned_q.delete();
+      for (int i = 0; i < 200; i++) u_slice.add_owned(fresh_in_set(update_sets[i % update_sets.size()], 16'h0001));
+      u_slice.evict_stream = 1;
+      u_slice.stream = STREAM_SETS;
+      cycles(80);
+
+      // measure 600 cycles
+      u_slice.lost_slots = 0;
+      u_slice.slot_cycles = 0;
+      u_slice.measure_slots = 1;
+      offered = 0;
+      refused = 0;
+      drops = counts.local_drops;
+      start = cyc;
+      first = install_start_edges.size();
+      seen = first;
+      for (int i = 0; i < 600; i++) begin
+        next_cycle();
+
+        // pick a line at every seventh install start
+        while (install_start_edges.size() > seen) begin
+          line_t queue[$];
+          seen++;
+          waiting_lines(queue);
+          if ((seen - first) % 7 == 3 && queue.size() >= 3) begin
+            due_lines.push_back(queue[2]);
+            due_edges.push_back(cyc + offset);
+          end
+        end
+
+        // take each picked line when due
+        while (due_edges.size() > 0 && due_edges[0] <= cyc) begin
+          u_slice.req_probe_first(due_lines.pop_front());
+          take_edges.push_back(due_edges.pop_front());
+        end
+        #(0.55 * period_ns);
+        if (evict_valid) offered++;
+        if (evict_valid && !evict_ready) refused++;
+      end
+      u_slice.measure_slots = 0;
+      cycles(4);
+      installs[offset] = 0;
+      foreach (install_start_edges[i])
+        if (install_start_edges[i] >= start + 3 && install_start_edges[i] < start + 603) installs[offset]++;
+      takes[offset] = take_edges.size();
+
+      // list the install gaps from the first take on
+      gaps = "";
+      listed = 0;
+      for (int i = first + 1; i < install_start_edges.size() && take_edges.size() > 0 && listed < 6; i++) begin
+        if (install_start_edges[i] < take_edges[0]) continue;
+        gaps = {gaps, $sformatf(" %0d", install_start_edges[i] - install_start_edges[i - 1])};
+        listed++;
+      end
+      info($sformatf("%0d installs and %0d takes in 600 cycles, %0d of %0d probe cycles refused, evict_ready low in %0d of %0d offered cycles",
+                     installs[offset], takes[offset], u_slice.lost_slots, u_slice.slot_cycles, refused, offered));
+      info($sformatf("install gaps from the first take on:%s", gaps));
+      $display("FIGURE full_rate_take_installs_%0d %0d", offset, installs[offset]);
+      $display("FIGURE full_rate_take_takes_%0d %0d", offset, takes[offset]);
+      if (u_slice.slot_cycles < 590) fail($sformatf("probe stream offered in only %0d of 600 cycles", u_slice.slot_cycles));
+      if (offered < 590) fail($sformatf("evictions offered in only %0d of 600 cycles", offered));
+      u_slice.stream = STREAM_OFF;
+      u_slice.evict_stream = 0;
+      u_slice.owned_q.delete();
+      wait_quiet(4000, "after the full-rate take stream");
+
+      // every take must have found its line in the eviction buffer
+      drops = counts.local_drops - drops;
+      if (drops != takes[offset])
+        fail($sformatf("%0d of %0d takes answered from the eviction buffer", drops, takes[offset]));
+    end
+    u_slice.stream_sets.delete();
+    check_counters(1, "after the full-rate take streams");
+
+    // judge all offsets together, so that every figure is printed
+    slow = 0;
+    summary = "";
+    foreach (installs[offset]) begin
+      if (offset > 0) summary = {summary, ", "};
+      summary = {summary, $sformatf("%0d and %0d taken at offset %0d", installs[offset], takes[offset], offset)};
+      if (installs[offset] + takes[offset] < 120) slow = 1;
+    end
+    if (slow)
+      fail($sformatf("installs and taken lines in 600 cycles below one every five cycles (120), with a take every seventh install: %s",
+                     summary));
+  endtask
+
   // Evictions into an empty eviction buffer at one line every 2, 3 and 4 cycles, and at
   // the link rate for reference, with no probes. From the first accepted line on, the
   // link always has an install waiting, so the first install must start as soon as a lone
@@ -2460,6 +2604,7 @@ module rvc_tb;
       "busy_bank": test_busy_bank();
       "busy_bank_one_slot": test_busy_bank_one_slot();
       "full_rate_bank": test_full_rate_bank();
+      "full_rate_take": test_full_rate_take();
       "burst_install": test_burst_install();
       "link_drop_count": test_link_drop_count();
       "random": test_random(seed);

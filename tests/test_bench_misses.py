@@ -172,6 +172,19 @@ def check_burst_install(binary):
     assert verdict == "BENCH PASS", f"{verdict} ({figures})"
 
 
+def check_full_rate_take(binary):
+    lines = run_bench(binary, "full_rate_take")
+    verdict = verdict_of(lines)
+    if verdict != "BENCH PASS" and "installs and taken lines in 600 cycles below one every five cycles (120)" not in verdict:
+        pytest.fail(f"the bench failed on another rule: {verdict}")
+    installs = figures_of(lines, "full_rate_take_installs")
+    takes = figures_of(lines, "full_rate_take_takes")
+    if len(installs) != 8 or len(takes) != 8:
+        pytest.fail(f"the run printed {len(installs)} full_rate_take_installs and {len(takes)} full_rate_take_takes "
+                    "figures, not 8 each")
+    assert verdict == "BENCH PASS", f"{verdict} ({installs}, {takes})"
+
+
 def check_link_drop_count(binary):
     lines = run_bench(binary, "link_drop_count")
     verdict = verdict_of(lines)
@@ -203,6 +216,13 @@ BURST = (
     "against 60, because the beat writes of arriving lines take the single-port eviction buffer ahead of the "
     "reads that stage the installs")
 
+TAKE = (
+    "full_rate_take misses one install every five cycles: in the stream of full_rate_bank, a probe that takes back "
+    "a line waiting in the eviction buffer, 0 to 7 cycles after every seventh install start, leaves {} installs "
+    "and {} taken lines in 600 cycles over the eight offsets, against 120 installs and taken lines, because the "
+    "take's answer reads of the single-port eviction buffer wait behind beat writes, and the entry that the take "
+    "frees lets in one more line, whose beat writes fall on the staging reads")
+
 LINK_DROP = (
     "link_drop_count misses the eviction counts: with evictions at full rate, 10 link drops 1 to 5 cycles after "
     "a commit leave 10 accepted lines counted in neither INSTALLS nor DROPPED_EVICTIONS (2011 accepted, 241 and "
@@ -222,6 +242,14 @@ def test_busy_bank_one_slot(frozen_bench):
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=BURST.format("48, 48 and 50"))
 def test_burst_install(frozen_bench):
     check_burst_install(frozen_bench)
+
+
+# On release 1.0 the take also sets off the 7-cycle installs of full_rate_bank's miss.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason=f"{TAKE.format('83 to 94', '12 to 14')}; on release 1.0 the installs then stay 7 cycles "
+                          "apart until the next take at offsets 0, 6 and 7")
+def test_full_rate_take(frozen_bench):
+    check_full_rate_take(frozen_bench)
 
 
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=LINK_DROP)
@@ -253,6 +281,13 @@ def test_busy_bank_one_slot_eco(eco_bench):
                    reason=f"{BURST.format('48, 54 and 57')}; the ECO keeps beat writes ahead of staging reads")
 def test_burst_install_eco(eco_bench):
     check_burst_install(eco_bench)
+
+
+# The ECO keeps beat writes ahead of the answer and staging reads, so a take still delays the installs.
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason=f"{TAKE.format('96 to 105', '14 or 15')}; the ECO keeps beat writes ahead of the buffer reads")
+def test_full_rate_take_eco(eco_bench):
+    check_full_rate_take(eco_bench)
 
 
 # The ECO does not change the link-down path, so the count miss stays.
