@@ -37,11 +37,11 @@ first draw that no other run catches (see Coverage and mutants). You run
 one of them alone from the ``.cmd`` file of any run, with its
 ``+test=NAME`` in place of the one there.
 
-``busy_bank_one_slot``, ``burst_install`` and ``link_drop_count`` are in no
-list of runs, and ``full_rate_bank`` is listed only for the ECO of release
-1.1, because they fail on the frozen RTL and every listed run must pass with
-no mutant on. The pytest suite runs them as expected failures (see Known
-misses).
+``busy_bank_one_slot``, ``burst_install``, ``full_rate_take`` and
+``link_drop_count`` are in no list of runs, and ``full_rate_bank`` is listed
+only for the ECO of release 1.1, because they fail on the frozen RTL and
+every listed run must pass with no mutant on. The pytest suite runs them as
+expected failures (see Known misses).
 
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
@@ -211,6 +211,16 @@ Runs
        seventh probes the row of every third update at its install start.
        Each of them must give 120 installs in its 600 cycles as well. The
        run prints all seven figures before it judges them.
+   * - ``full_rate_take``
+     - Not a sign-off run (see Known misses). The stream of
+       ``full_rate_bank`` in eight trials, with takes. At every seventh
+       install start the bench picks the third line that waits behind that
+       install in the eviction buffer, and a probe of it takes it back 0 to
+       7 cycles later, one offset per trial. Every take must be answered
+       from the eviction buffer, and the installs and taken lines of each
+       trial must reach 120 in its 600 cycles. The run prints the installs
+       and takes of each offset (``full_rate_take_installs_0`` to ``_7`` and
+       ``full_rate_take_takes_0`` to ``_7``) before it judges them.
    * - ``burst_install``
      - Not a sign-off run (see Known misses). A lone eviction gives the
        latency from its acceptance to its first install flit
@@ -397,7 +407,7 @@ No run catches the following mutants.
 Known misses
 ------------
 
-Four runs fail on the frozen RTL, which is not changed for them, and three
+Five runs fail on the frozen RTL, which is not changed for them, and four
 of them fail on the patched RTL of release 1.1 as well. They stay in
 ``tests/test_bench_misses.py`` as expected failures (``xfail`` with
 ``strict=True``) on each RTL on which they fail. The test counts only the
@@ -603,10 +613,105 @@ die whole, so each drop loses the one install that was on the link. The
 review of the ECO found the same, 2,046 against 2,056 after 10 drops. The
 reference model counts such a line in ``DROPPED_EVICTIONS``.
 
+Takes in the full-rate stream (review row E4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=full_rate_take`` fails on both RTLs. In the stream of
+``full_rate_bank`` lines wait for the link throughout, so the plan's one
+install every five cycles gives 120 installs in 600 cycles. A line that a
+local hit takes back is never installed. The run counts each taken line as
+an install, because a take of the line being staged may waste that
+install's slot, and requires 120 installs and taken lines. This is the
+weaker reading of the rate, and both RTLs miss it. The figures come from
+``python3 -m pytest -q -rxX tests/test_bench_misses.py`` on commit 3369a6a,
+with seed 1. Seeds 2 to 4 gave the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Take offset (cycles after the install start)
+     - Release 1.0 installs
+     - Release 1.0 takes
+     - Release 1.1 installs
+     - Release 1.1 takes
+   * - 0
+     - 85
+     - 12
+     - 100
+     - 15
+   * - 1
+     - 90
+     - 13
+     - 101
+     - 15
+   * - 2
+     - 93
+     - 14
+     - 101
+     - 15
+   * - 3
+     - 93
+     - 13
+     - 105
+     - 15
+   * - 4
+     - 94
+     - 14
+     - 102
+     - 15
+   * - 5
+     - 94
+     - 13
+     - 102
+     - 15
+   * - 6
+     - 83
+     - 12
+     - 96
+     - 14
+   * - 7
+     - 83
+     - 12
+     - 96
+     - 14
+
+Installs and taken lines together come to 95 to 108 on release 1.0 and to
+110 to 120 on release 1.1, which reaches 120 at offset 3 alone. With the
+takes left out, a scratch build of the same run gave 120 installs at every
+offset on both RTLs, as the first trial of ``full_rate_bank`` does.
+
+The local hit reads its answer out of the eviction buffer in two beats, and
+on the single port these reads come after the beat writes and ahead of the
+staging reads. A scratch trace of the buffer port on release 1.1 at offset 6,
+outside the bench, shows the take meeting the line whose install was being
+staged. Its staging reads were lost, staging began again on the next line
+behind two beat writes, and the next commit came 9 cycles after the last.
+The two answer reads then waited behind beat writes and held off the staging
+of the following install, which committed 6 cycles later. The entry that the
+take freed let in one more line, so three beat writes fell inside the next
+staging window, which took 7 cycles. One more interval of 6 followed before
+the installs returned to 5 cycles.
+
+A scratch trace of the commits at every offset showed one interval of 9 to
+13 cycles after each take on release 1.1. At offsets 0 and 3 the installs
+then went on at 5 cycles, and at the other offsets after one to three
+intervals of 6 or 7 (9, 7, 7, 6 at offsets 6 and 7). On release 1.0 the
+late commit sets off the 7-cycle installs of row S7, which last until the
+next take at offsets 0, 6 and 7. At offsets 1 to 3 some takes bring the
+installs back to 5 cycles, and at offsets 4 and 5 each take costs a single
+interval of 15 cycles.
+
+The review of the ECO measured its offsets from the commit, which the bench
+does not see, and took the line two places behind the committed one. It got
+96 to 105 installs on release 1.1 and 83 to 92 on release 1.0. The bench
+counts from the first install flit on the lanes, 3 cycles after the commit,
+and takes the line one place further back, so that every take finds its line
+still waiting. Its figures differ in the spread, and both fall short.
+
 The pytest suite
 ~~~~~~~~~~~~~~~~
 
-CI runs the pytest suite over ``tests``, which reports the seven expected
+CI runs the pytest suite over ``tests``, which reports the nine expected
 failures as ``XFAIL`` and the test of the patched RTL as passed. The suite
 builds two benches, one from ``design.json`` and one from
 ``eco/design.json``, each once per session with two jobs and without C++
@@ -615,7 +720,8 @@ optimization. On commit 7b86f82 the whole suite (``python3 -m pytest -q
 and 2 s for each run. Before it the suite took 132 s here, nearly all of it
 one build at ``-O1``, and about four minutes on the earlier machine. On
 commit 814f287, with ``burst_install`` and ``link_drop_count`` run on both
-RTLs, ``tests/test_bench_misses.py`` alone took 80 s.
+RTLs, ``tests/test_bench_misses.py`` alone took 80 s, and on commit 3369a6a,
+with ``full_rate_take`` on both RTLs as well, 89 s.
 
 The ECO of review row S7 (``eco/s7_first_beat_read.patch`` and
 ``eco/s7_write_on_commit.patch``) starts the first staging read of an install
