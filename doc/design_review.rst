@@ -208,7 +208,57 @@ tests/test_bench_misses.py``.
 Second review of the release 1.1 ECO
 ------------------------------------
 
-A second review, of both patches together and on the same terms, is under
-way. Its findings will be entered here, in the form of the table above,
-with the run that covers each.
+A second review, on the same terms, judged ``eco/s7_first_beat_read.patch``
+together with an earlier second patch (commit c104155), which bounded an
+update's wait for its write at 5 cycles from its entry with a counter of
+three new registers per entry. Commit 8ad6409 replaced that patch with
+``eco/s7_write_on_commit.patch`` before any layout was built, because new
+registers would have had to join the scan chains by ECO. Its first two
+findings are therefore against the replaced patch. They are kept here
+because the same questions apply to the present term, which the third
+review below judges.
 
+* R2-1 (medium, replaced patch). With probes in every cycle on the update's
+  bank, a probe of its row in the update's first cycle and three more busy
+  probes, the bound raised a steal in the cycle in which the bank's idle
+  cycle had already taken the write. The refused probe that followed bought
+  nothing, and the plan and the interface document did not state the rule.
+  ``bank_stride``'s lone-slot check puts two busy probes after the row
+  probe, not three, so it missed this.
+* R2-2 (low, replaced patch). Steals raised in the cycle of the entry's own
+  write: 17 in ``bank_stride`` with the patches, 10 on the frozen RTL, where
+  the age term has the same flaw. No update took more than two slots.
+* R2-3 (low) is row E4 below: it holds for the present patches.
+
+The review found no fault in 392 runs of row probes in the
+``full_rate_bank`` stream (one probe at each offset from 0 to 12 cycles after
+a commit, probes at every install, every second and every third install, a
+10 by 10 grid of two probes on consecutive updates, and updates confined to
+two and four rows). Each gave 120 installs in 600 cycles, updates left the
+write buffer within 8 cycles, no commit waited on a full write buffer, and a
+shadow of the mirror matched every write. It also found none in link drops
+1 to 5 cycles after a commit, core resets 0 to 6 cycles after one, and 15
+takes of the head line in its start cycle. It ran seed 1 only, and no
+sign-off check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E4
+     - The stream of S7, with a probe that hits a line still waiting in the eviction buffer every seventh install, so that the line is taken back and not installed. The answer reads of the hit wait behind beat writes, and the entry that the take frees lets one more line in, so three beat writes fall in one staging window. The commits after each take come 9, 7, 7 and 6 cycles apart before the rate returns to one every five cycles.
+     - low
+     - None in release 1.1. The first patch keeps the rate from locking at seven cycles, as on the frozen RTL, but does not hold it after a take. Holding it needs the staging reads to go ahead of beat writes, as row E2 does.
+     - ``+test=full_rate_take``, run as a strict expected failure on both RTLs by ``tests/test_bench_misses.py``
+     - Open. On commit 3369a6a the run gives 96 to 105 installs in 600 cycles with the patches over take offsets 0 to 7 (110 to 120 with the taken lines counted), and 83 to 94 on the frozen RTL (95 to 108), against 120. The review's own scratch run gave 96 to 105 and 83 to 92.
+
+Third review of the release 1.1 ECO
+-----------------------------------
+
+A third review, of the two present patches on the same terms, is under way.
