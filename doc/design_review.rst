@@ -261,4 +261,42 @@ sign-off check.
 Third review of the release 1.1 ECO
 -----------------------------------
 
-A third review, of the two present patches on the same terms, is under way.
+A third review, on the same terms, judged the two present patches. With both,
+``full_rate_bank`` gave 120 installs in every one of its seven trials and in
+every added stream of row probes: at every, every second and every third
+install, 0 to 12 cycles after a commit, on the rows of two consecutive
+updates, and with commits alternating between the two halves of one row.
+``busy_bank`` took exactly two slots per update (182 for 95 updates, as on the
+frozen RTL), ``bank_stride`` and ``full_tables`` passed, no update took more
+than two slots, every update left the write buffer within 8 cycles of its
+commit (9 on the frozen RTL), no write was lost, doubled or stale, and no
+install waited on a full write buffer (2 to 6 times a run on the frozen RTL).
+Core resets, ``CTRL.LINK_EN`` cleared 0 to 9 cycles after a commit, takes of
+the head line in its start cycle and takes of a waiting line every seventh
+install raised no assertion or bench error. The review ran no sign-off,
+synthesis, timing, equivalence or gate-level check, none of ``burst_install``,
+``link_drop_count``, ``lost_rx_half`` and ``lost_tx_probe``, and took the link
+down only through ``CTRL.LINK_EN``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R3-1
+     - ``bank_stride``'s row-probe stream with a second eviction into the busy bank. The first update holds its row when the second commit enters, and the probe stream leaves its bank idle in that cycle, so its write goes at once. The new term still takes a slot, and ``probe_ready`` falls a cycle later for an idle cycle that no bank operation uses. The frozen RTL takes no slot there.
+     - low
+     - None in release 1.1. Adding ``& ~bank_idle[k]`` to the term took the case back to no slot and passed the row-probe streams, ``busy_bank``, ``full_tables`` and ``random`` in a scratch build, but puts the probe's bank compare on the path to ``probe_ready``'s register and was not timed. No update takes more than two slots, release 1.0's worst case, so the ECO keeps the term as it is.
+     - the refused-probe figures of ``+test=bank_stride`` (``bank_stride_refused_probes_0`` and ``_1``), which a listed run prints in both configurations
+     - Open, within the specification's bound. With seed 1 ``bank_stride`` refuses 18 and 11 probes with the ECO against 9 and 6 on the frozen RTL, and with seeds 2 to 4 21/20, 21/28 and 26/24 against 10/9, 15/15 and 11/12. In ``workload`` with seed 1, 17 of the new term's 20 slots fell in the update's own write cycle, and ``probe_lost_slots`` stays 0.
+   * - R3-2
+     - The release 1.1 notes of the plan and the interface document said that the update takes the slot when the next install commits if its write has not gone by then, a cycle early and without the case of R3-1, and kept release 1.0's "none when its bank is idle in time".
+     - medium
+     - The notes now give the rule as the RTL has it: the slot comes in the cycle after the next commit, also when the write goes in that cycle, and the release 1.0 sentence holds for release 1.0 only.
+     - Paignton-RVC interface, section Probes and answers, and Paignton-RVC plan, sections Pipeline and Throughput
+     - Fixed in the documents.

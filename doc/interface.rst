@@ -287,14 +287,18 @@ short of the specification's one probe cycle per mirror update, and is a
 known miss of the design. The bank of a set is given in the Paignton-RVC plan, section
 Memories.
 
-Release 1.1 (ECO). An update that holds its row also takes a probe cycle for
-its row write when the next install commits, if the write has not gone by
-then. An update still takes at most two probe cycles, and one when a probe
-read gives it its row before its own read is forced. Where release 1.0 would
-have waited for an idle cycle of the bank, the update can now take the
-probe cycle instead, so a probe stream that reads the update's bank often
-can see more refused probes than in release 1.0, within these bounds
-(design review, row S7).
+Release 1.1 (ECO). An update that holds its row, and has not taken a slot
+for its write, also takes one in the cycle after the next install commits,
+so ``probe_ready`` is low two cycles after that commit. It does so even when
+its write goes in an idle cycle of its bank in that same cycle, and the
+refused probe then buys nothing (design review, row R3-1). So in release 1.1
+an update can take a probe cycle although its bank was idle in time, and the
+rule "none when its bank is idle in time" above holds for release 1.0 only.
+An update still takes at most two probe cycles, and one when a probe read
+gives it its row before its own read is forced. A probe stream that reads
+the banks of the updates often therefore sees more refused probes than in
+release 1.0: ``bank_stride`` refuses 18 and 11 probes at full rate and at
+the link rate with seed 1, against 9 and 6, within one per update.
 
 Contract of the slice
 ~~~~~~~~~~~~~~~~~~~~~

@@ -160,9 +160,9 @@ Release 1.1 (ECO). Release 1.1 is release 1.0 with a functional ECO for
 review row S7, in two changes. The head line of the eviction buffer is
 staged for its install by two reads, one a beat, and the first of them now
 goes in the cycle in which staging starts, a cycle earlier than in release
-1.0. A mirror update that holds its row also takes a probe slot for its
-write when the next install commits, if the write has not gone by then. In
-release 1.0 a row that came without a slot, from a probe read or from the
+1.0. A mirror update that holds its row, and has no slot for its write,
+also takes one in the cycle after the next install commits, even when the
+write goes in that same cycle (review row R3-1). In release 1.0 a row that came without a slot, from a probe read or from the
 update's own read in an idle cycle, started the wait of the write again, so
 the update could still hold its entry when the install after next was ready
 to commit.
@@ -810,10 +810,12 @@ and the beat writes from the port go ahead of the two reads that stage each
 install. With the buffer full, the next line's beats then land on both
 staging reads, and every later install commits 7 cycles after the one
 before, for as long as evictions come at full rate. Release 1.1 reads the
-first beat in the cycle in which staging starts, so the two beat writes of
-a line always leave room for both reads in five cycles. Its updates take the
-slot for their write at the next commit, so each has left the buffer before
-the install after next commits. ``full_rate_bank`` then gives 120 installs
+first beat in the cycle in which staging starts, so that the beat writes of
+one line for each install can no longer hold both reads of every install. A take of
+a waiting line still lets a third beat write into a staging window, which
+costs some cycles before the rate of one install in five returns (review row
+E4). Its updates take the slot for their write at the next commit, so each
+has left the buffer before the install after next commits. ``full_rate_bank`` then gives 120 installs
 in 600 cycles in each of its seven trials (Paignton-RVC verification,
 section Known misses).
 
