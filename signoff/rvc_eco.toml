@@ -9,13 +9,19 @@ synth = "build/flow/results/asap7/rvc/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/rvc/eco/6_final.odb"
 gds = "build/flow/results/asap7/rvc/eco/6_final.gds"
 
-# The ECO may add and remove the cells of its logic change only. Their names are known once the eco variant
-# has been built, from the names that this check prints, so the list stays empty until then.
+# The ECO removes the gates of the old cones of its 11 changed endpoints, which drive nothing after them
+# (build/flow/reports/asap7/rvc/eco/5_0_eco_function.txt lists them). It adds 29 gates and the routed ECO 2 hold
+# buffers, and the Vt-swap step resizes 1 cell; no cell of the release moves, and the clock tree keeps its cells.
 [frozen]
 start = "build/flow/results/asap7/rvc/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "cells of the patched first-beat staging read (S7); the list is empty until the eco variant has been built and these names are read from this check"
+except = [
+  "_095594_", "_095584_", "_098182_", "_107973_", "_107972_", "_107971_",
+  "_098185_", "_112901_", "_112900_", "_098177_", "_095583_", "_095582_",
+  "_112897_", "_112896_", "_095589_", "_101680_", "_102797_", "_102796_",
+  "_077239_", "_077238_", "_102781_", "_077236_", "_077235_", "_077234_",
+]
+reason = "gates of the S7 ECO's old cones, removed because they drive nothing once the changed endpoints take their new cones"
 
 # one install every five cycles with a mirror bank read in every cycle
 [[goal]]
