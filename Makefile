@@ -20,7 +20,7 @@ SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
-	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci eco-rtl eco
+	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci eco-rtl eco eco-cone-check eco-cone-check-case
 
 all: place
 
@@ -327,6 +327,26 @@ $(RESULTS)/5_0_eco_edits.tcl: $(RELEASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosy
 		--work $(RESULTS)/eco_cones --edits $@.tmp
 	mv $@.tmp $@
 
+# Stand-in for sign-off's equivalence of the ECO's final netlist with the patched netlist, which leaves these
+# registers of the CRC logic undecided (signoff/pending): the ECO keeps their cones from release 1.0's final
+# netlist, which release 1.0's sign-off proved against its own synthesized netlist, and the two synthesized
+# netlists agree on them on random patterns.
+ECO_SAME = u_rx.u_link.checked_crc_error u_rx.u_link.err_crc \
+	$(foreach bit,48 49 51 53 54 55 56 57 58 59 60 63,u_tx.second_half[$(bit)])
+ECO_CHECK_LIBS = $(ECO_CONE_LIBS) $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
+	$(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+ECO_CONE_CHECK = $(PYTHON) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v \
+	$(foreach lib,$(ECO_CHECK_LIBS),--lib $(lib)) \
+	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256,--macro $(macro)) \
+	--final-old $(RELEASE_RESULTS)/6_final.v --final-new $(RESULTS)/6_final.v --work $(RESULTS)/eco_cone_check
+
+eco-cone-check:
+	$(ECO_CONE_CHECK) --same $(ECO_SAME)
+
+# The check must fail on a register whose next state the patch changes.
+eco-cone-check-case:
+	! $(ECO_CONE_CHECK) --same 'u_evict.stage_arrive'
+
 # The functional ECO writes the database that the routed ECO steps start from, with every net guided and the
 # changed nets without a wire.
 $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/0_release.odb $(RESULTS)/5_0_eco_edits.tcl flow/eco_function.tcl $(SDC)
@@ -353,7 +373,7 @@ signoff: final
 	( $(MAKE) -k -j 5 tx-skew clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
 	signoff run signoff/rvc.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
 	wait $$scripts || status=1; \
-	( $(MAKE) -k -j 5 VARIANT=eco tx-skew clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts_eco.log 2>&1 ) & scripts=$$!; \
+	( $(MAKE) -k -j 5 VARIANT=eco tx-skew clock-report vt-mix scan-shift reset-xsim eco-cone-check eco-cone-check-case > build/signoff_scripts_eco.log 2>&1 ) & scripts=$$!; \
 	signoff run signoff/rvc_eco.toml -j $(NUM_CORES) --out build/signoff/eco || status=1; \
 	wait $$scripts || status=1; \
 	echo "signoff: scripts on the release 1.0 database"; \

@@ -232,6 +232,49 @@ def pin_name(pin, index, width):
     return pin if width == 1 else f"{pin}[{index}]"
 
 
+def check_same(args, old, new, new_endpoints, changed):
+    # A register that the patch leaves alone must have the same next state in both synthesized netlists, and
+    # the ECO's final netlist must keep its cone gate for gate from the release's final netlist.
+    progress(f"reading {args.final_old} and {args.final_new}")
+    macros = set(args.macro)
+    final_old = Netlist(netlist_json(args.final_old, args.lib, args.work, "final_old"), macros)
+    final_new = Netlist(netlist_json(args.final_new, args.lib, args.work, "final_new"), macros)
+    changed_names = {key[1] for key in changed}
+    synthesized = {key[1] for key in new_endpoints}
+    failures = 0
+    for given in args.same:
+        # a register is named as synthesis names its cell, or as the RTL names it
+        matches = sorted(name for name in synthesized if name == given or name.startswith(given + "$"))
+        if len(matches) != 1:
+            progress(f"  {given}: FAIL, {len(matches)} registers of the synthesized netlists have this name")
+            failures += 1
+            continue
+        register = matches[0]
+        if register not in synthesized:
+            progress(f"  {register}: FAIL, not a register of the synthesized netlists")
+            failures += 1
+            continue
+        if register in changed_names:
+            progress(f"  {register}: FAIL, the patch changes its next state")
+            failures += 1
+            continue
+        if register not in final_old.cells or register not in final_new.cells:
+            progress(f"  {register}: FAIL, not in both final netlists")
+            failures += 1
+            continue
+        old_cone = final_old.bit_hash(final_old.cells[register]["connections"]["D"][0])
+        new_cone = final_new.bit_hash(final_new.cells[register]["connections"]["D"][0])
+        if old_cone != new_cone:
+            progress(f"  {register}: FAIL, its cone in the ECO's final netlist is not the release's")
+            failures += 1
+            continue
+        progress(f"  {register}: same next state on {args.patterns} random patterns of the two synthesized netlists, "
+                 "and the same cone, gate for gate, in both final netlists")
+    if failures:
+        fail(f"{failures} of {len(args.same)} registers")
+    progress(f"PASS, {len(args.same)} registers")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="the release's synthesized netlist")
@@ -240,8 +283,16 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro cell names")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns for the functional compare")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--edits", required=True, help="Tcl edit list for flow/eco_function.tcl")
+    parser.add_argument("--edits", help="Tcl edit list for flow/eco_function.tcl")
+    parser.add_argument("--same", nargs="+", default=[], metavar="REGISTER",
+                        help="registers whose cones the ECO must leave as they are: checked, and no edits written")
+    parser.add_argument("--final-old", help="the release's final netlist, for --same")
+    parser.add_argument("--final-new", help="the ECO's final netlist, for --same")
     args = parser.parse_args()
+    if not args.same and not args.edits:
+        fail("give --edits, or --same with --final-old and --final-new")
+    if args.same and not (args.final_old and args.final_new):
+        fail("--same needs --final-old and --final-new")
     os.makedirs(args.work, exist_ok=True)
 
     progress(f"reading {args.old} and {args.new}")
@@ -312,6 +363,9 @@ def main():
     progress(f"{len(new_endpoints)} endpoints, {len(changed)} with a changed cone")
     for key in changed:
         progress(f"  changed {key[1]}/{pin_name(key[2], key[3], key[4])}" if key[0] == "cell" else f"  changed port {key}")
+    if args.same:
+        check_same(args, old, new, new_endpoints, changed)
+        return
 
     # every gate of the release's netlist by the digest of its output
     old_by_hash = {}
