@@ -22,3 +22,33 @@ rvc,setup_slack_ns,-0.026475
 rvc,synth_cells,66861
 rvc,timed_endpoints,60335
 rvc,wire_length_um,668603
+rvc_eco,bench_bank_stride_installs_0,120
+rvc_eco,bench_bank_stride_installs_1,119
+rvc_eco,bench_bank_stride_refused_probes_0,18
+rvc_eco,bench_bank_stride_refused_probes_1,11
+rvc_eco,bench_cancel_flit_latency,5
+rvc_eco,bench_cycles,7181
+rvc_eco,bench_full_rate_bank_installs,120
+rvc_eco,bench_full_rate_bank_periodic_row_probe_installs,120
+rvc_eco,bench_full_rate_bank_row_probe_installs_0,120
+rvc_eco,bench_full_rate_bank_row_probe_installs_1,120
+rvc_eco,bench_full_rate_bank_row_probe_installs_2,120
+rvc_eco,bench_full_rate_bank_row_probe_installs_3,120
+rvc_eco,bench_full_rate_bank_row_probe_installs_4,120
+rvc_eco,bench_install_cycles_per_line,5
+rvc_eco,bench_probe_flit_latency,4
+rvc_eco,bench_probe_lost_slots,0
+rvc_eco,cell_area_um2,13021.5
+rvc_eco,core_area_um2,34459.7
+rvc_eco,die_area_um2,36044.5
+rvc_eco,excepted_endpoints,970
+rvc_eco,exceptions,16
+rvc_eco,hold_slack_ns,-0.007862
+rvc_eco,max_delays_ns,1
+rvc_eco,multicycles,-1
+rvc_eco,period_ns,1
+rvc_eco,power_mw,56.7847
+rvc_eco,setup_slack_ns,-0.027986
+rvc_eco,synth_cells,66901
+rvc_eco,timed_endpoints,60335
+rvc_eco,wire_length_um,668942
