@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one flow run on the full design, in ``build/flow`` (variant
-``base``), at SS in the functional mode as the flow's own session sees it
+``base``, or ``eco`` for the ECO of release 1.1), at SS in the functional mode as the flow's own session sees it
 (both corners loaded, placement or global-route parasitics). Slack and
 area are taken at the last stage that the run reached. Sign-off figures,
 from extracted parasitics one corner at a time, are in the run records. The
@@ -165,3 +165,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 22,443 (65% utilization)
      - run16.rst
+   * - 17 (``make eco NUM_CORES=8`` at commit e0fca4b: release 1.1, the functional ECO of review row S7, on a copy of run 16's final database; variant ``eco``)
+     - GDS, full sign-off of ``signoff/rvc_eco.toml`` and the project's own scripts
+     - at SS in sign-off +2.5 on registers and -28.0 on the TX lanes (pending)
+     - -1,587 in sign-off at SS, TX lanes
+     - +4.0 in func and +3.1 in shift (FF, registers), -7.9 on the TX lanes' early side (SS), sign-off
+     - not run (only the changed nets were routed globally)
+     - 0 router violations, 0 deck violations
+     - 22,443 (65% utilization)
+     - run17.rst
