@@ -1476,25 +1476,12 @@ module rvc_tb;
     return a;
   endfunction
 
-  // Probes read one mirror bank in every cycle, but never the rows of the updates, so the
-  // bank has no idle cycle and no probe brings an update its row. Each update must then
-  // take one probe cycle for its row read and one for its write, also when up to eight
-  // installs follow each other at the link rate and both buffer entries are in use.
-  task automatic test_busy_bank();
-    int bank;
+  // Pick a mirror bank, one set in each of 32 of its rows for the updates, and every other set of
+  // the bank for the probe stream.
+  task automatic pick_update_rows(output int bank, output int update_sets[$]);
     int rows[$];
-    int update_sets[$];
-    int window;
-    line_t group[$];
-    line_t evicted[$];
-    int sizes[$] = '{1, 2, 4, 8};
-    int next_set;
-    u_die.latency = 12;
-    u_slice.ret_ready_pct = 100;
     bank = rnd_below(4);
-    next_set = 0;
-
-    // pick one set in each of 32 rows of the bank for the updates
+    update_sets.delete();
     while (update_sets.size() < 32) begin
       int s;
       s = rnd_below(SETS);
@@ -1506,7 +1493,26 @@ module rvc_tb;
     u_slice.stream_sets.delete();
     for (int s = 0; s < SETS; s++)
       if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
-    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+  endtask
+
+  // Probes read one mirror bank in every cycle, but never the rows of the updates, so the
+  // bank has no idle cycle and no probe brings an update its row. Each update must then
+  // take one probe cycle for its row read and one for its write, also when up to eight
+  // installs follow each other at the link rate and both buffer entries are in use.
+  task automatic test_busy_bank();
+    int bank;
+    int update_sets[$];
+    int window;
+    line_t group[$];
+    line_t evicted[$];
+    int sizes[$] = '{1, 2, 4, 8};
+    int next_set;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    next_set = 0;
+
+    pick_update_rows(bank, update_sets);
+    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, update_sets.size()));
 
     u_slice.stream = STREAM_SETS;
     cycles(40);
@@ -1580,7 +1586,6 @@ module rvc_tb;
   // update. Every figure is printed before the run judges them.
   task automatic test_busy_bank_one_slot();
     int bank;
-    int rows[$];
     int update_sets[$];
     int sizes[$] = '{1, 2, 4, 8};
     int refused[$];
@@ -1595,22 +1600,10 @@ module rvc_tb;
     line_t evicted[$];
     u_die.latency = 12;
     u_slice.ret_ready_pct = 100;
-    bank = rnd_below(4);
     next_set = 0;
 
-    // pick one set in each of 32 rows of the bank for the updates
-    while (update_sets.size() < 32) begin
-      int s;
-      s = rnd_below(SETS);
-      if (bank_of(s) != bank) continue;
-      if ((s >> 3) inside {rows}) continue;
-      rows.push_back(s >> 3);
-      update_sets.push_back(s);
-    end
-    u_slice.stream_sets.delete();
-    for (int s = 0; s < SETS; s++)
-      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
-    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+    pick_update_rows(bank, update_sets);
+    info($sformatf("probes on %0d sets of bank %0d, updates in %0d other rows", u_slice.stream_sets.size(), bank, update_sets.size()));
 
     // groups of evictions into the busy bank
     u_slice.stream = STREAM_SETS;
@@ -1675,28 +1668,15 @@ module rvc_tb;
   // In the last, a probe reads the row of every third update as its install starts.
   task automatic test_full_rate_bank();
     int bank;
-    int rows[$];
     int update_sets[$];
     int installs[7];
     string summary;
     bit slow;
     u_die.latency = 12;
     u_slice.ret_ready_pct = 100;
-    bank = rnd_below(4);
 
-    // pick one set in each of 32 rows of the bank for the updates
-    while (update_sets.size() < 32) begin
-      int s;
-      s = rnd_below(SETS);
-      if (bank_of(s) != bank) continue;
-      if ((s >> 3) inside {rows}) continue;
-      rows.push_back(s >> 3);
-      update_sets.push_back(s);
-    end
-    u_slice.stream_sets.delete();
-    for (int s = 0; s < SETS; s++)
-      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
-    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+    pick_update_rows(bank, update_sets);
+    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, update_sets.size()));
 
     for (int trial = 0; trial < 7; trial++) begin
       line_t ls[$];
@@ -1811,7 +1791,6 @@ module rvc_tb;
   // taken lines must reach 120.
   task automatic test_full_rate_take();
     int bank;
-    int rows[$];
     int update_sets[$];
     int installs[8];
     int takes[8];
@@ -1819,21 +1798,9 @@ module rvc_tb;
     bit slow;
     u_die.latency = 12;
     u_slice.ret_ready_pct = 100;
-    bank = rnd_below(4);
 
-    // pick one set in each of 32 rows of the bank for the updates
-    while (update_sets.size() < 32) begin
-      int s;
-      s = rnd_below(SETS);
-      if (bank_of(s) != bank) continue;
-      if ((s >> 3) inside {rows}) continue;
-      rows.push_back(s >> 3);
-      update_sets.push_back(s);
-    end
-    u_slice.stream_sets.delete();
-    for (int s = 0; s < SETS; s++)
-      if (bank_of(s) == bank && !((s >> 3) inside {rows})) u_slice.stream_sets.push_back(s);
-    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, rows.size()));
+    pick_update_rows(bank, update_sets);
+    info($sformatf("probes on %0d sets of bank %0d, evictions into %0d other rows", u_slice.stream_sets.size(), bank, update_sets.size()));
 
     for (int offset = 0; offset < 8; offset++) begin
       line_t due_lines[$];
