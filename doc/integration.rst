@@ -16,6 +16,17 @@ The block is not signed off. Release 1.0 is the design and flow of commit
 a clean checkout (runs/run15.rst), and sign-off gives SIGNOFF OPEN: only
 the TX lane window, which stands in ``signoff/pending``, fails. Every
 figure below is of run 15, unless another run is named.
+
+Release 1.1 is release 1.0 with the functional ECO of review row S7, built
+on release 1.0's final database by run 17 (runs/run17.rst). It keeps the
+pins, their order, the outline, the placement of every release cell and the
+clock tree, and it adds 31 cells and removes 24. Its pin positions, port
+timing, clock arrivals, lane skew and IR drop are those given below for
+release 1.0 (run 17 read the same clock and lane figures, and 2.83% of drop
+on VSS against 2.80%), and its power on the workload run is 56.8 mW. Its
+views come from ``make views VARIANT=eco`` in ``build/views_eco``. Its
+sign-off gives SIGNOFF OPEN with the TX lane window and 14 undecided
+equivalence points of the CRC logic pending.
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
 any path through an SRAM) are estimates.
 

@@ -144,7 +144,14 @@ two synthesized netlists agree on it on 4,096 random patterns. It printed
 ``u_evict.stage_arrive``, which the patch changes. The last link, between
 the two synthesized netlists, rests on random patterns and is not a proof.
 
-The second run is recorded below, with its verdict line.
+The second run, with the pending rows of commit 32e6589, printed::
+
+    SIGNOFF OPEN rvc_eco (not signed off): 28 passed; open: equiv, slack;
+    not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 32 of 32 against the figures of the first run, and the
+goals 12 of 12, the seven ``full_rate_bank`` figures among them. Slack is
+open on the TX lane window alone, and equiv on its 14 registers alone.
 
 Attempts before this run
 ------------------------
@@ -175,6 +182,11 @@ Not done
 --------
 
 ``make signoff`` from a clean checkout, which builds release 1.0 and the ECO
-in one run, has not run on this commit. ``make views VARIANT=eco`` was not
-run. ``signoff run --release`` was not run, because neither database is
-signed off.
+in one run, has not run on any commit yet: release 1.0 was not built again
+in this run, and the ECO's sign-off configuration, pending rows and
+``flow/eco_cones.py`` (its ``--same`` mode) changed after the ECO was built.
+Since ``flow/eco_cones.py`` is an input of the cone analysis, a later ``make
+eco`` in this build folder runs the ECO again from there. ``make views
+VARIANT=eco`` ran on the database with the ECO held as built (``make -o``).
+``signoff run --release`` was not run, because neither database is signed
+off. Review row R3-1's fix was not taken into this ECO.

@@ -33,8 +33,10 @@ come from commit 32e6589. Neither release is **signed off**, and `signoff run
 - Release 1.0: `SIGNOFF OPEN rvc (not signed off): 28 passed; open: slack`
   (run 16's database, judged again in this session's layout of the
   configuration).
-- Release 1.1: the verdict of run 17's second sign-off run is in the run
-  record Run 17, with the pending rows below.
+- Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 28 passed; open:
+  equiv, slack` (run 17's second sign-off run). Slack is open on the TX lane
+  window alone, as in release 1.0, and equiv on 14 undecided registers, a
+  `tool:` row. Every own script passed on its database.
 
 A `make signoff` from a clean checkout, which builds both releases and judges
 both, has not yet run on the present commit. The outline is fixed at die
