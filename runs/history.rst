@@ -91,11 +91,22 @@ about half a minute, and runs the pytest suite beside the bench step.
      - ``make ci`` in a clean clone, present machine
      - 11 of 11 steps in about 7 minutes, the mutant check with 27 of 30
        and 17 of 20
+   * - c62395a
+     - ``make ci NUM_CORES=4`` in a clean clone, held to four cores with
+       ``taskset``
+     - 11 of 12 steps in 1,094 s: the new ECO step failed on the design
+       check, because ``eco/design.json`` then listed 13 runs (at most 12)
+   * - 2313487
+     - ``make ci`` in a clean clone with an empty HOME, present machine
+     - 12 of 12 steps in 573 s (9 minutes 33 s): 271 s for the bench step,
+       then 282 s for the ECO's function checks (mutants 27 of 30 and 17 of
+       20), 92 s for the pytest suite beside them (1 passed, 9 expected
+       failures), and 353 s to the legalized placement, then 92 s for
+       ``signoff --early``
 
 From commit 7b86f82 the pytest suite builds two benches, of the frozen and of
 the patched RTL, without C++ optimization. The suite alone took 68 s there on
-the present machine, against 132 s for its one build at ``-O1`` before. ``make
-ci`` has not run on that commit.
+the present machine, against 132 s for its one build at ``-O1`` before.
 
 Commits after release 1.0
 -------------------------
@@ -130,3 +141,8 @@ RTL, the constraints and the flow scripts are as released.
   (Paignton-RVC verification, section Known misses). ``signoff run
   signoff/rvc.toml --only lock,design,bench`` passed on it, 15 of 15 bench
   items.
+* Commits 8ad6409 to 2313487 complete the ECO as release 1.1: its second
+  patch, the ECO stage (``flow/eco_cones.py``, ``flow/eco_function.tcl``,
+  flow variant ``eco``), ``signoff/rvc_eco.toml``, the review rows S7, E1 to
+  E4 and R3-1, and the bench runs ``burst_install``, ``link_drop_count`` and
+  ``full_rate_take``. Run 17 built and judged release 1.1 (runs/run17.rst).

@@ -154,8 +154,9 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 `build/` holds every result and is never committed. Run 15 took 2 hours 13
 minutes from a clean checkout to the end of release 1.0's sign-off at 12
 threads, and run 17's `make eco` 61 minutes at 8 threads, of which 35 are the
-routing of the changed nets. The CI times are in the run record Release 1.0
-history.
+routing of the changed nets. `make ci` in a clean clone of commit 2313487,
+with an empty HOME, passed 12 of 12 steps in 9 minutes 33 s; the other CI
+times are in the run record Release 1.0 history.
 
 ## Layout of the repository
 
