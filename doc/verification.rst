@@ -483,8 +483,9 @@ builds the bench from that list and requires ``BENCH PASS`` with all seven
 installs figures at 120 or more. On commit 814f287 it passed with 120 in
 every trial, with 39 row probes in the seventh. A scratch build with the
 first patch alone gave 112 in the seventh trial and 120 in the others
-(review row E1). The ECO has no routed database yet, so the row stays open
-on release 1.0.
+(review row E1). Run 17 built the ECO as release 1.1, and its sign-off ran
+``full_rate_bank`` on the patched RTL and on both netlists, with 120 installs
+in every trial (runs/run17.rst). The row stays open on release 1.0.
 
 ``install_cycles_per_line`` of ``workload`` counts from the first install,
 so it does not see the start-up delay of a burst into an empty eviction
