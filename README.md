@@ -31,15 +31,18 @@ come from commit 32e6589. Neither release is **signed off**, and `signoff run
 --release` has not run:
 
 - Release 1.0: `SIGNOFF OPEN rvc (not signed off): 28 passed; open: slack`
-  (run 16's database, judged again in this session's layout of the
-  configuration).
+  (run 16's database, judged again at commit 658f449 with the configuration
+  split into `rvc.toml` and `rvc.block.toml`; runs 14 to 16 gave 27 passed
+  and the lock check not applicable).
 - Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 28 passed; open:
   equiv, slack` (run 17's second sign-off run). Slack is open on the TX lane
   window alone, as in release 1.0, and equiv on 14 undecided registers, a
   `tool:` row. Every own script passed on its database.
 
 A `make signoff` from a clean checkout, which builds both releases and judges
-both, has not yet run on the present commit. The outline is fixed at die
+both, has not yet run on any commit: run 17 built only the ECO, on a copy of
+run 16's release database, and release 1.1's hand-off views were written by
+`make views VARIANT=eco` on it. The outline is fixed at die
 155.683 x 231.525 um, 36,044.5 um2 (Paignton-RVC plan). The run history,
 machine and CI times are in the run records Release 1.0 history and Run 17.
 
