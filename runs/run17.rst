@@ -49,7 +49,7 @@ Results
 -------
 
 Release 1.0's figures are run 15's (runs/run15.rst), and a run of ``signoff
-run signoff/rvc.toml`` on run 16's database in this session, with the
+run signoff/rvc.toml`` on run 16's database at commit 229c402, with the
 configuration split into ``rvc.toml`` and ``rvc.block.toml``, printed
 ``SIGNOFF OPEN rvc (not signed off): 28 passed; open: slack`` with the same
 figures.

@@ -31,7 +31,7 @@ come from commit 32e6589. Neither release is **signed off**, and `signoff run
 --release` has not run:
 
 - Release 1.0: `SIGNOFF OPEN rvc (not signed off): 28 passed; open: slack`
-  (run 16's database, judged again at commit 658f449 with the configuration
+  (run 16's database, judged again at commit 229c402 with the configuration
   split into `rvc.toml` and `rvc.block.toml`; runs 14 to 16 gave 27 passed
   and the lock check not applicable).
 - Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 28 passed; open:
