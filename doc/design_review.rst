@@ -135,7 +135,7 @@ with a fix removed found the failure that the fix prevents.
      - medium
      - A functional ECO on release 1.0, release 1.1, in two patches that ``make eco-rtl`` applies to a copy of the frozen RTL. ``eco/s7_first_beat_read.patch`` (``rvc_evict``) reads the first beat of the head line from the eviction buffer in the cycle in which its staging starts, so that the next line's two beat writes always leave room for both staging reads in five cycles. This removes the lock at 7 cycles. ``eco/s7_write_on_commit.patch`` (``rvc_lookup``) has a mirror update that holds its row take a probe slot for its write when the next commit enters, so that the update has left the write buffer before the install after next commits (row E1).
      - ``+test=full_rate_bank`` with seven trials, the last with a row probe at every third install start, among the listed runs and goals of ``signoff/rvc_eco.toml``. ``tests/test_bench_misses.py`` runs it as a strict expected failure on the frozen RTL and requires it to pass on the patched RTL.
-     - Fixed in release 1.1, open in release 1.0. On commit 814f287 the patched RTL gave 120 installs in 600 cycles in all seven trials, and ``signoff run signoff/rvc_eco.toml --only lock,design,bench`` passed the twelve listed runs and the extra runs. The frozen RTL gave 120, 86, 120, 120, 120, 120 and 86, and the pytest suite reports it as ``XFAIL``. With the ECO, ``bank_stride`` refuses 18 and 11 probe cycles at full rate and at the link rate, against 9 and 6 on the frozen RTL, for 120 and 119 installs. Run 17 built the ECO on release 1.0's final database, and its sign-off of ``signoff/rvc_eco.toml`` passed the bench, gate-level simulation and the seven ``full_rate_bank`` goals (SIGNOFF OPEN, with the TX lane window and 14 undecided equivalence points pending).
+     - Fixed in release 1.1, open in release 1.0. On commit 814f287 the patched RTL gave 120 installs in 600 cycles in all seven trials, and ``signoff run signoff/rvc_eco.toml --only lock,design,bench`` passed the twelve listed runs and the extra runs. The frozen RTL gave 120, 86, 120, 120, 120, 120 and 86, and the pytest suite reports it as ``XFAIL``. With the ECO, ``bank_stride`` refuses 18 and 11 probe cycles at full rate and at the link rate, against 9 and 6 on the frozen RTL, for 120 and 119 installs. Run 17 built the ECO on release 1.0's final database, and its sign-off of ``signoff/rvc_eco.toml`` passed the bench, gate-level simulation and the seven ``full_rate_bank`` goals (SIGNOFF OPEN, with the TX lane window and 14 undecided equivalence points pending). Run 18, one ``make signoff`` from a clean checkout of commit 6fb4768, built and judged it again with the same results (runs/run18.rst).
 
 The plan carries every fix above, S7's as a note on release 1.1.
 ``+test=random``, which passed, also runs the collisions of these rows in

@@ -18,7 +18,10 @@ the TX lane window, which stands in ``signoff/pending``, fails. Every
 figure below is of run 15, unless another run is named.
 
 Release 1.1 is release 1.0 with the functional ECO of review row S7, built
-on release 1.0's final database by run 17 (runs/run17.rst). It keeps the
+on release 1.0's final database by run 17 (runs/run17.rst). Run 18, one
+``make signoff`` from a clean checkout of commit 6fb4768, built both releases
+again, byte for byte as runs 16 and 17 had, and judged both with the same
+verdicts (runs/run18.rst). Release 1.1 keeps the
 pins, their order, the outline, the placement of every release cell and the
 clock tree, and it adds 31 cells and removes 24. Its pin positions, port
 timing, clock arrivals, lane skew and IR drop are those given below for

@@ -485,7 +485,9 @@ every trial, with 39 row probes in the seventh. A scratch build with the
 first patch alone gave 112 in the seventh trial and 120 in the others
 (review row E1). Run 17 built the ECO as release 1.1, and its sign-off ran
 ``full_rate_bank`` on the patched RTL and on both netlists, with 120 installs
-in every trial (runs/run17.rst). The row stays open on release 1.0.
+in every trial (runs/run17.rst); run 18's ``make signoff`` from a clean
+checkout of commit 6fb4768 gave the same (runs/run18.rst). The row stays
+open on release 1.0.
 
 ``install_cycles_per_line`` of ``workload`` counts from the first install,
 so it does not see the start-up delay of a burst into an empty eviction

@@ -146,3 +146,7 @@ RTL, the constraints and the flow scripts are as released.
   flow variant ``eco``), ``signoff/rvc_eco.toml``, the review rows S7, E1 to
   E4 and R3-1, and the bench runs ``burst_install``, ``link_drop_count`` and
   ``full_rate_take``. Run 17 built and judged release 1.1 (runs/run17.rst).
+* Commit 6fb4768: run 18, one ``make signoff NUM_CORES=12`` from a clean
+  checkout, built release 1.0 (2 hours 3 minutes) and release 1.1 (54
+  minutes) byte for byte as runs 16 and 17, and judged both, in 224 minutes
+  in all (runs/run18.rst).

@@ -190,3 +190,7 @@ eco`` in this build folder runs the ECO again from there. ``make views
 VARIANT=eco`` ran on the database with the ECO held as built (``make -o``).
 ``signoff run --release`` was not run, because neither database is signed
 off. Review row R3-1's fix was not taken into this ECO.
+
+Run 18 (runs/run18.rst), one ``make signoff`` from a clean checkout of commit
+6fb4768, later built release 1.0 and this ECO again, both byte for byte, with
+the newer ``flow/eco_cones.py``.

@@ -174,3 +174,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 22,443 (65% utilization)
      - run17.rst
+   * - 18 (one ``make signoff NUM_CORES=12`` from a clean checkout of 6fb4768: release 1.0 and release 1.1 in one run, variants ``base`` and ``eco``)
+     - GDS of both, full sign-off of both configurations and the project's own scripts on both: SIGNOFF OPEN twice
+     - at SS in sign-off +2.3 (1.0) and +2.5 (1.1) on registers and -28.0 on the TX lanes (pending)
+     - -1,587 in sign-off at SS, TX lanes
+     - +1.7 (1.0) and +4.0 (1.1) in func, +3.1 in shift (FF, registers), -7.9 on the TX lanes' early side (SS), sign-off
+     - 0 (release 1.0)
+     - 0 router violations, 0 deck violations
+     - 22,443 (65% utilization)
+     - run18.rst

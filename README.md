@@ -10,8 +10,8 @@ ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
 ![Routed rvc](runs/run17_routed.png)
 
-The picture is the final database of run 17, release 1.1 (die 155.683 x
-231.525 um), drawn by `make image VARIANT=eco` without the power grid. The
+The picture is the final database of run 17, release 1.1, which run 18
+rebuilt byte for byte (die 155.683 x 231.525 um), drawn by `make image VARIANT=eco` without the power grid. The
 macros are named, the standard cells are coloured by their top-level unit
 (cells that repair and the tree builder added are grey), the `clk_core` nets
 that carry at least 600 registers are black, and the pin groups are marked
@@ -26,30 +26,32 @@ views written. Release 1.1 is release 1.0 with a functional ECO for review
 row S7: two RTL patches in `eco/`, applied to a copy of the frozen RTL, and a
 scripted stage on release 1.0's final database (flow variant `eco`), judged
 by its own configuration `signoff/rvc_eco.toml` with the same limits. Run 17
-built it at commit e0fca4b on run 16's release database, and its figures
-come from commit 32e6589. Neither release is **signed off**, and `signoff run
---release` has not run:
+first built it, at commit e0fca4b.
 
-- Release 1.0: `SIGNOFF OPEN rvc (not signed off): 28 passed; open: slack`
-  (run 16's database, judged again at commit 229c402 with the configuration
-  split into `rvc.toml` and `rvc.block.toml`; runs 14 to 16 gave 27 passed
-  and the lock check not applicable).
-- Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 28 passed; open:
-  equiv, slack` (run 17's second sign-off run). Slack is open on the TX lane
+Run 18 was one `make signoff NUM_CORES=12` from a clean checkout of commit
+6fb4768 with an empty build folder (224 minutes). It built release 1.0 byte
+for byte as runs 15 and 16 (final netlist and DEF), then release 1.1 on it
+byte for byte as run 17, judged both, and ran the project's own scripts on
+both databases; `make views` and `make views VARIANT=eco` then wrote the
+views of both. The figures below are run 18's. Neither release is **signed
+off**, and `signoff run --release` has not run:
+
+- Release 1.0: `SIGNOFF OPEN rvc (not signed off): 27 passed; open: slack`,
+  with lock not applicable in the clone, which had no locked files beside
+  it; lock passed when they were placed there afterwards, so 28 pass.
+- Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 27 passed; open:
+  equiv, slack`, lock likewise (28 with it). Slack is open on the TX lane
   window alone, as in release 1.0, and equiv on 14 undecided registers, a
-  `tool:` row. Every own script passed on its database.
+  `tool:` row. Every own script passed on both databases.
 
-A `make signoff` from a clean checkout, which builds both releases and judges
-both, has not yet run on any commit: run 17 built only the ECO, on a copy of
-run 16's release database, and release 1.1's hand-off views were written by
-`make views VARIANT=eco` on it. The outline is fixed at die
-155.683 x 231.525 um, 36,044.5 um2 (Paignton-RVC plan). The run history,
-machine and CI times are in the run records Release 1.0 history and Run 17.
+The outline is fixed at die 155.683 x 231.525 um, 36,044.5 um2 (Paignton-RVC
+plan). The run history, machine and CI times are in the run records Release
+1.0 history, Run 17 and Run 18.
 
 These items are open:
 
 - **TX lane window**, pending for both configurations. Sign-off's window at
-  the TX pins is missed in runs 9 to 17, late by 28.0 ps at SS, 18.5 ps at TT
+  the TX pins is missed in runs 9 to 18, late by 28.0 ps at SS, 18.5 ps at TT
   and 13.4 ps at FF, and early by 7.9 ps at SS. The locked 30 ps setup
   uncertainty of `tx_fclk*` leaves a 32 ps window, and the lanes span about
   66 ps at SS. Five attempts at the cause are recorded in the run record TX
@@ -59,8 +61,8 @@ These items are open:
   1.0 and fixed by release 1.1. `+test=full_rate_bank` gives 86 installs in
   600 cycles against the specification's 120 on the frozen RTL when probes
   read the rows of updates at their install starts, and 120 in all seven of
-  its trials on release 1.1's RTL and netlists (run 17, signoff's bench and
-  gate-level checks and the goals of `signoff/rvc_eco.toml`). The pytest suite
+  its trials on release 1.1's RTL and netlists (runs 17 and 18, signoff's
+  bench and gate-level checks and the goals of `signoff/rvc_eco.toml`). The pytest suite
   runs it as a strict expected failure on the frozen RTL.
 - **Equivalence of release 1.1's netlist with its synthesized netlist**,
   pending with a `tool:` reason. Sign-off leaves 14 registers of the CRC
@@ -92,14 +94,13 @@ These items are open:
 
 ## Targets and results
 
-Release 1.0's figures come from run 15 (commit 7e18a26) and release 1.1's
-from run 17 (the ECO built at commit e0fca4b on run 16's release database,
-judged at commit 32e6589), from `signoff run` with each release's
-configuration unless another tool is named. "Same" means the same figure.
-Power, IR drop and any path through an SRAM rest on the kit's typical-only
-SRAM views, so they are estimates.
+Both releases' figures come from run 18 (`make signoff` from a clean
+checkout of commit 6fb4768), from `signoff run` with each release's
+configuration unless another tool is named; runs 15 and 17 gave the same.
+"Same" means the same figure. Power, IR drop and any path through an SRAM
+rest on the kit's typical-only SRAM views, so they are estimates.
 
-| Target | Limit | Release 1.0, run 15 | Release 1.1, run 17 | Tool |
+| Target | Limit | Release 1.0, run 18 | Release 1.1, run 18 | Tool |
 |---|---|---|---|---|
 | Setup, `func` and `shift`, registers and ports | no negative slack | met on every register path: +2.3 ps at SS in `func`; `shift` +964 ps at SS | +2.5 ps at SS in `func`; `shift` +964 ps | `signoff`, slack |
 | Hold, `func` and `shift` | no negative slack | met: +1.7 ps in `func` and +3.1 ps in `shift` at FF | +4.0 ps in `func`, +3.1 ps in `shift` at FF | `signoff`, slack |
@@ -124,8 +125,8 @@ SRAM views, so they are estimates.
 | Installs in 600 cycles, `full_rate_bank` (S7) | 120 | 86 in two of seven trials (pytest on commit 814f287, expected failure) | 120 in all seven trials | `signoff`, bench and goals (1.1); `tests/test_bench_misses.py` (1.0) |
 | Refused probe cycles per mirror update, `busy_bank_one_slot` (S5) | at most 1 | 2 (30 for 15 updates; expected failure) | same | `tests/test_bench_misses.py` |
 | Coverage, lines and branches | 90% | 99.3% and 97.8% | 99.3% and 97.8% | `signoff`, coverage |
-| Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 16 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
-| Mutants caught, the design file's runs alone, which a release counts | 26 of 30, 14 of 20 | 25 of 30 and 14 of 20 (26 of 30 and 14 of 20 in run 16) | 26 of 30 and 16 of 20 | same |
+| Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
+| Mutants caught, the design file's runs alone, which a release counts | 26 of 30, 14 of 20 | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | same |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24: design.json's 12 runs on each netlist, from three random starts and from all ones | 24 of 24, `eco/design.json`'s 12 runs | `signoff`, gatesim |
 | Final netlist against the RTL | proved | 7 of 7 items | 7 of 7 items, against the patched RTL | `signoff`, rtl |
 | Final netlist against the synthesized netlist | proved | 6 of 6 items | 14 of 14,243 registers undecided (pending, `tool:`); `eco-cone-check` passes | `signoff`, equiv |
@@ -154,10 +155,11 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 | `make VARIANT=eco eco-cone-check` | the stand-in for release 1.1's undecided equivalence points (signoff/pending) |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed. Run 15 took 2 hours 13
-minutes from a clean checkout to the end of release 1.0's sign-off at 12
-threads, and run 17's `make eco` 61 minutes at 8 threads, of which 35 are the
-routing of the changed nets. `make ci` in a clean clone of commit 2313487,
+`build/` holds every result and is never committed. Run 18's `make signoff`
+took 224 minutes from a clean checkout at 12 threads: 2 hours 3 minutes for
+release 1.0 to GDS, 54 minutes for the ECO (about 30 of them the routing of
+the changed nets), and 47 minutes for the two sign-off runs and the own
+scripts. `make ci` in a clean clone of commit 2313487,
 with an empty HOME, passed 12 of 12 steps in 9 minutes 33 s; the other CI
 times are in the run record Release 1.0 history.
 
