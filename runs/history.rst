@@ -103,6 +103,12 @@ about half a minute, and runs the pytest suite beside the bench step.
        20), 92 s for the pytest suite beside them (1 passed, 9 expected
        failures), and 353 s to the legalized placement, then 92 s for
        ``signoff --early``
+   * - a9e2621
+     - ``make ci`` in a clean clone with an empty HOME, present machine
+     - 12 of 12 steps in 671 s (11 minutes 12 s): 326 s for the bench
+       step, 323 s for the ECO's function checks, 107 s for the pytest
+       suite (31 passed, 9 expected failures), and 424 s to the legalized placement, then 103 s for
+       ``signoff --early``
 
 From commit 7b86f82 the pytest suite builds two benches, of the frozen and of
 the patched RTL, without C++ optimization. The suite alone took 68 s there on

@@ -159,9 +159,9 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 took 224 minutes from a clean checkout at 12 threads: 2 hours 3 minutes for
 release 1.0 to GDS, 54 minutes for the ECO (about 30 of them the routing of
 the changed nets), and 47 minutes for the two sign-off runs and the own
-scripts. `make ci` in a clean clone of commit 2313487,
-with an empty HOME, passed 12 of 12 steps in 9 minutes 33 s; the other CI
-times are in the run record Release 1.0 history.
+scripts. `make ci` in a clean clone of commit a9e2621,
+with an empty HOME on an otherwise idle machine, passed 12 of 12 steps in 11
+minutes 12 s; the other CI times are in the run record Release 1.0 history.
 
 ## Layout of the repository
 
