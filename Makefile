@@ -20,17 +20,15 @@ SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
 .PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
-	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci eco-rtl eco eco-cone-check eco-cone-check-case
+	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
 
-ifneq ($(VARIANT),eco)
 $(RESULTS)/1_2_yosys.v: $(RTL) flow/synth_canonicalize.tcl
 	$(ORFS) do-yosys-canonicalize do-yosys
-endif
 
 # Copy the constraints in, so that an SDC change reloads the netlist without a new synthesis. The flow's copy
 # leaves scan_en free, so that placement buffers it and every repair session sees the shift paths.
@@ -86,11 +84,9 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
 	$(ORFS) do-5_1_grt
 
 # The router's database is kept as 5_2_route_drt.odb, so that the timing ECO starts from it.
-ifneq ($(VARIANT),eco)
 $(RESULTS)/5_2_route_drt.odb: $(RESULTS)/5_1_grt.odb flow/detail_route.tcl
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
-endif
 
 # Timing ECO on the router's database, then filler cells. The input's parasitics come from a session of their
 # own, because extract_parasitics rewrites the routed wires. Four repair sessions follow, one mode at one
@@ -99,38 +95,31 @@ endif
 # routed wires.
 ECO_MARGINS = ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=3
 
-# A rejected route leaves the router's database, except in the functional ECO, whose changed nets have no wire
-# before this route. The functional ECO starts from the release's final database, which holds the RVT cells of
-# its Vt-swap step, so its repair, routing and fill sessions load RVT too.
-ifeq ($(VARIANT),eco)
-ECO_ROUTE_REJECTED = exit 1
-ECO_ROUTE_LIBS = $(VT_LIBS)
-else
+# A rejected route leaves the router's database.
 ECO_ROUTE_REJECTED = cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb
-ECO_ROUTE_LIBS =
-endif
+
 ECO_STEPS = func:BC shift:BC shift:WC func:WC
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route_drt.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/shift_pins.tcl \
 		$(SDC) constraints/rvc_shift.sdc
 	ECO_INPUT=5_2_route_drt.odb ECO_SPEF=5_2_route_drt.spef \
-		$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+		$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	input=5_2_route_drt.odb; \
 	for step in $(ECO_STEPS); do \
 		mode=$${step%:*}; corner=$${step#*:}; \
 		ECO_MODE=$$mode ECO_INPUT=$$input ECO_SPEF=5_2_route_drt.spef ECO_OUTPUT=5_2_eco_$${mode}_$$corner.odb \
-			$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner CORNERS=$$corner $(ECO_MARGINS) \
+			$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_$${mode}_$$corner CORNERS=$$corner $(ECO_MARGINS) \
 			|| exit 1; \
 		input=5_2_eco_$${mode}_$$corner.odb; \
 	done
 	rm -f $(RESULTS)/5_2_eco_rejected.txt
 	ECO_INPUT=5_2_eco_func_WC.odb ECO_OUTPUT=5_2_route.odb \
-		$(ORFS) $(ECO_ROUTE_LIBS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+		$(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	if [ -f $(RESULTS)/5_2_eco_rejected.txt ]; then \
 		cat $(RESULTS)/5_2_eco_rejected.txt; \
 		$(ECO_ROUTE_REJECTED); \
 	fi
-	$(ORFS) $(ECO_ROUTE_LIBS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO by Vt swaps on the routed and filled database, one mode at one corner a session: hold at FF,
 # setup at SS, and each again after the other's swaps (flow/eco_vt.tcl). A swap keeps the cell's footprint and
@@ -168,7 +157,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_4_route_vt.odb flow/final_report.tcl
 # hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both modes
 # The Liberty views are written from the functional SDC without its driving cells, one corner a session.
 # The kit has one set of extraction rules, so the SS and FF SPEF files hold the same extraction.
-VIEWS = build/views$(if $(filter eco,$(VARIANT)),_eco)
+VIEWS = build/views
 
 views: final
 	$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=6_views_WC CORNERS=WC RVC_VIEW=timing
@@ -216,7 +205,7 @@ check-floorplan-cases:
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_SPEF = $(RESULTS)/6_final.spef
 
-REPORTS = build/reports$(if $(filter eco,$(VARIANT)),/eco)
+REPORTS = build/reports
 
 # The lane table of each corner goes to $(REPORTS)/tx_skew_WC.csv and tx_skew_BC.csv. Both corners run even
 # when the first fails.
@@ -244,15 +233,13 @@ clock-report:
 vt-mix:
 	openroad -python -no_splash -exit scripts/vt_mix.py --odb $(FINAL_ODB)
 
-# The ECO keeps the release's scan chains, and its reset simulation runs on the patched RTL.
-SCAN_CHAINS = $(FLOW_WORK)/reports/asap7/rvc/$(if $(filter eco,$(VARIANT)),base,$(VARIANT))/scan_chains.rpt
-RESET_ARGS = $(if $(filter eco,$(VARIANT)),--rtl $(ECO_RTL) --work build/scan/reset_eco)
+SCAN_CHAINS = $(FLOW_WORK)/reports/asap7/rvc/$(VARIANT)/scan_chains.rpt
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS)
 
 reset-xsim:
-	scripts/reset_xsim.sh $(RESET_ARGS)
+	scripts/reset_xsim.sh
 
 # The TX lane multicycle and false paths rest on this proof. It must pass on the RTL, reach its covers and
 # fail on the broken lane in tests/cases, and sby returns nonzero on any other outcome, a time-out included.
@@ -266,93 +253,12 @@ tx-edge-proof:
 # picture of the routed design, in two steps: the database is read in OpenROAD's Python, and the picture
 # drawn in KLayout's
 PYTHON_EXE ?= python3
-IMAGE_NAME = routed$(if $(filter eco,$(VARIANT)),_eco)
+IMAGE_NAME = routed
 IMAGE_JSON = $(FLOW_WORK)/$(IMAGE_NAME).json
 
 image:
 	IMAGE_STAGE=dump ODB=$(RESULTS)/6_final.odb IMAGE_JSON=$(IMAGE_JSON) openroad -python -no_splash -exit flow/image.py
 	IMAGE_JSON=$(IMAGE_JSON) IMAGE_PNG=$(FLOW_WORK)/$(IMAGE_NAME).png $(PYTHON_EXE) flow/image.py
-
-# functional ECO on release 1.0: the RTL of the release with the patches of eco/ applied, in a copy
-ECO_RTL = build/eco/rtl
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-eco-rtl: $(ECO_RTL)/.patched
-
-$(ECO_RTL)/.patched: $(RTL) $(ECO_PATCHES)
-	rm -rf $(ECO_RTL)
-	mkdir -p $(ECO_RTL)
-	cp $(RTL) $(ECO_RTL)/
-	for patch in $(ECO_PATCHES); do patch -d build/eco -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-# The ECO is flow variant eco, on the release's final database. `make eco` builds it from an existing release
-# build; make's eco rules never rebuild the release.
-RELEASE_RESULTS = $(FLOW_WORK)/results/asap7/rvc/base
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/rvc/eco
-ECO_ROOT = build/eco/root
-KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_CONE_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,$(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
-	$(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256,$(KIT_LIBS)/$(macro).lib)
-
-eco:
-	test -f $(RELEASE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory VARIANT=eco $(ECO_RESULTS)/6_final.gds
-
-ifeq ($(VARIANT),eco)
-# Synthesize the patched copy with the release's settings, from a folder where it is rtl/, so that every
-# source name is the release's too.
-$(RESULTS)/1_2_yosys.v: $(ECO_RTL)/.patched flow/synth_canonicalize.tcl flow/config.mk
-	rm -rf $(ECO_ROOT)
-	mkdir -p $(ECO_ROOT)
-	cp -r $(ECO_RTL) $(ECO_ROOT)/rtl
-	rm -f $(ECO_ROOT)/rtl/.patched
-	ln -s $(abspath flow) $(ECO_ROOT)/flow
-	ln -s $(abspath constraints) $(ECO_ROOT)/constraints
-	cd $(ECO_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-		WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
-		do-yosys-canonicalize do-yosys
-
-$(RESULTS)/0_release.odb: $(RELEASE_RESULTS)/6_final.odb
-	mkdir -p $(RESULTS)
-	cp $(RELEASE_RESULTS)/6_final.odb $@
-	cp $(RELEASE_RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt.sdc
-
-# the endpoints whose cone the patch changes, and the gates to add
-$(RESULTS)/5_0_eco_edits.tcl: $(RELEASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v flow/eco_cones.py
-	$(PYTHON) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v \
-		$(foreach lib,$(ECO_CONE_LIBS),--lib $(lib)) \
-		$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256,--macro $(macro)) \
-		--work $(RESULTS)/eco_cones --edits $@.tmp
-	mv $@.tmp $@
-
-# Stand-in for sign-off's equivalence of the ECO's final netlist with the patched netlist, which leaves these
-# registers of the CRC logic undecided (signoff/pending): the ECO keeps their cones from release 1.0's final
-# netlist, which release 1.0's sign-off proved against its own synthesized netlist, and the two synthesized
-# netlists agree on them on random patterns.
-ECO_SAME = u_rx.u_link.checked_crc_error u_rx.u_link.err_crc \
-	$(foreach bit,48 49 51 53 54 55 56 57 58 59 60 63,u_tx.second_half[$(bit)])
-ECO_CHECK_LIBS = $(ECO_CONE_LIBS) $(wildcard $(foreach group,AO INVBUF OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
-	$(KIT_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-ECO_CONE_CHECK = $(PYTHON) flow/eco_cones.py --old $(RELEASE_RESULTS)/1_2_yosys.v --new $(RESULTS)/1_2_yosys.v \
-	$(foreach lib,$(ECO_CHECK_LIBS),--lib $(lib)) \
-	$(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x256,--macro $(macro)) \
-	--final-old $(RELEASE_RESULTS)/6_final.v --final-new $(RESULTS)/6_final.v --work $(RESULTS)/eco_cone_check
-
-eco-cone-check:
-	$(ECO_CONE_CHECK) --same $(ECO_SAME)
-
-# The check must fail on a register whose next state the patch changes.
-eco-cone-check-case:
-	! $(ECO_CONE_CHECK) --same 'u_evict.stage_arrive'
-
-# The functional ECO writes the database that the routed ECO steps start from, with every net guided and the
-# changed nets without a wire.
-$(RESULTS)/5_2_route_drt.odb: $(RESULTS)/0_release.odb $(RESULTS)/5_0_eco_edits.tcl flow/eco_function.tcl $(SDC)
-	ECO_INPUT=0_release.odb ECO_EDITS=5_0_eco_edits.tcl ECO_OUTPUT=5_2_route_drt.odb \
-		$(ORFS) $(VT_LIBS) run RUN_SCRIPT=flow/eco_function.tcl RUN_LOG_NAME_STEM=5_0_eco_function
-endif
 
 # model and bench
 model:
@@ -361,25 +267,16 @@ model:
 bench:
 	signoff run signoff/rvc.toml --only lock,design,bench --out build/signoff-bench
 
-# Sign-off runs on the final database and then the project's own checks. Every check runs even when an
-# earlier one fails, and the target fails if any did.
-# The project's own scripts run beside sign-off, with their output in one log printed at the end.
-# The functional ECO is built on the release's final database first, and each database is then judged by its
-# own configuration and scripts: release 1.0 by signoff/rvc.toml, the ECO (release 1.1) by signoff/rvc_eco.toml.
+# Sign-off runs on the final database, with the project's own scripts beside it and their output in one log
+# printed at the end. Every check runs even when an earlier one fails, and the target fails if any did.
 signoff: final
-	$(MAKE) --no-print-directory eco
 	mkdir -p build
 	status=0; \
 	( $(MAKE) -k -j 5 tx-skew clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
 	signoff run signoff/rvc.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
 	wait $$scripts || status=1; \
-	( $(MAKE) -k -j 5 VARIANT=eco tx-skew clock-report vt-mix scan-shift reset-xsim eco-cone-check eco-cone-check-case > build/signoff_scripts_eco.log 2>&1 ) & scripts=$$!; \
-	signoff run signoff/rvc_eco.toml -j $(NUM_CORES) --out build/signoff/eco || status=1; \
-	wait $$scripts || status=1; \
-	echo "signoff: scripts on the release 1.0 database"; \
+	echo "signoff: scripts on the final database"; \
 	cat build/signoff_scripts.log; \
-	echo "signoff: scripts on the ECO database"; \
-	cat build/signoff_scripts_eco.log; \
 	exit $$status
 
 # continuous integration: every step runs, and the target fails if any did

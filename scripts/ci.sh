@@ -36,14 +36,8 @@ verdict() {
   [ "$status" -eq 0 ] && grep -q "^SIGNOFF PARTIAL" "$out.log" && ! grep -q "^FAIL" "$out.log"
 }
 
-# Patch a copy of the RTL with the ECO, then run the ECO's function checks on it.
-eco_bench() {
-  make eco-rtl &&
-    verdict signoff/rvc_eco.toml build/signoff-ci-eco --only lock,design,bench,coverage,mutants -j "$signoff_cores"
-}
-
-# Simulation, proof and bench steps. The pytest suite, which builds the bench of the frozen and of the
-# patched RTL in turn on two cores, runs beside the sign-off bench step, with its output shown after it.
+# Simulation, proof and bench steps. The pytest suite, which builds its own bench on two cores, runs beside
+# the sign-off bench step, with its output shown after it.
 checks() {
   mkdir -p build/ci_logs
   step pytest python3 -m pytest -q -rxX tests > build/ci_logs/pytest.log 2>&1 &
@@ -51,7 +45,6 @@ checks() {
   step bench verdict signoff/rvc.toml build/signoff-ci-bench --only lock,design,bench,coverage,mutants -j "$signoff_cores"
   wait "$pytest_job"
   cat build/ci_logs/pytest.log
-  step eco-bench eco_bench
   step reset-sim scripts/reset_xsim.sh
   step reset-sim-cases bash -c '! scripts/reset_xsim.sh --skip rst_cfg_n --work build/scan/reset_skip'
   step tx-edge-proof make tx-edge-proof
@@ -87,4 +80,4 @@ passed=$(grep -c "^PASS" "$results")
 failed=$(grep -c "^FAIL" "$results")
 grep "^FAIL" "$results" | sed 's/^FAIL /ci: failed step /'
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
