@@ -72,11 +72,16 @@ export POST_CTS_TCL = $(FLOW_DIR)post_cts.tcl
 export RVC_SDC = $(SDC_FILE)
 export RVC_SHIFT_SDC = constraints/rvc_shift.sdc
 # Margins in ps. Run 5 repaired hold to 10 ps and setup to 0 at both corners, and sign-off then read hold at
-# -17.2 ps in func at FF (scan inputs) and setup at -13.8 ps at SS, after +0.03 ps at global route. A hold
-# margin of 25 ps put 15,169 endpoints under repair, against 4,693 at 10, and had not converged after
-# 5,600 buffers.
-export HOLD_SLACK_MARGIN = 15
+# -17.2 ps in func at FF (scan inputs) and setup at -13.8 ps at SS, after +0.03 ps at global route.
+# The hold margin covers what an endpoint's hold slack at FF loses from one stage to the next, measured on
+# run 18 over the endpoints within 40 ps of a miss. 99% of them lost at most 8.0 ps (func) and 9.4 ps (shift)
+# from the tree to global routing, and 10.3 and 8.7 ps from global routing to the router's database, with
+# medians between -0.8 and +1.0 ps. 11 ps therefore leaves about 1% of them to the next stage's repair and to
+# the routed ECO (runs/hold_buffers.rst).
+export HOLD_SLACK_MARGIN = 11
 export SETUP_SLACK_MARGIN = 20
+# Hold repair alone may use the delay cells, which the platform's *xp* bars.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # Slews are repaired to 80% of the limit, since routed wires behind small inverters read up to 18% over
 # the placement estimate.
 export SLEW_MARGIN = 20

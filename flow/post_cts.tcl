@@ -546,6 +546,18 @@ report_worst_slack -min
 # corner at a time against the committed constraints, which keep these checks.
 set_false_path -to [get_ports {tx0_* tx1_*}]
 
+# Repair setup, then hold with the kit's delay cells
+# The platform bars every cell under unit drive (*xp*), the delay cells among them, which left hold repair
+# with BUFx2 at about 10 ps a cell at FF (16,114 in this stage in run 18). The delay cells are freed for hold
+# repair alone, so that no setup repair strings them into a path.
+proc rvc_repair_timing {} {
+  set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -setup
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+}
+
 # repair at both corners
 # Slews are repaired with the flow's slew margin first, because the placement estimate under-reads the wires
 # of weak drivers. In run 5, 69 pins behind INVx1 cells reached 0.377 ns at SS once routed (limit 0.32).
@@ -553,7 +565,7 @@ set_false_path -to [get_ports {tx0_* tx1_*}]
 # hold one corner a session instead: it took as many buffers (15,437 against 16,082), its session at FF left
 # -89.4 ps of setup at SS, and the routed design missed setup at SS by 15.9 ps.
 repair_design_helper
-repair_timing_helper
+rvc_repair_timing
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -719,7 +731,7 @@ puts [format "post_cts.tcl: %d branches hung higher, %d delayed, free clk_core r
 # repair again around the trimmed branches
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+rvc_repair_timing
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -36,7 +36,11 @@ puts "shift_hold.tcl: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -min
+# repair with the kit's delay cells, as post_cts.tcl does
+set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_connect
