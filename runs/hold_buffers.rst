@@ -419,6 +419,47 @@ Slack at each stage in sessions of one corner with sign-off's constraints
      - +18.8
      - 0 and 0
 
+The trial's endpoints, most of them now repaired with delay cells, change
+from the tree to global routing as run 18's did (same columns as the margin
+table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to later database
+     - Endpoints
+     - Worst
+     - 0.1%
+     - 1%
+     - 5%
+     - Median
+     - Misses left, margin 5
+     - Misses left, margin 8
+     - Misses left, margin 11
+     - Misses left, margin 15
+   * - trial, tree to global route, func
+     - 19,020
+     - -22.4
+     - -13.8
+     - -6.9
+     - -1.3
+     - +0.9
+     - 0
+     - 0
+     - 0
+     - 0
+   * - trial, tree to global route, shift
+     - 12,443
+     - -22.6
+     - -18.7
+     - -8.9
+     - -1.8
+     - +0.5
+     - 4
+     - 4
+     - 4
+     - 3
+
 The trial's buffers, sorted as above (the last columns count misses at 15
 ps on the ``base`` tree):
 
@@ -498,12 +539,12 @@ What was not checked
 
 * Detailed routing, the routed ECO, the final stage and sign-off were not
   run on the trial, so its routed hold, the ECO's buffer count, the TX lane
-  skew and the clock report are unmeasured. The margin rests on run 18's
-  BUFx2 repairs; endpoints repaired with delay cells may change differently
-  once routed.
-* Slew and capacitance were read at SS in the trial's sessions (0
-  violations) but not at FF or TT, and the delay cells were not checked
-  against sign-off's electrical rules on a routed database.
+  skew and the clock report are unmeasured. The change from global routing
+  to the routed database rests on run 18's BUFx2 repairs; the trial's delay
+  cells were measured only from the tree to global routing.
+* Slew and capacitance were read at SS and FF in the trial's sessions (0
+  violations) but not at TT, and the delay cells were not checked against
+  sign-off's electrical rules on a routed database.
 * The one-corner sessions used placement or global-route estimates, not
   extracted parasitics, and the classification counts each buffer once, at
   its worst endpoint, so the path classes of buffers that serve several

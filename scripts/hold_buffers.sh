@@ -32,7 +32,7 @@ slack() {
   echo "hold_buffers: timing $2 of $1 in $3 ($4) at $6 on $5 parasitics"
   HOLD_INPUT=$2 HOLD_MODE=$3 HOLD_SDC=$4 HOLD_PARASITICS=$5 HOLD_OUT=$PWD/$out/$name \
     orfs $1 run RUN_SCRIPT=scripts/hold_slack.tcl RUN_LOG_NAME_STEM=hold_slack_$name CORNERS="$6" \
-    ASAP7_USE_VT="${8:-LVT SLVT}" > $out/$name.log 2>&1
+    ASAP7_USE_VT="${8:-LVT SLVT}" > $out/$name.log 2>&1 || true
   grep -q "^hold_slack: startpoints written" $out/$name.log || { echo "hold_buffers: FAIL, $name did not finish"; exit 1; }
 }
 
@@ -44,7 +44,7 @@ names() {
   fi
   echo "hold_buffers: hold buffers of $1/$2"
   HOLD_NAMES_ODB=$results/$1/$2.odb HOLD_NAMES_OUT=$out/$1_$2.holds.csv \
-    openroad -no_init -no_splash -exit -threads 1 $scripts/hold_buffer_names.tcl > $out/$1_$2.holds.log 2>&1
+    openroad -no_init -no_splash -exit -threads 1 $scripts/hold_buffer_names.tcl > $out/$1_$2.holds.log 2>&1 || true
   grep -q "^hold_buffer_names: [0-9]* hold buffers written" $out/$1_$2.holds.log \
     || { echo "hold_buffers: FAIL, no table for $1/$2"; exit 1; }
 }
@@ -119,6 +119,12 @@ if [ -n "$trial" ]; then
     --count "FF, either" $out/prehold_func_FF.start.rpt,$out/prehold_shift_FF.start.rpt \
     --count "both corners, either" $out/prehold_func_both.start.rpt,$out/prehold_shift_both.start.rpt \
     --margin 15 --csv $out/trial_buffers.csv --rst $out/trial_buffers.rst
+
+  echo "hold_buffers: slack change of the trial from the tree to global routing"
+  python3 $scripts/hold_margin.py \
+    --pair "trial, tree to global route, func" $out/trial_cts_func.start.rpt $out/trial_grt_func.start.rpt \
+    --pair "trial, tree to global route, shift" $out/trial_cts_shift.start.rpt $out/trial_grt_shift.start.rpt \
+    --rst $out/trial_margin.rst
 
   echo "hold_buffers: slack at each stage, release and trial"
   python3 $scripts/hold_summary.py \
