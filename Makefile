@@ -60,13 +60,14 @@ place: $(RESULTS)/3_place.odb
 # global placement with scan stitched, legalized without the placement stage's resizing, where CI stops
 global-place: $(RESULTS)/3_3_place_legal.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(RESULTS)/3_3_place_legal.odb: $(RESULTS)/3_3_place_gp.odb flow/ci_legalize.tcl
 	$(ORFS) run RUN_SCRIPT=flow/ci_legalize.tcl RUN_LOG_NAME_STEM=3_3_place_legal
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl flow/resize.tcl flow/detail_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+		flow/resize.tcl flow/detail_place.tcl
 	$(ORFS) do-place
 
 # clock tree, with repair at both corners in its last hook

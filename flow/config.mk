@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.62
 # rebuffering of its second pass), so the placer runs on wire length and routability alone.
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)detail_place.tcl
 

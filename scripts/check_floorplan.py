@@ -27,6 +27,7 @@ EDGES = {
 }
 SCAN_EXCEPTION = re.compile(r"^DFFASRHQN")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+SPARE = re.compile(r"^spare_")
 
 failures = []
 
@@ -244,9 +245,12 @@ def check_scan(block, insts):
     scan = 0
     plain = []
     exceptions = []
+    spares = []
     for inst in insts:
         master = inst.getMaster().getName()
-        if master.startswith("SDF"):
+        if SPARE.match(inst.getName()) and PLAIN_FLOP.match(master):
+            spares.append(inst)
+        elif master.startswith("SDF"):
             scan += 1
             if inst.findITerm("SE").getNet() is None:
                 fail(f"{inst.getName()} has no scan enable")
@@ -256,6 +260,19 @@ def check_scan(block, insts):
             exceptions.append(inst.getName())
     for name in plain[:5]:
         fail(f"{name} is a flop without scan")
+
+    # Spare flops stay off the chains, with their clock and data on a tie cell.
+    loose = []
+    for inst in spares:
+        for pin in ("CLK", "D"):
+            net = inst.findITerm(pin).getNet()
+            drivers = [it.getInst().getMaster().getName() for it in net.getITerms() if it.isOutputSignal()] if net else []
+            if not drivers or not drivers[0].startswith("TIE"):
+                loose.append(f"{inst.getName()}/{pin}")
+    for name in loose[:5]:
+        fail(f"spare flop input {name} is not on a tie cell")
+    if spares and not loose:
+        passed(f"{len(spares)} spare flops outside the chains, clock and data tied")
     if not scan:
         fail("no scan flop in the design")
     elif not plain:
