@@ -19,7 +19,9 @@ COLOURS = {
     "u_clkrst": "#7f7f7f",
     "other": "#c8c8c8",
 }
+SPARE_COLOUR = "#000000"
 SYNTHESIZED = re.compile(r"^_\d+_$")
+SPARE = re.compile(r"^spare_(\w+?)_(inv|buf|nand2|nor2|aoi21|oai21|ao22|oai22|xor2|dff|tielo)_\d+$")
 TRUNK_SINKS = 600
 
 
@@ -85,7 +87,15 @@ def dump(odb_path, json_path):
         print(f"image.py: sweep {sweep}, {changed} synthesized cells given a unit")
         if not changed:
             break
-    placed = [[units[name] or "other"] + box(inst.getBBox()) for name, inst in cells.items()]
+    placed = [[units[name] or "other"] + box(inst.getBBox()) for name, inst in cells.items() if not SPARE.match(name)]
+
+    # spare cells by group, as written by flow/spares.tcl
+    spares = {}
+    for inst in block.getInsts():
+        match = SPARE.match(inst.getName())
+        if match:
+            spares.setdefault(match.group(1), []).append(box(inst.getBBox()))
+    print(f"image.py: {sum(len(boxes) for boxes in spares.values())} spare cells in {len(spares)} groups")
 
     # Follow clk_core through buffers, inverters and clock gates, and count the registers under each net.
     def clock_out(inst):
@@ -147,7 +157,8 @@ def dump(odb_path, json_path):
             pins.append([pin_group(bterm.getName())] + box(bpin.getBBox()))
 
     with open(json_path, "w") as out:
-        json.dump({"die": box(die), "cells": placed, "macros": macros, "trunk": trunk, "pins": pins}, out)
+        json.dump({"die": box(die), "cells": placed, "macros": macros, "trunk": trunk, "pins": pins,
+                   "spares": spares}, out)
     print(f"image.py: wrote {json_path}")
 
 
@@ -240,6 +251,19 @@ def draw(json_path, png_path):
             label = centred(group, centre.x, die.bottom - 6 - 6 * row)
         top.shapes(text_layer).insert(label)
 
+    # spare groups: their cells, an outline and the group's name above it
+    spare_layer = layer("spare", SPARE_COLOUR, SPARE_COLOUR)
+    spare_outline = layer("spare group", SPARE_COLOUR, "#ffffff", 1, 2)
+    for group, boxes in data.get("spares", {}).items():
+        extent = kdb.DBox()
+        for values in boxes:
+            shape = rect(values)
+            top.shapes(spare_layer).insert(shape)
+            extent += shape
+        extent = extent.enlarged(1.5, 1.5)
+        top.shapes(spare_outline).insert(extent)
+        top.shapes(text_layer).insert(centred(group, extent.center().x, extent.top + 3))
+
     # legend beside the die
     legend_x = die.right + 10
     shown = [unit for unit in list(UNITS) + ["other"] if counts[unit]]
@@ -249,6 +273,11 @@ def draw(json_path, png_path):
             kdb.DBox(legend_x, y, legend_x + 5, y + 5))
         top.shapes(text_layer).insert(kdb.DText(unit.replace("u_", "") if unit != "other" else "no unit",
                                                 legend_x + 7, y + 2.5))
+    if data.get("spares"):
+        y = die.top - 6 - len(shown) * 9
+        top.shapes(spare_outline).insert(kdb.DBox(legend_x, y, legend_x + 5, y + 5))
+        top.shapes(spare_layer).insert(kdb.DBox(legend_x + 1.5, y + 1.5, legend_x + 3.5, y + 3.5))
+        top.shapes(text_layer).insert(kdb.DText("spare group", legend_x + 7, y + 2.5))
 
     # render
     oas_path = png_path + ".oas"
