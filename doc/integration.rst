@@ -425,6 +425,122 @@ centre macros and along the north edge, it gave 2.64% on VDD and 2.80%
 3.36%). The block therefore leaves the levels above about 0.2% of the 3%,
 not the 1% that its grid was designed to leave.
 
+Spare cells
+-----------
+
+The block carries groups of unused cells for metal-only changes. Each group
+is placed near logic that a later change is likely to touch, or on a grid
+point that keeps every part of the core within reach of one. You make a fix
+by moving a spare cell's inputs from its tie net to the nets of the change
+and routing its output, so that the base layers stay as they are.
+
+``flow/spares.tcl`` adds the groups after scan stitching, in the hook that
+follows global placement, so that no spare flop joins a scan chain.
+Detailed placement then legalizes them with the rest of the design. Each
+group holds the cells below, 61 in all and 8.09 um2, all LVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Name
+   * - ``INVx2``
+     - 8
+     - ``spare_<group>_inv_<n>``
+   * - ``BUFx4``
+     - 4
+     - ``spare_<group>_buf_<n>``
+   * - ``NAND2x1``
+     - 8
+     - ``spare_<group>_nand2_<n>``
+   * - ``NOR2x1``
+     - 8
+     - ``spare_<group>_nor2_<n>``
+   * - ``AOI21x1``
+     - 6
+     - ``spare_<group>_aoi21_<n>``
+   * - ``OAI21x1``
+     - 6
+     - ``spare_<group>_oai21_<n>``
+   * - ``AO22x1``
+     - 4
+     - ``spare_<group>_ao22_<n>``
+   * - ``OAI22x1``
+     - 4
+     - ``spare_<group>_oai22_<n>``
+   * - ``XOR2x1``
+     - 2
+     - ``spare_<group>_xor2_<n>``
+   * - ``DFFHQNx1``
+     - 10
+     - ``spare_<group>_dff_<n>``
+   * - ``TIELOx1``
+     - 1
+     - ``spare_<group>_tielo_0``, driving the net ``spare_<group>_low``
+
+The kit has no two-input multiplexer, so an ``AO22`` with a spare inverter on
+the select does that job. Every input of a group, the flops' clock and data
+included, is on its tie-low net, and every output is open. The gates, the
+tie cells and the tie nets are dont-touch, so that repair neither sizes nor
+removes them. The flops are not, because the tree builder stops on a
+dont-touch register (ODB-0370). An ECO script must therefore clear the mark
+of a tie net before it takes a pin off it, or OpenROAD stops with ODB-0372. A
+spare flop that you put into use needs a clock net of the tree and hold
+repair on its new paths, and it has no scan input, so it stays off the
+chains.
+
+A unit group sits at the median place of the registers it serves, and a grid
+group at a point of a 4 x 4 grid over the core (``core_<row><column>``,
+counted from the southwest corner). A grid point within 20 um of a unit
+group is left out, and a point that falls on a macro or its halo moves to
+the nearest free place. The figures below come from a trial of the flow
+with the hook, from run 18's floorplan through global routing, and give the
+centre of each group after legalization. The final run's
+``spares.rpt`` in the flow's reports folder will replace them.
+
+.. list-table:: Spare groups in the trial from run 18's floorplan
+   :header-rows: 1
+
+   * - Group
+     - Centre (um)
+     - Beside
+   * - ``evict_stage``
+     - (9.5, 100.6)
+     - eviction staging registers, west of the eviction buffer
+   * - ``evict``
+     - (58.8, 131.9)
+     - eviction intake and the buffer's port logic, east of the eviction buffer
+   * - ``lookup``
+     - (93.3, 102.9)
+     - mirror update registers, east of the way predictor
+   * - ``probe``
+     - (119.6, 117.2)
+     - probe table entries and address match
+   * - ``counters``
+     - (126.8, 19.8)
+     - event counters of the register block
+   * - ``core_11``, ``core_12``, ``core_13``
+     - (10.2, 30.6), (38.9, 30.8), (87.4, 30.9)
+     - west edge and the channels between the mirror banks
+   * - ``core_22``, ``core_24``
+     - (58.6, 90.6), (134.7, 87.3)
+     - north of mirror bank 1, and the probe logic's southern part
+   * - ``core_31``, ``core_33``, ``core_34``
+     - (10.1, 144.3), (96.8, 144.2), (134.6, 144.2)
+     - between the two line buffers, east of the probe table, and the probe logic's northern part
+   * - ``core_41`` to ``core_44``
+     - (20.6, 201.1), (58.7, 201.3), (96.7, 201.1), (134.3, 201.2)
+     - RX capture and TX launch logic below the north edge
+
+The 17 groups hold 1,037 cells and 137.6 um2, 1.05% of the 13,118 um2 of
+logic cells at global routing in that trial. ``make image`` draws each group
+with an outline and its name. Sign-off's structure, equivalence and RTL
+checks accept the spares as they are, with no ``[[allow]]`` entry, since
+their outputs drive nothing. So does the gate-level simulation of the bench.
+These checks ran on run 18's final database with the groups added by the
+same script, not on a routed database of the trial.
+
 Not checked
 -----------
 
@@ -440,5 +556,8 @@ Not checked
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not
   analysed, because sign-off reports one workload.
+* The spare groups have not yet been through detailed routing, the timing
+  ECO, the Vt swaps or filler insertion, nor through sign-off's timing,
+  layout and deck checks. No metal-only change has been made with them.
 * The per-port slack of the LLC, ``cfg_`` and RX ports is not broken out
   in the sign-off reports, only the worst endpoints of each mode.

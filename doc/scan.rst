@@ -207,11 +207,18 @@ therefore stay out of the chains. ``scan_chains.rpt`` lists each one.
      - 16
      - RX FIFO write pointer, cleared by the group reset while the forwarded clock may be stopped
 
+The spare flops (``spare_<group>_dff_<n>``, described in the integration
+notes) are added after the stitching and are not on any chain either. They
+are plain ``DFFHQNx1`` cells with clock and data tied low.
+``scripts/check_floorplan.py`` counts them apart from the scan flops and
+fails if one of their inputs is not on a tie cell.
+
 Running the flow step
 ---------------------
 
-The stitching runs as the ``POST_GLOBAL_PLACE_TCL`` hook of
-OpenROAD-flow-scripts. The pins are placed with the floorplan, so global
+The stitching runs in the ``POST_GLOBAL_PLACE_TCL`` hook of
+OpenROAD-flow-scripts (``flow/post_global_place.tcl``), ahead of the spare
+cells. The pins are placed with the floorplan, so global
 placement without pins is skipped and placement is first known after the
 main global placement. Detailed placement then legalizes the latches and
 buffers that the script adds. The script writes two files to the flow's

@@ -102,6 +102,8 @@ sources.VSS = [
 ]
 
 # structure of the final netlist
+# The spare cells (spare_*) raise no finding here, since their inputs are tied and their outputs open, and an
+# entry that names them would match nothing, so none is listed.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
