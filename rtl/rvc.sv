@@ -199,6 +199,7 @@ module rvc
   logic ev_miss;
   logic ev_cancel_sent;
   logic ev_install_sent;
+  logic ev_install_dropped;
   logic ev_dropped_return;
   logic ev_dropped_eviction;
   logic [7:0] st_live_entries;
@@ -242,6 +243,7 @@ module rvc
     .ev_miss             (ev_miss),
     .ev_cancel_sent      (ev_cancel_sent),
     .ev_install_sent     (ev_install_sent),
+    .ev_install_dropped  (ev_install_dropped),
     .ev_dropped_return   (ev_dropped_return),
     .ev_dropped_eviction (ev_dropped_eviction),
     .st_link_up          (link_up),
@@ -339,6 +341,7 @@ module rvc
     .candidate_mask  (candidate_mask),
     .candidate_any   (candidate_any),
     .slot_steal      (slot_steal),
+    .port_set        (probe_addr[SET_W-1:0]),
     .commit_in_valid (commit_valid),
     .commit_in_set   (commit_set),
     .commit_in_way   (commit_way),
@@ -436,6 +439,7 @@ module rvc
     .inst_done_entry    (inst_done_entry),
     .ev_cancel_sent     (ev_cancel_sent),
     .ev_install_sent    (ev_install_sent),
+    .ev_install_dropped (ev_install_dropped),
     .tx0_data           (tx0_data),
     .tx0_ctl            (tx0_ctl),
     .tx_fclk0           (tx_fclk0),

@@ -229,6 +229,7 @@ module rvc_evict
   logic [INDEX_W-1:0] head;
   logic [ENTRIES-1:0] head_onehot;
   logic head_pending;
+  logic head_written;
   logic head_taken;
   logic head_doomed;
   logic head_matched;
@@ -297,14 +298,19 @@ module rvc_evict
   // a pop changes, so both are formed without the pop.
   logic [ENTRIES-1:0] pending_after;
   logic [ENTRIES-1:0] doomed_after;
+  logic [ENTRIES-1:0] unwritten_after;
   logic [ENTRIES-1:0] second_onehot;
   logic head_pending_next;
   logic head_doomed_next;
+  logic head_written_next;
+  logic hold_valid_next;
+  logic [INDEX_W-1:0] hold_entry_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       pending_after[e] = (is_pending[e] & ~take_onehot[e]) | (push & beat_onehot[e]);
       doomed_after[e] = (push & beat_onehot[e]) ? ~link_up : doomed[e];
+      unwritten_after[e] = hold_valid_next & (hold_entry_next == INDEX_W'(e));
     end
   end
 
@@ -314,12 +320,15 @@ module rvc_evict
     if (head_empty_after_pop) begin
       head_pending_next = push;
       head_doomed_next = push & ~link_up;
+      head_written_next = ~(hold_valid_next & (hold_entry_next == beat_entry));
     end else if (pop) begin
       head_pending_next = |(second_onehot & pending_after);
       head_doomed_next = |(second_onehot & doomed_after);
+      head_written_next = ~|(second_onehot & unwritten_after);
     end else begin
       head_pending_next = |(head_onehot & pending_after);
       head_doomed_next = |(head_onehot & doomed_after);
+      head_written_next = ~|(head_onehot & unwritten_after);
     end
   end
 
@@ -327,9 +336,11 @@ module rvc_evict
     if (!state_rst_n) begin
       head_pending <= 1'b0;
       head_doomed <= 1'b0;
+      head_written <= 1'b0;
     end else begin
       head_pending <= head_pending_next;
       head_doomed <= head_doomed_next;
+      head_written <= head_written_next;
     end
   end
 
@@ -357,9 +368,18 @@ module rvc_evict
   logic [WAY_W-1:0] head_way;
   logic [LINE_ADDR_W-1:0] head_addr;
 
-  assign stage_start = head_pending & ~head_doomed & link_up & ~stage_started & ~pop;
+  logic stage_first;
+  logic stage_started_next;
+  logic [1:0] stage_have_next;
+  logic [1:0] stage_reading_next;
+  logic stage_beat_next;
+  logic stage_need_q;
+
+  // Read the first beat in the start cycle. A start cycle never pops.
+  assign stage_first = head_pending & head_written & ~head_doomed & link_up & ~stage_started;
+  assign stage_start = stage_first & ~pop;
   assign stage_beat = stage_have[0] | stage_reading[0];
-  assign stage_need = stage_started & ~(stage_have[stage_beat] | stage_reading[stage_beat]);
+  assign stage_need = stage_need_q & link_up;
 
   // Drop a taken line, or any line while the link is down or accepted
   // while it was down. A dropped pending line stays readable until the
@@ -386,24 +406,47 @@ module rvc_evict
     end
   end
 
+  always_comb begin
+    stage_started_next = stage_started | stage_start;
+    stage_have_next = stage_have;
+    stage_reading_next = stage_reading;
+    if (stage_read) begin
+      stage_reading_next[stage_beat] = 1'b1;
+    end
+    if (stage_arrive) begin
+      stage_reading_next[stage_arrive_beat] = 1'b0;
+      stage_have_next[stage_arrive_beat] = 1'b1;
+    end
+    if (pop) begin
+      stage_started_next = 1'b0;
+      stage_have_next = '0;
+      stage_reading_next = '0;
+    end
+    stage_beat_next = stage_have_next[0] | stage_reading_next[0];
+  end
+
   always_ff @(posedge clk) begin
-    if (!state_rst_n || pop) begin
+    if (!state_rst_n) begin
       stage_started <= 1'b0;
       stage_have <= '0;
       stage_reading <= '0;
       stage_arrive <= 1'b0;
     end else begin
-      if (stage_start) begin
-        stage_started <= 1'b1;
-      end
-      if (stage_read) begin
-        stage_reading[stage_beat] <= 1'b1;
-      end
-      if (stage_arrive) begin
-        stage_reading[stage_arrive_beat] <= 1'b0;
-        stage_have[stage_arrive_beat] <= 1'b1;
-      end
-      stage_arrive <= stage_read;
+      stage_started <= stage_started_next;
+      stage_have <= stage_have_next;
+      stage_reading <= stage_reading_next;
+      stage_arrive <= stage_read & ~pop;
+    end
+  end
+
+  // Decide the next staging read a cycle ahead, so that the buffer's address
+  // select starts from flops. Only link_up is left to the cycle itself.
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      stage_need_q <= 1'b0;
+    end else begin
+      stage_need_q <= (stage_started_next | (head_pending_next & head_written_next & ~head_doomed_next))
+                      & ~(stage_have_next[stage_beat_next] | stage_reading_next[stage_beat_next]);
     end
   end
 
@@ -468,24 +511,70 @@ module rvc_evict
   end
 
   // ---------------------------------------------------------------------
-  // Eviction buffer: beat writes first, then answer reads, then staging
+  // Eviction buffer: staging reads first, then beat writes, then answer reads
 
-  assign write_now = beat_valid;
-  assign read_ready = ~write_now;
-  assign stage_read = stage_need & ~write_now & ~read_valid;
+  // A beat that loses the port to a staging read waits in the hold register,
+  // and is written ahead of the beat behind it. With both registers full the
+  // held beat must go, because the port register may take a beat in this cycle.
+  logic hold_valid;
+  logic hold_second;
+  logic [INDEX_W-1:0] hold_entry;
+  logic [BEAT_BITS-1:0] hold_data;
+  logic hold_load;
+  logic hold_force;
+  logic hold_clk;
+
+  assign hold_force = hold_valid & beat_valid;
+  assign stage_read = stage_need & ~hold_force;
+  assign write_now = ~stage_read & (hold_valid | beat_valid);
+  assign read_ready = ~stage_read & ~hold_valid & ~beat_valid;
+  assign hold_load = beat_valid & (hold_valid | stage_read);
+
+  assign hold_valid_next = hold_load | (hold_valid & stage_read);
+  assign hold_entry_next = hold_load ? beat_entry : hold_entry;
+
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_second <= beat_second;
+      hold_entry <= beat_entry;
+    end
+  end
+
+  rvc_icg u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (1'b0),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= beat_data;
+  end
 
   logic ram_ce;
   logic [5:0] ram_addr;
+  logic [BEAT_BITS-1:0] ram_wdata;
 
-  assign ram_ce = write_now | read_valid | stage_read;
+  assign ram_ce = stage_read | hold_valid | beat_valid | read_valid;
+  assign ram_wdata = hold_valid ? hold_data : beat_data;
 
   always_comb begin
-    if (write_now) begin
-      ram_addr = {beat_entry, beat_second};
-    end else if (read_valid) begin
-      ram_addr = {read_line, read_beat};
-    end else begin
+    if (stage_read) begin
       ram_addr = {head, stage_beat};
+    end else if (hold_valid) begin
+      ram_addr = {hold_entry, hold_second};
+    end else if (beat_valid) begin
+      ram_addr = {beat_entry, beat_second};
+    end else begin
+      ram_addr = {read_line, read_beat};
     end
   end
 
@@ -494,7 +583,7 @@ module rvc_evict
     .ce    (ram_ce),
     .we    (write_now),
     .addr  (ram_addr),
-    .wdata (beat_data),
+    .wdata (ram_wdata),
     .rdata (ram_rdata)
   );
 
@@ -708,6 +797,18 @@ module rvc_evict
     end
     if (state_rst_n && stage_started) begin
       assert (head_matched == |(head_onehot & match2));
+    end
+    if (state_rst_n && stage_first) begin
+      assert (!pop);
+    end
+    if (state_rst_n) begin
+      assert (stage_need == (link_up & (stage_started | stage_first) & ~(stage_have[stage_beat] | stage_reading[stage_beat])));
+    end
+    if (state_rst_n && stage_read) begin
+      assert (!(hold_valid && hold_entry == head) && !(beat_valid && beat_entry == head));
+    end
+    if (state_rst_n && read_valid && read_ready) begin
+      assert (!hold_valid && !beat_valid);
     end
   end
 

@@ -10,7 +10,9 @@ module rvc_lookup
   input  logic clear_start,
   output logic clear_busy,
 
-  // probe in cycle 1, candidate ways registered at the end of cycle 2
+  // probe set at the port in cycle 0, probe in cycle 1, candidate ways
+  // registered at the end of cycle 2
+  input  logic [SET_W-1:0] port_set,
   input  logic look_valid,
   input  logic [LINE_ADDR_W-1:0] look_addr,
   output logic [WAYS-1:0] candidate_mask,
@@ -143,6 +145,10 @@ module rvc_lookup
   logic [2:0] update_age [UPDATES];
   logic [1:0] update_bank [UPDATES];
 
+  logic [UPDATES-1:0] update_followed;
+  logic [UPDATES-1:0] update_load;
+  logic [UPDATES-1:0] same_bank;
+  logic [UPDATES-1:0] row_coming;
   logic [UPDATES-1:0] slot_steal_entry;
   logic [UPDATES-1:0] row_free;
 
@@ -152,6 +158,15 @@ module rvc_lookup
   always_comb begin
     for (int k = 0; k < UPDATES; k++) begin
       update_bank[k] = mirror_bank(update_set[k]);
+      update_load[k] = commit_valid & (commit_slot == 1'(k)) & ~update_valid[k];
+    end
+  end
+
+  // Compare the bank of the probe at the port with each update's bank a cycle
+  // ahead, so that the idle test of cycle 1 and the slot decision read flops
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < UPDATES; k++) begin
+      same_bank[k] <= mirror_bank(port_set) == (update_load[k] ? mirror_bank(commit_set) : update_bank[k]);
     end
   end
 
@@ -167,7 +182,7 @@ module rvc_lookup
 
   always_comb begin
     for (int k = 0; k < UPDATES; k++) begin
-      bank_idle[k] = ~clear_busy & ~(probe_read & (look_bank == update_bank[k]));
+      bank_idle[k] = ~clear_busy & ~(probe_read & same_bank[k]);
       wants_read[k] = update_valid[k] & ~update_have_row[k] & ~update_reading[k] & bank_idle[k];
       wants_write[k] = update_valid[k] & update_have_row[k] & bank_idle[k];
       wants[k] = wants_read[k] | wants_write[k];
@@ -367,14 +382,19 @@ module rvc_lookup
         update_forced[k] <= 1'b0;
         update_write_due[k] <= '0;
         update_age[k] <= '0;
-      end else if (commit_valid && commit_slot == 1'(k) && !update_valid[k]) begin
+        update_followed[k] <= 1'b0;
+      end else if (update_load[k]) begin
         update_valid[k] <= 1'b1;
         update_have_row[k] <= 1'b0;
         update_reading[k] <= 1'b0;
         update_forced[k] <= 1'b0;
         update_write_due[k] <= '0;
         update_age[k] <= '0;
+        update_followed[k] <= 1'b0;
       end else if (update_valid[k]) begin
+        if (commit_valid) begin
+          update_followed[k] <= 1'b1;
+        end
         if (op_valid && op_entry == 1'(k) && op_write) begin
           update_valid[k] <= 1'b0;
         end
@@ -407,7 +427,7 @@ module rvc_lookup
     logic row_clk;
 
     always_ff @(posedge clk) begin
-      if (commit_valid && commit_slot == 1'(k) && !update_valid[k]) begin
+      if (update_load[k]) begin
         update_set[k] <= commit_set;
         update_way[k] <= commit_way;
         update_ptag[k] <= commit_ptag;
@@ -442,11 +462,30 @@ module rvc_lookup
   // A forced read asks for the slot of its write two cycles after its own, so
   // that the second idle cycle comes as the row arrives. Only one slot is asked
   // for in a cycle, because each gives a single idle cycle.
+  //
+  // An update that holds its row when the next commit has entered takes a slot
+  // for its write in the cycle after, so that it leaves the buffer before the
+  // install after that one can commit. A waited slot is not taken for an
+  // operation that an idle cycle of its bank serves in the same cycle, nor for
+  // a read whose row a probe brings in that cycle.
   logic [UPDATES-1:0] steal_wanted;
+  logic [UPDATES-1:0] op_now;
+  logic [UPDATES-1:0] write_now;
+
+  // Register the probe's row match a cycle ahead of its capture
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < UPDATES; k++) begin
+      row_coming[k] <= probe_read & same_bank[k] & ~update_load[k] & (look_row == update_set[k][SET_W-1:3]);
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < UPDATES; k++) begin
-      steal_wanted[k] = update_valid[k] & ((~update_forced[k] & (update_age[k] == 3'(STEAL_WAIT))) | update_write_due[k][1]);
+      op_now[k] = op_valid & (op_entry == 1'(k));
+      write_now[k] = op_now[k] & op_write;
+      steal_wanted[k] = update_valid[k] & ((~update_forced[k] & (update_age[k] == 3'(STEAL_WAIT)) & ~op_now[k] & ~(row_coming[k] & ~update_have_row[k]))
+                                           | update_write_due[k][1]
+                                           | (~update_forced[k] & update_have_row[k] & update_followed[k] & ~write_now[k]));
     end
   end
 
@@ -511,6 +550,17 @@ module rvc_lookup
   always_ff @(posedge clk) begin
     if (state_rst_n && commit_in_valid) begin
       assert (!update_full);
+    end
+    for (int k = 0; k < UPDATES; k++) begin
+      if (state_rst_n && update_valid[k] && look_valid) begin
+        assert (same_bank[k] == (look_bank == update_bank[k]));
+      end
+      if (state_rst_n && update_valid[k] && !update_have_row[k] && row_coming[k]) begin
+        assert (capture_probe[k]);
+      end
+      if (state_rst_n && slot_steal_entry[k] && write_now[k]) begin
+        assert (update_write_due[k][1]);
+      end
     end
   end
 

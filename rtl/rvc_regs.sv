@@ -41,6 +41,7 @@ module rvc_regs
   input  logic                ev_install_sent,
   input  logic                ev_dropped_return,
   input  logic                ev_dropped_eviction,
+  input  logic                ev_install_dropped,
   input  logic                st_link_up,
   input  logic                st_training,
   input  logic                st_mirror_clear,
@@ -90,6 +91,7 @@ module rvc_regs
   logic [ERR_BITS-1:0]           err_collect;
   logic [ERR_BITS-1:0]           err_handover;
   logic [COUNTERS-1:0]           count_event;
+  logic [COUNTERS-1:0]           count_second;
   logic [COUNTERS-1:0][31:0]     counter_q;
 
   // Port outputs, low while the register domain is in reset
@@ -233,12 +235,16 @@ module rvc_regs
   // Event counters in clk_core
   assign count_event = {ev_dropped_eviction, ev_dropped_return, ev_install_sent, ev_cancel_sent, ev_miss, ev_link_hit, ev_local_hit, ev_probe_accepted};
 
+  // An install abandoned at link-down is a dropped eviction too. It can meet a
+  // drop at the head of the install queue in one cycle, so that counter adds both.
+  assign count_second = {ev_install_dropped, 7'b0};
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     always_ff @(posedge clk_core) begin
       if (!core_rst_n || !cfg_rst_n || counter_clear_q[i]) begin
         counter_q[i] <= '0;
-      end else if (count_event[i]) begin
-        counter_q[i] <= counter_q[i] + 32'd1;
+      end else if (count_event[i] || count_second[i]) begin
+        counter_q[i] <= counter_q[i] + 32'(count_event[i]) + 32'(count_second[i]);
       end
     end
   end

@@ -33,6 +33,7 @@ module rvc_tx
 
   output logic ev_cancel_sent,
   output logic ev_install_sent,
+  output logic ev_install_dropped,
 
   output logic [LANES-1:0] tx0_data,
   output logic [1:0] tx0_ctl,
@@ -434,10 +435,12 @@ module rvc_tx
     if (!rst_n) begin
       inst_done_valid <= 1'b0;
       ev_install_sent <= 1'b0;
+      ev_install_dropped <= 1'b0;
       ev_cancel_sent <= 1'b0;
     end else begin
       inst_done_valid <= inst_finish;
       ev_install_sent <= grant_install & inst_last;
+      ev_install_dropped <= inst_buffer_valid & ~link_up;
       ev_cancel_sent <= grant_cancel;
     end
   end
