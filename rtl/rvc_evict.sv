@@ -810,6 +810,9 @@ module rvc_evict
     if (state_rst_n && read_valid && read_ready) begin
       assert (!hold_valid && !beat_valid);
     end
+    if (state_rst_n && stage_started && (&stage_have) && head_pending && !head_doomed && link_up && !head_matched && inst_ready) begin
+      assert (!update_full);
+    end
   end
 
 endmodule
