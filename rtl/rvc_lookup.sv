@@ -147,6 +147,7 @@ module rvc_lookup
 
   logic [UPDATES-1:0] update_followed;
   logic [UPDATES-1:0] update_load;
+  logic commit_slot;
   logic [UPDATES-1:0] same_bank;
   logic [UPDATES-1:0] row_coming;
   logic [UPDATES-1:0] slot_steal_entry;
@@ -302,7 +303,6 @@ module rvc_lookup
   logic [ROW_BITS-1:0] captured_row [UPDATES];
   logic [ROW_BITS-1:0] row_next [UPDATES];
   logic [UPDATES-1:0] same_row [UPDATES];
-  logic commit_slot;
   logic [1:0] commit_bank;
   logic [UPDATES-1:0] commit_same_row;
 
