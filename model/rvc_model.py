@@ -434,8 +434,9 @@ class RvcModel:
         for entry in self.entries.values():
             if not entry.answered:
                 self._answer(entry, False, None, count_local=False)
-        for eviction in self.evictions:
-            self.counters["DROPPED_EVICTIONS"] += 1
+
+        # count pending lines and the abandoned install alike
+        self.counters["DROPPED_EVICTIONS"] += len(self.evictions)
         self.evictions.clear()
         self.cancels.clear()
         self.requests.clear()
@@ -469,8 +470,8 @@ class RvcModel:
         self.evictions.append(Eviction(line_addr, bytes(data), way))
         return True
 
-    # The release 1.1 ECO moves only the cycles of the staging reads and the mirror writes,
-    # timing that this model does not represent.
+    # Release 2.0 moves only the cycles of the staging reads, the beat writes and the mirror
+    # writes, timing that this model does not represent.
     def commit(self):
         """Send the oldest uncommitted line's install request to the arbiter."""
         for eviction in self.evictions:

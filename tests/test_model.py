@@ -322,6 +322,42 @@ def test_link_down_answers_outstanding_probes_miss():
     assert block.probe(address(12, 1), 2) == 1
 
 
+def test_link_down_counts_an_abandoned_install_as_dropped():
+    # a committed install cut off before its last flit is a dropped eviction,
+    # and it can fall in the same link-down as a pending line
+    block, die = trained_block()
+    block.evict(address(16, 4), line(16))
+    block.evict(address(17, 4), line(17))
+    block.commit()
+    for _ in range(2):
+        die.receive(*block.tx_next())
+    block.write(m.REG_CTRL, 0)
+    assert block.counters["INSTALLS"] == 0
+    assert block.counters["DROPPED_EVICTIONS"] == 2
+    die.serve()
+    assert not die.lines
+
+
+def test_every_accepted_line_is_counted_once_across_link_drops():
+    # drop the link at each flit of an install, then train again
+    block, die = trained_block()
+    accepted = 0
+    for flits_sent in range(m.INSTALL_FLITS + 1):
+        for k in range(3):
+            assert block.evict(address(18 + k, flits_sent), line(k))
+            accepted += 1
+        block.commit()
+        for _ in range(flits_sent):
+            die.receive(*block.tx_next())
+        block.write(m.REG_CTRL, 0)
+        block.write(m.REG_CTRL, 1)
+        block.run_link(die)
+        assert block.link == "up"
+    installs = block.counters["INSTALLS"]
+    assert installs == 1
+    assert installs + block.counters["DROPPED_EVICTIONS"] == accepted
+
+
 def test_tx_crc_error_takes_the_link_down_and_training_empties_the_die():
     block, die = trained_block()
     installed(block, die, address(14, 2), line(14))
