@@ -214,25 +214,35 @@ round-robin pointer (the way predictor), which starts at way 0 after the
 mirror is cleared and moves to the next way at each accepted line of its set.
 An install is five flits on the link. The line's partial tag enters the
 mirror when its install request leaves the eviction unit (commit), and from
-then on the install is always sent.
+then on the install is always sent, unless the link goes down before its
+last flit.
 
 A line accepted while the link is not up is dropped and counted in
-``DROPPED_EVICTIONS``.
+``DROPPED_EVICTIONS``. A committed install that the link-down abandons
+before its last flit is counted in ``DROPPED_EVICTIONS`` as well. So every
+accepted line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``,
+whether it is installed, taken back by a local hit or dropped.
 
-In both releases a link that goes down while an install is committed and
-not yet wholly sent abandons that install. Its line is then counted neither
-in ``INSTALLS`` nor in ``DROPPED_EVICTIONS``. This is a known miss of the
-design, seen with the link taken down 1 to 5 cycles after a commit (design
-review, row E3).
+While lines wait, an install leaves every five cycles on a link that no
+cancel or probe takes, also with evictions offered in every cycle. A local
+hit that takes back the line whose install is being staged delays the next
+install by a few cycles. Without contention, the first flit of a lone
+line's install is on the lanes 6 cycles after the line is accepted. A burst
+faster than one line every 3.3 cycles into a buffer with free lines starts
+its installs late, because the buffer's single port cannot write every beat
+that ``evict_ready`` takes and also read both beats of every install (the
+Paignton-RVC plan, section Throughput, gives the figures).
 
-Release 1.1 (ECO). The ECO of review row S7 changes no rule of this
-section. ``evict_ready`` follows the rule above in both releases, and
-installs leave in the same order, to the same ways. Only the timing of the
-installs changes. The block reads the first half of the next line for its
-install a cycle sooner, so the first flit of a lone line's install is on the
-lanes a cycle earlier than in release 1.0. With evictions at full rate and
-probes that read the rows of the updates, one install still leaves every
-five cycles, where release 1.0 could fall to one every seven.
+Release 2.0. The eviction buffer's port serves the staging reads of an
+install ahead of beat writes, and the first staging read goes in the cycle in
+which staging starts. ``evict_ready`` follows the rule above in every
+release, and installs leave in the same order, to the same ways. In
+releases 1.0 and 1.1 (commit 6bd736e) beat writes went first, so evictions
+at full rate could slow the installs to one every seven cycles (release 1.0)
+or hold them below one every five after a take (both), and the first flit
+of a lone line came 7 cycles after its acceptance in release 1.0. Those
+releases counted an abandoned install in neither ``INSTALLS`` nor
+``DROPPED_EVICTIONS`` (design review, row E3).
 
 Probes and answers
 ------------------
@@ -275,30 +285,47 @@ a link probe before the link has trained again.
 ``probe_ready`` is low in reset, while the mirror is cleared during training,
 while the probe table or the return buffer has no room, while a mirror
 update takes the cycle, and while answers queue behind a stalled return port.
-A mirror update takes a probe cycle for its row read when, for 3 cycles, its
-bank has had no idle cycle and no probe has read its row. It takes one for its
-row write when its bank has had no idle cycle for 3 cycles after the row
-came, or at once behind a forced read. So it takes at most two, and none
-when its bank is idle in time, as it nearly always is under a probe stream
-that spreads over the banks. It takes one when a probe read gives it the row
-before its own read is forced. When that probe read comes in the cycle in
-which the read is forced, the update still takes both cycles. This falls
-short of the specification's one probe cycle per mirror update, and is a
-known miss of the design. The bank of a set is given in the Paignton-RVC plan, section
-Memories.
+A mirror update takes a probe cycle in these cases:
 
-Release 1.1 (ECO). An update that holds its row, and has not taken a slot
-for its write, also takes one in the cycle after the next install commits,
-so ``probe_ready`` is low two cycles after that commit. It does so even when
-its write goes in an idle cycle of its bank in that same cycle, and the
-refused probe then buys nothing (design review, row R3-1). So in release 1.1
-an update can take a probe cycle although its bank was idle in time, and the
-rule "none when its bank is idle in time" above holds for release 1.0 only.
-An update still takes at most two probe cycles, and one when a probe read
-gives it its row before its own read is forced. A probe stream that reads
-the banks of the updates often therefore sees more refused probes than in
-release 1.0: ``bank_stride`` refuses 18 and 11 probes at full rate and at
-the link rate with seed 1, against 9 and 6, within one per update.
+* for its row read, when for 3 cycles its bank has had no idle cycle and no
+  probe has read its row. It takes none three cycles after the handshake of
+  a probe of that row, because that probe brings the row.
+* for its row write, when its bank has had no idle cycle for 3 cycles after
+  the row came.
+* for its row write, at once behind a forced read.
+* for its row write, when it holds its row and has taken no probe cycle as
+  the next install commits. ``probe_ready`` is then low three cycles after
+  that commit, or later when the other update takes that cycle.
+
+The first, second and last case take no probe cycle when the update's read
+or write goes in an idle cycle of its bank in the cycle before. So an
+update takes at most two probe cycles, and none when its bank is idle in
+time, as it nearly always is under a probe stream that spreads over the
+banks. It takes at most one when a probe read gives it the row before its
+own read is forced, or in the cycle in which it would be forced. It takes
+both when that probe read comes in the cycle after the forced read's probe
+cycle. When every probe reads the update's bank and
+none reads its row, the update takes two, one for the read and one for the
+write, because the mirror macros have no write mask. This falls short of the
+specification's one probe cycle per mirror update, and is a known miss of
+the design (design review, row S5). The bank of a set is given in the
+Paignton-RVC plan, section Memories.
+
+A hit answered from the eviction buffer reads the line on the buffer's
+single port after the staging reads and after every beat that waits to be
+written. Under eviction traffic it can therefore come a few cycles later
+than its latency without contention, which the Paignton-RVC plan gives in
+section Decisions recorded from the RTL.
+
+Release 2.0. Releases 1.0 and 1.1 (commit 6bd736e) took a waited probe
+cycle also when an idle cycle of the bank served the same operation in the
+cycle before, and a read cycle also three cycles after a probe of the row.
+Release 1.0 took no probe cycle for the next commit. Release 1.1 lowered
+``probe_ready`` two cycles after the next install committed for an update
+that held its row, even when its write had gone in the cycle before (design
+review, row R3-1). With seed 1, ``bank_stride`` refuses 2 and 3 probes at
+full rate and at the link rate on release 2.0 (commit 8a98108), against 9
+and 6 on release 1.0 and 18 and 11 on release 1.1.
 
 Contract of the slice
 ~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +627,7 @@ gets ``OKAY``. A write to a read-only register is ignored.
      - ``DROPPED_EVICTIONS``
      - RC
      - 0
-     - evictions dropped by a local hit or while the link is not up
+     - evictions dropped by a local hit or while the link is not up, and installs abandoned at link-down
 
 The counters are 32 bits and wrap. A write of any value to a counter clears
 it (RC). ``cfg_irq`` is high while ``ERR & IRQ_EN`` is not zero.

@@ -134,9 +134,9 @@ was kept to cancel. The link side of a probe entry is freed only on a
 An eviction arrives as two beats and waits in the eviction buffer. Its way
 comes from the way predictor, a round-robin pointer per set. The eviction
 entry is committed in the cycle its install request is taken by the TX unit,
-and from then on its install is never dropped. A probe that matched an
-uncommitted line in cycle 1 blocks that line's commit in cycle 2, where the
-match resolves. A line taken by a local hit stops matching new probes.
+and from then on its install is dropped only by a link-down before its last
+flit. A probe that matched an uncommitted line in cycle 1 blocks that line's
+commit in cycle 2, where the match resolves. A line taken by a local hit stops matching new probes.
 
 An entry matched in cycle 1 is kept until every probe that matched it has
 resolved. On the eviction side an explicit hold keeps the line. On the probe
@@ -144,28 +144,55 @@ side no hold is needed, because a link answer takes five cycles from the
 link to the return port, and assertions in ``rvc_probe`` check that no
 matched entry is freed early.
 
+The eviction buffer is one single-port macro, and its port serves three
+users in a fixed order. An install is staged by two reads of the head line,
+one a beat, and these go first. The first of them goes in the cycle in which
+staging starts. Beat writes come next, oldest first. A beat that loses the
+port to a staging read moves from the port register into a one-beat hold
+register behind it, and it is written before the beat behind it. When both
+registers hold a beat, the held beat is written in that cycle, ahead of any
+staging read, because the port register may take a new beat in the same
+cycle. So every beat that ``evict_ready`` lets in is kept, and a staging
+read waits at most one cycle for each such write. Answer reads of a local
+hit come last, in cycles in which no staging read and no beat waits. A line
+is pending, and matches probes, from the cycle after the handshake of its
+second beat, even while that beat waits in the hold register. Its staging
+starts only when both its beats are written.
+
 At commit the install's partial tag goes into a small mirror write buffer
 that every lookup bypasses, so a later probe sees the line as a candidate
 with its way in the mask. The macro has no write mask, so the install needs
 the rest of its 128-bit row. It takes the row from any probe read of that
 row, or from an idle cycle of its bank, and the write buffer keeps that copy
-current. The write then goes in an idle cycle of the bank. A read or a write
-that has waited 3 cycles takes one probe slot, which idles every bank two
-cycles later. The wait of a write starts when its row arrives without a slot.
-A forced read asks for the slot of its write two cycles after its own, so the
-write goes in the cycle in which its row arrives. These are the only slots
-that the lookup takes.
+current. The write then goes in an idle cycle of the bank. The lookup takes
+a probe slot, which idles every bank two cycles later, for these operations
+only:
 
-Release 1.1 (ECO). Release 1.1 is release 1.0 with a functional ECO for
-review row S7, in two changes. The head line of the eviction buffer is
-staged for its install by two reads, one a beat, and the first of them now
-goes in the cycle in which staging starts, a cycle earlier than in release
-1.0. A mirror update that holds its row, and has no slot for its write,
-also takes one in the cycle after the next install commits, even when the
-write goes in that same cycle (review row R3-1). In release 1.0 a row that came without a slot, from a probe read or from the
-update's own read in an idle cycle, started the wait of the write again, so
-the update could still hold its entry when the install after next was ready
-to commit.
+* a read or a write that has waited 3 cycles. The wait of a write starts
+  when its row arrives without a slot.
+* the write behind a forced read. The read asks for this slot two cycles
+  after its own, so the write goes in the cycle in which its row arrives.
+* the write of an update that holds its row and has taken no slot, when the
+  next commit has entered the write buffer. The slot is taken two cycles
+  after that commit, so the write goes two cycles later and the entry is
+  free in time for the install after next.
+
+A waited slot (the first and the last case) is not taken in a cycle in which
+an idle cycle of the bank serves that same read or write, and a read slot is
+not taken in a cycle in which a probe read brings the update its row. The
+slot behind a forced read is always taken. The lookup takes one slot a
+cycle, entry 0 first, and an update takes at most two.
+
+Release 2.0. Releases 1.0 and 1.1 (commit 6bd736e) wrote beats first at the
+eviction buffer port, then answer reads, then staging reads, and release 1.0
+started the first staging read a cycle after staging began. Release 1.0 had
+no slot after the next commit. A row that came without a slot started the
+wait of the write again, so the update could still hold its entry when the
+install after next was ready to commit (review row S7). Release 1.1, a
+functional ECO, took that slot one cycle after the next commit, even when
+the write went in that same cycle (review row R3-1). Both took a waited
+slot in a cycle whose idle bank cycle served the same operation, and a read
+slot when a probe brought the row in that cycle.
 
 Protocol
 --------
@@ -782,7 +809,8 @@ Throughput
 An install is five flits. When the link is saturated with installs, one line
 is installed every five cycles, because the arbiter grants one flit a cycle.
 The eviction port takes a line every two cycles, and the 32-line eviction
-buffer absorbs bursts above the link rate. Cancels and probes are granted
+buffer absorbs bursts above the link rate, with the limit given below for
+bursts into a buffer with free lines. Cancels and probes are granted
 ahead of install flits, so in mixed traffic an install takes five slots that
 no cancel or probe wants.
 
@@ -798,32 +826,61 @@ for the write, because the macro has one port and no write mask. This is
 the worst case, and there the block accepts three probes in five cycles
 beside one install in five.
 
-Even in this case an update leaves the write buffer 8 cycles after it
-enters, so the two entries keep up with one install every five cycles, and
-``evict_ready`` does not fall for want of a mirror write.
+In every case an update leaves the write buffer before the install after
+next can commit, because an update that still holds its row when the next
+commit enters takes a slot for its write (see Pipeline). So the two entries
+keep up with one install every five cycles, and no install waits for a
+mirror write. An assertion in ``rvc_evict`` checks this, and it fired in
+no bench run on commit 8a98108 built with assertions on.
 
-Release 1.1 (ECO). In release 1.0 the 8-cycle bound fails when an update
-has waited and its row then comes without a slot, from a probe read or from
-its own read in an idle cycle (review row S7). The wait of its write starts
-again, the update stays 9 cycles, and the next install commits a cycle late. The eviction buffer is a single-port macro,
-and the beat writes from the port go ahead of the two reads that stage each
-install. With the buffer full, the next line's beats then land on both
-staging reads, and every later install commits 7 cycles after the one
-before, for as long as evictions come at full rate. Release 1.1 reads the
-first beat in the cycle in which staging starts, so that the beat writes of
-one line for each install can no longer hold both reads of every install. A take of
-a waiting line still lets a third beat write into a staging window, which
-costs some cycles before the rate of one install in five returns (review row
-E4). Its updates take the slot for their write at the next commit, so each
-has left the buffer before the install after next commits. ``full_rate_bank`` then gives 120 installs
-in 600 cycles in each of its seven trials (Paignton-RVC verification,
-section Known misses).
+Staging reads go ahead of beat writes at the eviction buffer port, so the
+beats of arriving lines cannot hold off an install. With evictions at full
+rate into a busy bank, ``full_rate_bank`` gives 120 installs in 600 cycles
+in each of its seven trials. With a waiting line taken back by a local hit
+at every seventh install, ``full_rate_take`` gives 126 to 137 installs and
+taken lines at its eight offsets. These figures are from the bench on
+commit 8a98108 with seed 1, which carries the release 2.0 RTL.
 
-The eviction port is the same in both releases, and ``evict_ready`` keeps
-the rule of the interface document. In both, beat writes still go ahead of
-the staging reads. Evictions faster than the link rate into a buffer with
-free lines therefore delay the installs, and the buffer absorbs such a
-burst only after a late start (review row E2).
+A burst into a buffer with free lines still delays the installs when lines
+come faster than one every 3.3 cycles. ``evict_ready`` must take every first
+beat while a line is free, so the single-port buffer must write every beat
+that it takes and read both beats of every install that it stages. At one
+line every p cycles and one install every five cycles the port needs
+2/p + 2/5 operations per cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eviction rate
+     - Port operations per cycle
+     - Beats in excess until the buffer is full
+     - Installs in 300 cycles (``burst_install``)
+   * - One line every 2 cycles
+     - 1.4
+     - about 40, over about 100 cycles
+     - 48
+   * - One line every 3 cycles
+     - 1.07
+     - about 15, over about 225 cycles
+     - 55
+   * - One line every 4 cycles
+     - 0.9
+     - none
+     - 60
+   * - One line every 5 cycles (link rate)
+     - 0.8
+     - none
+     - 60
+
+Above one operation per cycle the excess beats must wait in flops until the
+buffer holds about 30 lines, which takes about 30 / (1/p - 1/5) cycles. Only
+a write queue of that many beats would keep the installs at the link rate
+from the first line: about 40 beats (10,240 data flops) at p = 2 and about
+15 at p = 3, against the block's one-beat hold register. A rule that refused
+a first beat while a beat waits would give the staging reads the port, but
+it breaks the ``evict_ready`` rule of the interface document. The install
+figures are from the same bench runs (review row E2, Paignton-RVC
+verification, section Known misses).
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +902,9 @@ burst only after a late start (review row E2).
 stride, which keeps the set bits [1:0] fixed. The ``bank_stride`` run
 measures installs and refused probes under a probe in every cycle on a 4 KB
 stride, and ``busy_bank`` the refused probes of mirror updates in a bank that
-probes read in every cycle.
+probes read in every cycle. ``full_rate_bank`` and ``full_rate_take`` measure
+installs at full rate into a busy bank, without and with takes, and
+``burst_install`` the installs of bursts into an empty buffer.
 
 Implementation and sign-off
 ---------------------------
@@ -863,7 +922,8 @@ probes from a sparse 2048 x 16 array, injects CRC errors and crossing
 cancels, and a slice model that checks every answer against the reference
 model. Its runs are ``workload``, ``latency``, ``race_grant``, ``race_free``,
 ``same_line``, ``link_errors``, ``reset_core``, ``reset_cfg``, ``reset_rx``,
-``full_tables``, ``install_order``, ``bank_stride``, ``busy_bank``, ``random``,
+``full_tables``, ``install_order``, ``bank_stride``, ``full_rate_bank``,
+``full_rate_take``, ``link_drop_count``, ``busy_bank``, ``random``,
 ``lost_rx_half``, ``lost_tx_probe`` and ``contract``. The last one breaks the
 slice contract on purpose and must see the slice model's assertion fire.
 
@@ -873,8 +933,9 @@ Protocol models
 The message protocol and the lookup pipeline are checked by two Murphi
 models in ``model/murphi``, at the smallest size at which requests collide
 (2 lines, 2 probe entries, 2 eviction entries). ``make model`` runs them
-through ``model/run.sh``. Every run below passed on the build machine, and
-every run with a fix removed found the expected failure.
+through ``model/run.sh``. Every run below passed with the script's default
+of two threads on commit d946660, and every run with a fix removed found
+the expected failure.
 
 .. list-table::
    :header-rows: 1
@@ -886,23 +947,23 @@ every run with a fix removed found the expected failure.
    * - ``messages``
      - messages between the slice, the block and the stacked die: a line in at most one place, the data, the order of answers, deadlock
      - 3,764,332
-     - 113
+     - 99
    * - ``messages_tags_alike``
      - the same, with both lines on one partial tag, so the mirror filters nothing
      - 2,692,460
-     - 83
+     - 68
    * - ``messages_link_errors``
      - the same, with one link error in each run
-     - 4,154,558
-     - 113
+     - 4,786,842
+     - 99
    * - ``messages_lost_half``
      - the same, with one lost half of a TX flit as the only link error, detected by the probe time-out
      - 4,642,222
-     - 204
+     - 90
    * - ``messages_live_probe_first``
      - a probe that matches a committed install and a live probe waits on the live probe
      - 3,807,612
-     - 115
+     - 99
    * - ``pipeline``
      - the lookup pipeline cycle by cycle with the probe table, the eviction entries and the arbiter's replies
      - 132,413
@@ -910,7 +971,7 @@ every run with a fix removed found the expected failure.
    * - ``pipeline_three_entries``
      - the same, with three probe entries
      - 523,225
-     - 63
+     - 57
 
 The live-probe-first variant passes too, so the precedence of a committed
 install over a live probe (rule 4) is a choice of the design, not a need of
@@ -921,10 +982,14 @@ has no return-buffer reservation, no ``ret_ready``, no lanes and no CRC
 arithmetic, and a link-error run has one error at most. The lost-half run
 leaves out the other link errors (a CRC error in either direction and a link
 error of any other cause), which ``messages_link_errors`` checks, because with
-them it runs past five minutes on one thread. Its figures come from
-``MODEL_THREADS=1 model/run.sh messages_lost_half``. The pipeline model
+them it runs past five minutes on one thread. Without them it took 204 s on
+one thread (``MODEL_THREADS=1``) on commit c6eeb8c. The pipeline model
 lets the stacked die serve a probe at its grant, has no return latency, holds
-the mirror as one candidate bit per line and never takes the link down.
+the mirror as one candidate bit per line and never takes the link down. It
+lets an install commit in any cycle that the model's commit rules allow,
+so it has no eviction buffer port, staging reads or mirror write slots,
+the parts that release 2.0 changed, and it was not changed for that
+release.
 
 Each fix was removed once, and the model found its failure:
 
@@ -991,22 +1056,30 @@ candidate way, with a local hit found in cycle 3, and for an install.
    * - Event
      - Eviction intake and lookup
      - TX arbiter
+   * - Buffer port, every cycle
+     - a staging read of the head line, else a beat write (the held beat first), else an answer read of a local hit
+     -
+   * - Staging
+     - two reads of the head line once both its beats are written, the first in the cycle in which staging starts
+     -
    * - Commit
      - install request taken, partial tag into the mirror write buffer, which every later lookup bypasses
      - install queued behind cancels and probes
    * - Row read
-     - row taken from a probe read of that row or an idle bank cycle, one probe slot taken after 3 cycles of waiting
+     - row taken from a probe read of that row or an idle bank cycle, one probe slot taken after 3 cycles of waiting unless a probe read brings the row in that cycle
      -
    * - Row write
-     - in an idle cycle of the bank, from the write buffer, one probe slot taken after 3 cycles of waiting, or at once behind a forced read
+     - in an idle cycle of the bank, from the write buffer, one probe slot taken after 3 cycles of waiting, at once behind a forced read, or two cycles after the next commit while the update holds its row
      -
    * - Install sent
      - eviction entry stops matching once its row write is done and its last flit granted
      - five flits granted, the last one releases the probes held under rule 4
+   * - Link-down
+     - pending lines dropped at the head of the install queue, one a cycle
+     - an install not wholly sent abandoned
 
-In release 1.1 (ECO) the row write of an update that holds its row also
-takes a probe slot when the next install commits, and the first staging
-read of an install goes in the cycle in which its staging starts.
+Release 2.0 differs from releases 1.0 and 1.1 in the first two rows and in
+the slots of the row read and row write, as section Pipeline gives.
 
 Decisions recorded from the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1016,12 +1089,13 @@ specifies at the ports.
 
 ``probe_ready`` is low for the 256-cycle mirror walk after every core reset
 and every training, while fewer than 5 probe entries or 6 return-buffer
-lines are free, and for one cycle when a mirror row read or row write has
-waited 3 cycles. A mirror update takes at most two such cycles, and one
-when a probe read gave its row before its own read was forced. In release
-1.1 (ECO) the row write of an update that holds its row also takes such a
-cycle when the next install commits, and both bounds still hold. The margins of 5 and 6 cover the entries and lines that can still
-be taken between the count, which is two registers old, and their use.
+lines are free, and for one cycle after each probe slot that a mirror
+update takes under the rules of section Pipeline. A mirror update takes at
+most two such cycles. It takes at most one when a probe read brings its row
+before its own read is forced or in the cycle in which it would be, and two
+when that probe read comes in the cycle after the forced read's slot. The
+margins of 5 and 6 cover the entries and lines that can still be taken
+between the count, which is two registers old, and their use.
 
 Answers leave the probe table in round-robin order of their entries. The
 first ``ret_valid`` of an answer comes at these cycles after the probe
@@ -1049,7 +1123,7 @@ The counters count these events:
    * - Counter
      - Counts
    * - ``DROPPED_EVICTIONS``
-     - each dropped line once, when it leaves the install queue
+     - each dropped line once, when it leaves the install queue, and each install that a link-down abandons before its last flit (the counter adds 2 when both come in one cycle)
    * - ``LOCAL_HITS``
      - hits from the eviction buffer, and every probe that waits on a live link probe
    * - ``MISSES``
