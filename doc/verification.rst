@@ -19,29 +19,51 @@ event counters with the bench's own counts after each phase.
 Running the bench
 -----------------
 
-Twelve runs are listed in the ``bench`` section of ``design.json``, which
-holds no more. You run them with::
+Fifteen runs are listed in the ``bench`` section of ``design.json``: the
+twelve of releases 1.0 and 1.1, and ``full_rate_bank``, ``full_rate_take``
+and ``link_drop_count``, which fail on those releases and pass on release
+2.0. You run them with::
 
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
-The sign-off command takes at most twelve runs of a bench, so the runs
-``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and ``busy_bank`` are
-listed as an extra bench of the same top in ``signoff/rvc.block.toml``,
-which ``signoff/rvc.toml`` includes. The
+The runs ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and
+``busy_bank`` are listed as an extra bench of the same top in
+``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
 coverage and mutant checks run them with the others, and every one of them
 must pass there with no mutant on, but the bench check and the gate-level
-simulation do not run them, and a release counts only the twelve runs of
+simulation do not run them, and a release counts only the runs of
 ``design.json``. ``bank_stride`` took the place of ``reset_cfg`` in
 ``design.json`` in commit 6d94d9d, because it catches a mutant of the
 first draw that no other run catches (see Coverage and mutants). You run
 one of them alone from the ``.cmd`` file of any run, with its
 ``+test=NAME`` in place of the one there.
 
-``busy_bank_one_slot``, ``burst_install``, ``full_rate_take`` and
-``link_drop_count`` are in no list of runs, and ``full_rate_bank`` is listed
-only for the ECO of release 1.1, because they fail on the frozen RTL and
-every listed run must pass with no mutant on. The pytest suite runs them as
-expected failures (see Known misses).
+Besides passing, four runs must meet goals of ``signoff/rvc.toml`` on the
+figures that they print:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figures
+     - Goal
+   * - ``full_rate_bank``
+     - ``full_rate_bank_installs``, ``full_rate_bank_row_probe_installs_0`` to ``_4`` and ``full_rate_bank_periodic_row_probe_installs``
+     - at least 120 each
+   * - ``full_rate_take``
+     - ``full_rate_take_installs_N`` plus ``full_rate_take_takes_N``, for each offset N from 0 to 7
+     - at least 120 each
+   * - ``link_drop_count``
+     - ``link_drop_count_unaccounted``
+     - 0
+   * - ``bank_stride``
+     - ``bank_stride_refused_probes_0`` and ``bank_stride_refused_probes_1``
+     - at most 9 and 6, release 1.0's figures with seed 1
+
+``busy_bank_one_slot`` and ``burst_install`` are in no list of runs,
+because they fail on every release and every listed run must pass with no
+mutant on. The pytest suite runs them as expected failures (see Known
+misses).
 
 A run is selected with ``+test=NAME``, and ``+seed=N`` changes its random
 choices. The ``.cmd`` file beside each run's log repeats that run. Each run
@@ -202,19 +224,16 @@ Runs
        ``busy_bank_one_slot_updates``), and checks that every evicted line
        hits, before it judges the figures.
    * - ``full_rate_bank``
-     - Not a sign-off run of release 1.0 (see Known misses), and a listed
-       run of the ECO's configuration. A probe in every cycle on the sets of
-       one mirror bank, beside evictions at full rate into 32 other rows of
-       that bank. In 600 cycles at least 120 lines must be installed. Five
+     - A probe in every cycle on the sets of one mirror bank, beside
+       evictions at full rate into 32 other rows of that bank. In 600 cycles at least 120 lines must be installed. Five
        more trials each add one probe of the row of the update whose install
        has just started, 0 to 4 cycles after that install start, and a
        seventh probes the row of every third update at its install start.
        Each of them must give 120 installs in its 600 cycles as well. The
        run prints all seven figures before it judges them.
    * - ``full_rate_take``
-     - Not a sign-off run (see Known misses). The stream of
-       ``full_rate_bank`` in eight trials, with takes. At every seventh
-       install start the bench picks the third line that waits behind that
+     - The stream of ``full_rate_bank`` in eight trials, with takes. At
+       every seventh install start the bench picks the third line that waits behind that
        install in the eviction buffer, and a probe of it takes it back 0 to
        7 cycles later, one offset per trial. Every take must be answered
        from the eviction buffer, and the installs and taken lines of each
@@ -231,9 +250,8 @@ Runs
        the 300 cycles from then (``burst_install_installs_2`` to ``_5``).
        The run prints all four figures before it judges them.
    * - ``link_drop_count``
-     - Not a sign-off run (see Known misses). With evictions at full rate,
-       ``CTRL.LINK_EN`` is cleared 0 to 9 cycles after an install start,
-       ten times, and the link trains again each time. The write reaches
+     - With evictions at full rate, ``CTRL.LINK_EN`` is cleared 0 to 9
+       cycles after an install start, ten times, and the link trains again each time. The write reaches
        the core on a ``clk_cfg`` edge, so it takes ten offsets to meet every
        cycle of the install period. Every counter but ``DROPPED_EVICTIONS``
        must match the bench, and ``INSTALLS`` plus ``DROPPED_EVICTIONS``
@@ -241,14 +259,19 @@ Runs
        both counters and the lines counted in neither
        (``link_drop_count_unaccounted``).
 
-In the sign-off run on commit 3b45357 given below, the sixteen runs together
-simulated 90,128 core cycles (about 90 us) in 8.6 s of wall time.
+In the sign-off run on commit 3b45357 given below, the sixteen runs of that
+time together simulated 90,128 core cycles (about 90 us) in 8.6 s of wall
+time.
 
 Coverage and mutants
 --------------------
 
-Sign-off measures line and branch coverage over all sixteen runs, and draws
-30 mutants over the RTL and 20 more in its control logic. A mutant that a
+The figures of this section are of release 1.0's RTL and of the sixteen
+runs of that time. Coverage and mutants have not yet been measured on
+release 2.0's RTL or with the three runs that it added.
+
+Sign-off measures line and branch coverage over every run of both benches,
+and draws 30 mutants over the RTL and 20 more in its control logic. A mutant that a
 proof shows to change no output is replaced by another draw, which happened
 to one mutant of the first draw and three of the control draw. The figures
 below come from::
@@ -284,10 +307,10 @@ bench, gave the figures of 3b45357.
      - 14 of 20
      - 16 of 20
 
-The counted runs are the twelve of ``design.json`` and the four of the extra
-bench, sixteen in all. At a release (``signoff run --release``) the extra
-bench does not count, and sign-off prints in a note what the design's own
-twelve runs reach alone. From commit 3b45357 to commit 58a4670, release
+The counted runs were then the twelve of ``design.json`` and the four of
+the extra bench, sixteen in all. At a release (``signoff run --release``)
+the extra bench does not count, and sign-off prints in a note what the
+design's own runs reach alone. From commit 3b45357 to commit 58a4670, release
 1.0 (commit 7e18a26) among them, ``bank_stride`` was in the extra bench and
 ``reset_cfg`` in ``design.json``; the twelve runs alone then caught 25 of
 the first draw, under the release bar of 26 of 30. The mutants that no run
@@ -404,106 +427,162 @@ No run catches the following mutants.
        cycles. None held both entries for two cycles with an install
        waiting.
 
-Known misses
-------------
+Release 2.0 against releases 1.0 and 1.1
+----------------------------------------
 
-Five runs fail on the frozen RTL, which is not changed for them, and four
-of them fail on the patched RTL of release 1.1 as well. They stay in
-``tests/test_bench_misses.py`` as expected failures (``xfail`` with
-``strict=True``) on each RTL on which they fail. The test counts only the
-run's own failure as the miss. A failed build, a missing tool or file, or a
-bench failure of any other rule fails the test, and so does a run that ends
-with ``BENCH PASS``.
-
-Installs at full rate into a busy bank (review row S7)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``+test=full_rate_bank`` fails on the frozen RTL. The plan requires one
-install every five cycles on a saturated link, which is 120 installs in a
-window of 600 cycles with evictions offered in every cycle. The figures below
-come from ``python3 -m pytest -q -rxX tests/test_bench_misses.py`` on commit
-345708c, which builds the bench with Verilator 5.046 and runs it with seed 1.
-Seeds 2 to 8 gave the same figures. The same command on commit 7b86f82 gave
-the same installs.
+Release 2.0 passes the three runs that it added to ``design.json`` and
+meets the goal on ``bank_stride``'s refused probes, which release 1.1 missed.
+The release 2.0 figures below come from the bench on commit 8a98108, which
+carries release 2.0's RTL and the locked bench, built as the pytest suite
+builds it (Verilator 5.046, without C++ optimization) and run with seed 1.
+Seeds 2 and 3 gave 120 in every ``full_rate_bank`` trial and passed
+``full_rate_take``. The same build on commit d946660, which has the same RTL
+and bench, gave every seed 1 figure of this section and the next again. The
+figures of releases 1.0 and 1.1 come from runs of the same build, with seed
+1, on the commits given in the last column.
 
 .. list-table::
    :header-rows: 1
 
-   * - Trial
-     - Installs in 600 cycles
-     - Probe cycles refused
-     - ``evict_ready`` low, of 600 offered cycles
-   * - No probe on an update row
-     - 120
-     - 240
-     - 360
-   * - Row probe at the install start
-     - 86
-     - 172
-     - 427
-   * - Row probe 1 to 4 cycles after the install start
-     - 120
-     - 240
-     - 360
-   * - Row probe at every third install start (28 probes)
-     - 86
-     - 145
-     - 426
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+     - Goal
+     - Source of the earlier figures
+   * - ``full_rate_bank``, installs in the seven trials
+     - 120, 86, 120, 120, 120, 120, 86
+     - 120 in each
+     - 120 in each
+     - at least 120 each
+     - 345708c and 814f287
+   * - ``full_rate_take``, installs and takes at offsets 0 to 7
+     - 95 to 108
+     - 110 to 120
+     - 137, 137, 137, 137, 134, 134, 126, 126
+     - at least 120 each
+     - 3369a6a
+   * - ``link_drop_count_unaccounted``
+     - 10 of 2,011 lines
+     - 10 of 2,011 lines
+     - 0 of 2,012 lines
+     - 0
+     - 814f287
+   * - ``bank_stride_refused_probes_0`` and ``_1``
+     - 9 and 6
+     - 18 and 11
+     - 2 and 3
+     - at most 9 and 6
+     - design review, row R3-1
 
-The seventh trial, the last row of the table, was added with the ECO's
-second patch. Its figures come from ``+test=full_rate_bank`` on commit
-814f287, built as the pytest suite builds it, which gave the other rows'
-figures again.
+In ``full_rate_take`` release 2.0 installs 120, 120, 120, 120, 117, 117, 110
+and 110 lines at the eight offsets, beside 17 takes at offsets 0 to 5 and 16
+at offsets 6 and 7. A take of the line whose install is being staged still
+costs that staging, which the run allows by counting the taken line. In
+``link_drop_count`` release 2.0 counts 242 lines in ``INSTALLS`` and 1,770 in
+``DROPPED_EVICTIONS``. ``bank_stride`` installs 120 and 119 lines in its two
+phases on every release.
 
-The eviction buffer is one single-port macro, and the beat writes from the
-eviction port take it ahead of the two reads that stage the next install.
-With the buffer full, a line is accepted only when an entry frees, and the
-entries free in step with the installs. At one install every five cycles the
-next line's beats arrive just after the staging reads of the next install.
-When one install commits a cycle late, the beats land on those reads, which
-then end two cycles later, and the next install commits 7 cycles after the
-last. Every later line arrives at the same point of the install period, so
-the block stays at one install every 7 cycles for as long as evictions come
-at full rate.
+The causes, and what release 2.0 changed for each, are these:
 
-In the failing trial the late commit comes from the mirror write buffer.
-The probe gives the update of the line just committed its row, so that
-update skips its forced read, and its write then keeps both buffer entries
-in use in the cycle of the next commit. Probes that never read an update's
-row are not enough to show the miss, as the first trial gives 120.
+* With beat writes ahead of the staging reads at the eviction buffer's
+  single port, the beats of the next line could land on both staging reads
+  of an install. At full rate into a busy bank one late commit then locked
+  the installs at one every 7 cycles on release 1.0 (review row S7), and a
+  take let a third beat write into a staging window on both releases (row
+  E4). Release 2.0 serves staging reads first and keeps a losing beat in a
+  one-beat hold register.
+* A mirror update whose row came without a slot could hold its write buffer
+  entry into the cycle of the install after next (rows S7 and E1). Release
+  2.0 takes a slot for its write two cycles after the next commit. Release
+  1.1 took it a cycle earlier, also when the write went in the same cycle,
+  which refused probes for nothing (row R3-1). Release 2.0 takes no waited
+  slot for an operation that an idle bank cycle serves in that cycle.
+* An install that a link-down abandoned after its commit was counted
+  nowhere (row E3). Release 2.0 counts it in ``DROPPED_EVICTIONS``, and the
+  reference model counts it the same way.
 
-The functional ECO of this row, release 1.1, is two patches.
-``eco/s7_first_beat_read.patch`` reads the first beat of an install in its
-start cycle, and ``eco/s7_write_on_commit.patch`` has a mirror update that
-holds its row take a probe slot for its write when the next commit enters.
-``make eco-rtl`` applies them to a copy of the RTL in ``build/eco/rtl``, and
-``eco/design.json`` lists that copy, with ``+test=full_rate_bank`` added to
-its bench runs. The test ``test_full_rate_bank_eco`` runs ``make eco-rtl``,
-builds the bench from that list and requires ``BENCH PASS`` with all seven
-installs figures at 120 or more. On commit 814f287 it passed with 120 in
-every trial, with 39 row probes in the seventh. A scratch build with the
-first patch alone gave 112 in the seventh trial and 120 in the others
-(review row E1). Run 17 built the ECO as release 1.1, and its sign-off ran
-``full_rate_bank`` on the patched RTL and on both netlists, with 120 installs
-in every trial (runs/run17.rst); run 18's ``make signoff`` from a clean
-checkout of commit 6fb4768 gave the same (runs/run18.rst). The row stays
-open on release 1.0.
+Releases 1.0 and 1.1 are built at commit 6bd736e, with the configuration
+of release 1.1's ECO and the tests of both releases.
 
-``install_cycles_per_line`` of ``workload`` counts from the first install,
-so it does not see the start-up delay of a burst into an empty eviction
-buffer. ``burst_install`` measures it (see below).
+Known misses
+------------
+
+Two runs fail on release 2.0's RTL, and on releases 1.0 and 1.1. They stay
+in ``tests/test_bench_misses.py`` as expected failures (``xfail`` with
+``strict=True``). The test counts only the run's own failure as the miss.
+A failed build, a missing tool or file, or a bench failure of any other
+rule fails the test, and so does a run that ends with ``BENCH PASS``. The
+release 2.0 figures come from the runs on commit 8a98108 given above.
+
+Eviction bursts into a buffer with free lines (review row E2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan requires one install every five cycles on a saturated link, and
+from the first accepted line on the link has an install waiting. The first
+install is therefore due at a lone line's latency after the first accepted
+line, and ``+test=burst_install`` requires 60 installs to start in the 300
+cycles from then. The figures of releases 1.0 and 1.1 come from ``python3 -m
+pytest -q -rxX tests/test_bench_misses.py`` on commit 814f287, with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Evictions into an empty buffer
+     - Release 1.0
+     - Release 1.1
+     - Release 2.0
+     - Required
+   * - One line alone, cycles from its acceptance to its first install flit
+     - 7
+     - 6
+     - 6
+     -
+   * - One line every 2 cycles
+     - 48
+     - 48
+     - 48
+     - 60
+   * - One line every 3 cycles
+     - 48
+     - 54
+     - 55
+     - 60
+   * - One line every 4 cycles
+     - 50
+     - 57
+     - 60
+     - 60
+   * - One line every 5 cycles (link rate)
+     - 60
+     - 60
+     - 60
+     - 60
+
+The cause is the capacity of the buffer's single port. While a line is
+free, ``evict_ready`` must take every first beat, and the slice model
+checks it in every run. So the port must write every beat that it takes
+and read both beats of every install. At one line every 2 and 3 cycles
+that is 1.4 and 1.07 operations per cycle until the buffer is nearly
+full, and the excess (about 40 and 15 beats) would have to wait in flops,
+where release 2.0 has a one-beat hold register (Paignton-RVC plan, section
+Throughput). At one line every 4 cycles the port needs 0.9 operations per
+cycle, and release 2.0 meets the rate. Release 2.0 keeps the row open at 2
+and 3 cycles with this reason. A fix needs either a write queue of that
+size or an ``evict_ready`` rule that may refuse a first beat while a beat
+waits, which changes the interface and the bench.
 
 Probe cycles per mirror update in a busy bank (review row S5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification allows one refused probe per mirror update. When every
 probe reads the update's bank and none reads its row, the update takes two,
-one for its row read and one for its write, because the mirror macros have
-no write mask (Paignton-RVC interface, section Probes and answers). ``busy_bank``
-requires exactly two and passes. ``+test=busy_bank_one_slot`` runs the same
-stream with the bound of the specification and fails. The figures come from
-the pytest command above on commit 7b86f82, with seed 1, and seeds 2 to 8
-gave the same.
+one for its row read and one for its write (Paignton-RVC interface, section
+Probes and answers). ``busy_bank`` requires exactly two and passes.
+``+test=busy_bank_one_slot`` runs the same stream with the bound of the
+specification and fails. Release 1.0's figures come from the pytest
+command above on commit 7b86f82, with seed 1, and seeds 2 to 8 gave the
+same. Releases 1.1 and 2.0 give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -527,221 +606,25 @@ gave the same.
      - 30 (``busy_bank_one_slot_refused_probes``)
      - 15
 
-The ECO of row S7 does not change the mirror macros, and the run gives the
-same figures on the patched RTL. The test runs it there as a strict expected
-failure too.
-
-Eviction bursts into a buffer with free lines (review row E2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``+test=burst_install`` fails on both RTLs. The plan requires one install
-every five cycles on a saturated link, and from the first accepted line on
-the link has an install waiting. The first install is therefore due at a
-lone line's latency after the first accepted line, and 60 installs must
-start in the 300 cycles from then. The figures come from ``python3 -m
-pytest -q -rxX tests/test_bench_misses.py`` on commit 814f287, with seed 1.
-Seeds 2 to 4 gave the same.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Evictions into an empty buffer
-     - Release 1.0
-     - Release 1.1
-     - Required
-   * - One line alone, cycles from its acceptance to its first install flit
-     - 7
-     - 6
-     -
-   * - One line every 2 cycles
-     - 48
-     - 48
-     - 60
-   * - One line every 3 cycles
-     - 48
-     - 54
-     - 60
-   * - One line every 4 cycles
-     - 50
-     - 57
-     - 60
-   * - One line every 5 cycles (link rate)
-     - 60
-     - 60
-     - 60
-
-The beat writes of the arriving lines take the single-port eviction buffer
-ahead of the staging reads. Back to back, all 32 lines are written before
-the first staging read, so the first install starts about 60 cycles late,
-and the full buffer then gives one install every five cycles. At one line
-every 3 or 4 cycles the beat writes keep landing on staging reads, and
-installs start up to 9 cycles apart on release 1.0 and up to 7 on release
-1.1. The review of the ECO counted from the first offered line, with its
-lines in 32 sets of one mirror bank, and got 47, 54 and 56 with the first
-patch and 47, 38 and 49 on release 1.0. Its figures differ from these by
-the stream and the window, and both fall short of 60.
-
-Committed installs at link-down (review row E3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``+test=link_drop_count`` fails on both RTLs. The interface document has a
-committed install always sent and every dropped line counted in
-``DROPPED_EVICTIONS``, so each accepted line must be counted once, in
-``INSTALLS`` or in ``DROPPED_EVICTIONS``. A scratch trace of the RTL's
-commits placed the ten drops 5, 5, 5, 2, 2, 4, 4, 1, 1 and 3 cycles after
-a commit, on both RTLs. The figures come from the pytest command above on
-commit 814f287.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.0
-     - Release 1.1
-   * - Lines accepted (``link_drop_count_accepted``)
-     - 2,011
-     - 2,011
-   * - ``INSTALLS``
-     - 241
-     - 241
-   * - ``DROPPED_EVICTIONS``
-     - 1,760
-     - 1,760
-   * - Counted in neither (``link_drop_count_unaccounted``)
-     - 10
-     - 10
-
-``INSTALLS`` matches the bench's count of installs that reached the stacked
-die whole, so each drop loses the one install that was on the link. The
-review of the ECO found the same, 2,046 against 2,056 after 10 drops. The
-reference model counts such a line in ``DROPPED_EVICTIONS``.
-
-Takes in the full-rate stream (review row E4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``+test=full_rate_take`` fails on both RTLs. In the stream of
-``full_rate_bank`` lines wait for the link throughout, so the plan's one
-install every five cycles gives 120 installs in 600 cycles. A line that a
-local hit takes back is never installed. The run counts each taken line as
-an install, because a take of the line being staged may waste that
-install's slot, and requires 120 installs and taken lines. This is the
-weaker reading of the rate, and both RTLs miss it. The figures come from
-``python3 -m pytest -q -rxX tests/test_bench_misses.py`` on commit 3369a6a,
-with seed 1. Seeds 2 to 4 gave the same.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Take offset (cycles after the install start)
-     - Release 1.0 installs
-     - Release 1.0 takes
-     - Release 1.1 installs
-     - Release 1.1 takes
-   * - 0
-     - 85
-     - 12
-     - 100
-     - 15
-   * - 1
-     - 90
-     - 13
-     - 101
-     - 15
-   * - 2
-     - 93
-     - 14
-     - 101
-     - 15
-   * - 3
-     - 93
-     - 13
-     - 105
-     - 15
-   * - 4
-     - 94
-     - 14
-     - 102
-     - 15
-   * - 5
-     - 94
-     - 13
-     - 102
-     - 15
-   * - 6
-     - 83
-     - 12
-     - 96
-     - 14
-   * - 7
-     - 83
-     - 12
-     - 96
-     - 14
-
-Installs and taken lines together come to 95 to 108 on release 1.0 and to
-110 to 120 on release 1.1, which reaches 120 at offset 3 alone. With the
-takes left out, a scratch build of the same run gave 120 installs at every
-offset on both RTLs, as the first trial of ``full_rate_bank`` does.
-
-The local hit reads its answer out of the eviction buffer in two beats, and
-on the single port these reads come after the beat writes and ahead of the
-staging reads. A scratch trace of the buffer port on release 1.1 at offset 6,
-outside the bench, shows the take meeting the line whose install was being
-staged. Its staging reads were lost, staging began again on the next line
-behind two beat writes, and the next commit came 9 cycles after the last.
-The two answer reads then waited behind beat writes and held off the staging
-of the following install, which committed 6 cycles later. The entry that the
-take freed let in one more line, so three beat writes fell inside the next
-staging window, which took 7 cycles. One more interval of 6 followed before
-the installs returned to 5 cycles.
-
-A scratch trace of the commits at every offset showed one interval of 9 to
-13 cycles after each take on release 1.1. At offsets 0 and 3 the installs
-then went on at 5 cycles, and at the other offsets after one to three
-intervals of 6 or 7 (9, 7, 7, 6 at offsets 6 and 7). On release 1.0 the
-late commit sets off the 7-cycle installs of row S7, which last until the
-next take at offsets 0, 6 and 7. At offsets 1 to 3 some takes bring the
-installs back to 5 cycles, and at offsets 4 and 5 each take costs a single
-interval of 15 cycles.
-
-The review of the ECO measured its offsets from the commit, which the bench
-does not see, and took the line two places behind the committed one. It got
-96 to 105 installs on release 1.1 and 83 to 92 on release 1.0. The bench
-counts from the first install flit on the lanes, 3 cycles after the commit,
-and takes the line one place further back, so that every take finds its line
-still waiting. Its figures differ in the spread, and both fall short.
+In this stream two refused probes per update is a lower bound for any
+schedule within the four 256x128 mirror macros. Every accepted probe reads
+its bank in its cycle 1, because the probe flit must be on the lanes by
+cycle 6, and a bank does one read or one write a cycle. An update changes 4
+bits of a 128-bit row, and without a write mask its write must carry the
+other 124 bits. These exist only in that macro, because the mirror holds
+exactly 2048 x 16 x 4 bits and has no spare row, and no probe reads the row
+in this stream. So each update needs a read and a write of its bank, two
+bank cycles without a probe read, and each of them refuses a probe of that
+bank. ``busy_bank`` and ``busy_bank_one_slot`` cannot both pass within
+these macros, and the row stays open with this reason.
 
 The pytest suite
 ~~~~~~~~~~~~~~~~
 
-CI runs the pytest suite over ``tests``, which reports the nine expected
-failures as ``XFAIL`` and the test of the patched RTL as passed. The suite
-builds two benches, one from ``design.json`` and one from
-``eco/design.json``, each once per session with two jobs and without C++
-optimization. On commit 7b86f82 the whole suite (``python3 -m pytest -q
--rxX tests``) took 68 s on the present machine: about 30 s for each build
-and 2 s for each run. Before it the suite took 132 s here, nearly all of it
-one build at ``-O1``, and about four minutes on the earlier machine. On
-commit 814f287, with ``burst_install`` and ``link_drop_count`` run on both
-RTLs, ``tests/test_bench_misses.py`` alone took 80 s, and on commit 3369a6a,
-with ``full_rate_take`` on both RTLs as well, 89 s.
-
-The ECO of review row S7 (``eco/s7_first_beat_read.patch`` and
-``eco/s7_write_on_commit.patch``) starts the first staging read of an install
-in its start cycle, and has a mirror update that holds its row take a probe
-slot for its write when the next commit enters. ``make eco-rtl`` applies the
-patches to a copy of the RTL in ``build/eco/rtl``, and
-``signoff/rvc_eco.toml`` judges that copy through ``eco/design.json``. Its
-twelve runs are those of ``design.json`` with ``+test=full_rate_bank`` in
-place of ``+test=reset_rx``, which runs among the configuration's extra runs.
-The configuration has the limits and block settings of ``signoff/rvc.toml``,
-and its own goals hold each of the seven ``full_rate_bank`` figures to 120
-installs or more. You run its function checks with::
-
-    make eco-rtl
-    signoff run signoff/rvc_eco.toml --only lock,design,bench --out build/signoff-eco-bench
-
-On commit 814f287 this gave ``SIGNOFF PARTIAL``, with design (14 of 14)
-and bench (15 of 15) passed and all seven ``full_rate_bank`` figures at
-120. The lock check had nothing to compare in that checkout. CI runs these
-checks with coverage and mutants as well.
+CI runs the pytest suite over ``tests``, which reports the two expected
+failures as ``XFAIL``. The suite builds the bench from ``design.json`` once
+per session, with two jobs and without C++ optimization. On commit d946660
+that build took 28 s, and each run 1 to 6 s. ``tests/test_model.py`` checks
+the reference model with directed cases, among them that every accepted
+line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``, when the
+link goes down at each flit of an install.
