@@ -73,15 +73,15 @@
       "+test=workload",
       "+test=latency",
       "+test=race_grant",
-      "+test=race_free",
       "+test=same_line",
       "+test=link_errors",
       "+test=reset_core",
       "+test=bank_stride",
-      "+test=reset_rx",
       "+test=full_tables",
-      "+test=install_order",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=full_rate_bank",
+      "+test=full_rate_take",
+      "+test=link_drop_count"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,8 +9,9 @@ after its freeze at commit cc8e955, each with the failing bench runs given
 below as its reason. Row S7 was found after the freeze, by a bench
 run outside the listed ones. Release 1.0 (commit 7e18a26) keeps it as a
 miss, and a functional ECO on release 1.0, which makes release 1.1, fixes
-it. The review of that ECO is given in its own table below. No finding eased
-a requirement.
+it. The review of that ECO is given in its own table below. Release 2.0
+carries the fixes of S7 and of rows E1 to E4 and R3-1 in the RTL, and its
+review is the last table. No finding eased a requirement.
 
 The Covered by column names the checks, with bench runs named as the
 testbench's ``+test=NAME`` and model runs as in ``model/run.sh``. The Result
@@ -300,3 +301,120 @@ down only through ``CTRL.LINK_EN``.
      - The notes now give the rule as the RTL has it: the slot comes in the cycle after the next commit, also when the write goes in that cycle, and the release 1.0 sentence holds for release 1.0 only.
      - Paignton-RVC interface, section Probes and answers, and Paignton-RVC plan, sections Pipeline and Throughput
      - Fixed in the documents.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 changes the RTL of ``rvc_evict``, ``rvc_lookup``, ``rvc_tx`` and
+``rvc_regs`` (commits 3a6c1a5, ab091be and 8a98108). Staging reads go ahead
+of beat writes at the eviction buffer's port, with a one-beat hold register
+behind the port register for a beat that loses the port, and the first
+staging read goes in the start cycle. An update that still holds an unwritten
+row when the next commit enters the write buffer asks for a write slot in the
+cycle after, from a registered flag, and no waited slot is asked for in a
+cycle in which an idle bank cycle serves that operation. An install abandoned
+at link-down counts in ``DROPPED_EVICTIONS``. The plan and the interface
+document give the rules.
+
+The change was reviewed before it reached ``rtl/``, by a reviewer who had no
+part in it, given the requirements, the plan, the interface document and the
+proposed change with its prototype (commit ab091be). The review built the
+bench on the prototype with assertions live and ran every ``+test=`` run at
+seed 1, ``random`` with seeds 1 to 10, ``bank_stride`` with seeds 1 to 8 on
+the prototype and on release 1.0, and further seeds of ``full_rate_bank``,
+``full_rate_take``, ``workload``, ``burst_install``, ``busy_bank``,
+``busy_bank_one_slot`` and ``link_drop_count``. It added directed runs in a
+scratch copy of the bench: a take of the head line in its staging cycle, 14
+RX CRC errors and 14 RX group resets 0 to 13 cycles after an install start,
+10 core resets in mid-install, a local hit under full-rate evictions, and
+stress on the mirror write slots. No assertion fired. It ran no synthesis,
+timing, equivalence, gate-level simulation or sign-off check, and judged the
+timing paths from the RTL alone.
+
+It found no fault in the counts across link drops (0 of 2,938 and 2,937
+lines unaccounted under CRC errors and RX resets, 0 of 2,012 in
+``link_drop_count``), in core resets in mid-install, in ``evict_ready`` after
+a reset (the eviction offered across the release is taken 7 cycles after the
+pin's release, in the first cycle in which ``evict_ready`` is high), in the
+mirror clear during training, or in the deadline of the write slot after the
+next commit, which has no spare cycle (an entry is written by 4 cycles after
+the next commit, and an assertion of ``rvc_evict`` checks in every run that
+no install ready to commit waits on a full write buffer).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R2.0-1
+     - ``rvc_lookup`` used ``commit_slot`` above its declaration. Verilator accepts that, so every bench run passed, but the flow's front end (``read_slang``) and Icarus stop on it, so synthesis and ``scripts/reset_xsim.sh`` failed.
+     - high
+     - The declaration moved ahead of its first use (commit 8a98108).
+     - flow synthesis, ``make reset-xsim``, CI to global placement
+     - Fixed. The prototype of commit 8a98108 synthesized, and the reset simulation passed with 0 of 17 control outputs unknown.
+   * - R2.0-2
+     - A take of the head line in its staging cycle, with the next line's beats arriving back to back (lines H and L2 evicted 0 to 2 cycles apart into an empty buffer, H probed in the cycle after its acceptance). The wasted staging read pushes L2's second beat into the hold register, and L2 becomes head one cycle before that beat is written. Without the ``head_written`` guard, the install of L2 carried stale data.
+     - medium
+     - The guard stays, with its assertion, which fired in the scratch run once the guard was removed.
+     - the review's scratch run ``r_head_written``; no run of the locked testbench reaches the case
+     - Passes with the guard. The bench gap is listed in the verification plan.
+   * - R2.0-3
+     - A local hit while the link is down and evictions come at full rate. Lines accepted while the link is down are dropped and freed at once, so the buffer never fills and ``evict_ready`` stays high, beat writes take the port in every cycle, and the answer reads of the hit wait for over 3,000 cycles, holding back every answer behind them. Release 1.0 and 1.1 behave the same.
+     - medium
+     - None in release 2.0. Leaving the beats of lines accepted while the link is down unwritten, and out of the address match, would free the port, but changes the match and the drop rules, and no listed run needs it.
+     - the review's scratch run ``r_answer_starve``
+     - Open, listed as a known limitation in the interface document.
+   * - R2.0-4
+     - Landing the RTL as it stood broke the project's own checks: the patches of the release 1.1 ECO no longer applied, and the strict expected failures of ``full_rate_bank``, ``full_rate_take`` and ``link_drop_count`` now passed.
+     - medium
+     - The ECO configuration left the head of the repository (release 1.1 stays buildable at commit 6bd736e). The three runs joined ``design.json`` with goals in ``signoff/rvc.toml``, and the strict expected failures are now ``burst_install`` and ``busy_bank_one_slot`` alone.
+     - ``tests/test_bench_misses.py``, sign-off's bench and goals
+     - Fixed.
+   * - R2.0-5
+     - ``burst_install`` at one line every 2 and 3 cycles: 48 and 55 installs against 60. Each installed line costs the single-port buffer four operations, two beat writes and two staging reads, and while fewer than 30 lines are held the interface's ``evict_ready`` rule takes every first beat, so the port would need 1.4 and 1.07 operations a cycle until the buffer holds 30 lines, after 100 and 225 cycles.
+     - medium
+     - None within the interface's rule short of about 40 and 15 beats of flops (10,240 and 3,840 data flops). The plan's throughput section now gives the port's capacity instead of saying that the buffer absorbs bursts above the link rate.
+     - ``+test=burst_install``, a strict expected failure of ``tests/test_bench_misses.py``
+     - Open. Pace 4 went from 57 (release 1.1) to 60.
+   * - R2.0-6
+     - ``busy_bank_one_slot``: 30 refused probes for 15 updates against at most 15. Every accepted probe of that stream reads the update's bank, and without a write mask every update needs a read and a write of that bank, two bank cycles that no probe can use. The install's own lookup reads the way predictor, not the mirror, and a write returns no data, so neither can stand in for the read. A map of rows written since the clear would pass this run, whose rows are all untouched, without changing the sustained cost.
+     - medium
+     - None. Two probe cycles per update is the sustained bound within the four 256x128 macros, and ``busy_bank`` requires exactly that.
+     - ``+test=busy_bank_one_slot``, a strict expected failure of ``tests/test_bench_misses.py``; ``+test=busy_bank``
+     - Open.
+   * - R2.0-7
+     - The proposal said that an update whose bank is idle in time takes no probe cycle. An update that reads its row in an idle cycle just before the next commit still asks for its write slot two cycles after that commit, although its bank is idle in the next cycle and the write goes there.
+     - low
+     - The documents state the rule as the RTL has it: the slot is asked for whenever the update still holds an unwritten row two cycles after the next commit.
+     - the review's scratch run ``r_followed_waste``
+     - Fixed in the documents.
+   * - R2.0-8
+     - The slot rule counts from the next commit, which the ports do not show.
+     - low
+     - The interface document gives the refusal within a window after the next install's first flit.
+     - document review
+     - Fixed in the documents.
+   * - R2.0-9
+     - The bound of 9 and 6 refused probes in ``bank_stride`` holds at seed 1, the listed run. Seeds 3 and 6 refuse 7 at the link rate, still no more than release 1.0 at the same seed (release 1.0 gives 9/6, 10/9, 15/15, 11/12, 20/13, 6/16, 11/9 and 12/10 for seeds 1 to 8, release 2.0 2/3, 6/4, 2/7, 0/4, 3/3, 3/7, 5/1 and 2/1).
+     - low
+     - The goals name the listed run's figures, and the verification plan gives the seeds.
+     - ``+test=bank_stride``, goals of ``signoff/rvc.toml``
+     - Met at every seed against release 1.0 at the same seed.
+   * - R2.0-10
+     - The path into ``probe_ready``'s register now runs through the mirror operation pick (about 14 to 16 gate levels from flops, against about 5), on a wire from the mirror banks to the west port.
+     - low
+     - Judged at placement and after routing.
+     - placed trial and sign-off timing
+     - See the run record of release 2.0.
+   * - R2.0-11
+     - The change adds 272 flops, a 256-bit write-data select and a clock gate, about 130 um2, and the proposal did not say what that does to the outline.
+     - low
+     - The outline stays. The hold repair of release 2.0 takes more area out than the change adds.
+     - flow synthesis, sign-off's placement check
+     - See the run record of release 2.0.
+

@@ -293,15 +293,16 @@ A mirror update takes a probe cycle in these cases:
 * for its row write, when its bank has had no idle cycle for 3 cycles after
   the row came.
 * for its row write, at once behind a forced read.
-* for its row write, when it holds its row and has taken no probe cycle as
-  the next install commits. ``probe_ready`` is then low three cycles after
-  that commit, or later when the other update takes that cycle.
+* for its row write, when it still holds an unwritten row two cycles after
+  the next install's commit, which the ports do not show. ``probe_ready`` is
+  then low for one cycle no later than one cycle after that install's first
+  flit on the TX lanes, or a cycle later when the other update takes that
+  cycle. This holds even when its bank would be idle in the next cycle.
 
 The first, second and last case take no probe cycle when the update's read
 or write goes in an idle cycle of its bank in the cycle before. So an
-update takes at most two probe cycles, and none when its bank is idle in
-time, as it nearly always is under a probe stream that spreads over the
-banks. It takes at most one when a probe read gives it the row before its
+update takes at most two probe cycles, and under a probe stream that spreads
+over the banks it nearly always takes none. It takes at most one when a probe read gives it the row before its
 own read is forced, or in the cycle in which it would be forced. It takes
 both when that probe read comes in the cycle after the forced read's probe
 cycle. When every probe reads the update's bank and
@@ -316,6 +317,12 @@ single port after the staging reads and after every beat that waits to be
 written. Under eviction traffic it can therefore come a few cycles later
 than its latency without contention, which the Paignton-RVC plan gives in
 section Decisions recorded from the RTL.
+
+While the link is down, lines are dropped as they arrive, so the buffer
+never fills and ``evict_ready`` stays high. Evictions at one beat a cycle
+then take the buffer's port in every cycle, and such a hit is answered only
+when they pause. The answers queued behind it wait with it (design review,
+row R2.0-3).
 
 Release 2.0. Releases 1.0 and 1.1 (commit 6bd736e) took a waited probe
 cycle also when an idle cycle of the bank served the same operation in the

@@ -19,24 +19,26 @@ event counters with the bench's own counts after each phase.
 Running the bench
 -----------------
 
-Fifteen runs are listed in the ``bench`` section of ``design.json``: the
-twelve of releases 1.0 and 1.1, and ``full_rate_bank``, ``full_rate_take``
-and ``link_drop_count``, which fail on those releases and pass on release
-2.0. You run them with::
+Twelve runs are listed in the ``bench`` section of ``design.json``, the
+most that sign-off takes. Release 2.0 lists ``full_rate_bank``,
+``full_rate_take`` and ``link_drop_count``, which fail on releases 1.0 and
+1.1 and pass on release 2.0, in place of ``reset_rx``, ``race_free`` and
+``install_order``, because only listed runs give figures for goals. You run
+them with::
 
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
-The runs ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg`` and
-``busy_bank`` are listed as an extra bench of the same top in
-``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
-coverage and mutant checks run them with the others, and every one of them
-must pass there with no mutant on, but the bench check and the gate-level
-simulation do not run them, and a release counts only the runs of
-``design.json``. ``bank_stride`` took the place of ``reset_cfg`` in
-``design.json`` in commit 6d94d9d, because it catches a mutant of the
-first draw that no other run catches (see Coverage and mutants). You run
-one of them alone from the ``.cmd`` file of any run, with its
-``+test=NAME`` in place of the one there.
+The runs ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg``, ``busy_bank``,
+``reset_rx``, ``race_free`` and ``install_order`` are listed as an extra
+bench of the same top in ``signoff/rvc.block.toml``, which
+``signoff/rvc.toml`` includes. The coverage and mutant checks run them with
+the others, and every one of them must pass there with no mutant on, but
+the bench check and the gate-level simulation do not run them, and a
+release counts only the runs of ``design.json``. ``bank_stride`` took the
+place of ``reset_cfg`` in ``design.json`` in commit 6d94d9d, because it
+catches a mutant of the first draw that no other run catches (see Coverage
+and mutants). You run one of them alone from the ``.cmd`` file of any run,
+with its ``+test=NAME`` in place of the one there.
 
 Besides passing, four runs must meet goals of ``signoff/rvc.toml`` on the
 figures that they print:
@@ -483,6 +485,12 @@ costs that staging, which the run allows by counting the taken line. In
 ``DROPPED_EVICTIONS``. ``bank_stride`` installs 120 and 119 lines in its two
 phases on every release.
 
+The goal on ``bank_stride`` holds for the listed run, with seed 1. With seeds
+1 to 8 release 2.0 refused 2/3, 6/4, 2/7, 0/4, 3/3, 3/7, 5/1 and 2/1 probes,
+and release 1.0 9/6, 10/9, 15/15, 11/12, 20/13, 6/16, 11/9 and 12/10, so
+release 2.0 refuses no more than release 1.0 at every seed, but more than 6
+at the link rate with seeds 3 and 6 (design review, row R2.0-9).
+
 The causes, and what release 2.0 changed for each, are these:
 
 * With beat writes ahead of the staging reads at the eviction buffer's
@@ -582,7 +590,11 @@ Probes and answers). ``busy_bank`` requires exactly two and passes.
 ``+test=busy_bank_one_slot`` runs the same stream with the bound of the
 specification and fails. Release 1.0's figures come from the pytest
 command above on commit 7b86f82, with seed 1, and seeds 2 to 8 gave the
-same. Releases 1.1 and 2.0 give the same figures.
+same. Releases 1.1 and 2.0 give the same figures. Two probe cycles per update is
+the sustained bound of such a stream within the four mirror macros, which
+have no write mask (design review, row R2.0-6). This run's rows are all
+untouched since training, so a map of rows written since the clear would
+pass it without lowering that bound.
 
 .. list-table::
    :header-rows: 1
@@ -628,3 +640,18 @@ that build took 28 s, and each run 1 to 6 s. ``tests/test_model.py`` checks
 the reference model with directed cases, among them that every accepted
 line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``, when the
 link goes down at each flit of an install.
+
+Cases that no listed run reaches
+--------------------------------
+
+The review of release 2.0 built two cases that no run of the locked bench
+reaches, in a scratch copy of the bench:
+
+* A take of the head line in its staging cycle, with the next line's beats
+  arriving back to back (design review, row R2.0-2). ``head_written`` keeps
+  staging off a line whose second beat still waits in the hold register, and
+  an assertion of ``rvc_evict`` checks it. With the guard removed, that
+  assertion fired, and without either the install carried stale data.
+* A local hit while the link is down and evictions come at one beat a
+  cycle (row R2.0-3). Its answer waits until the evictions pause, on
+  releases 1.0, 1.1 and 2.0 alike.
