@@ -72,13 +72,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=race_grant",
+      "+test=lost_tx_probe",
       "+test=same_line",
-      "+test=link_errors",
+      "+test=busy_bank",
       "+test=reset_core",
       "+test=bank_stride",
       "+test=full_tables",
-      "+test=random +seed=1",
+      "+test=install_order",
       "+test=full_rate_bank",
       "+test=full_rate_take",
       "+test=link_drop_count"

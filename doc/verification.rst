@@ -20,25 +20,25 @@ Running the bench
 -----------------
 
 Twelve runs are listed in the ``bench`` section of ``design.json``, the
-most that sign-off takes. Release 2.0 lists ``full_rate_bank``,
-``full_rate_take`` and ``link_drop_count``, which fail on releases 1.0 and
-1.1 and pass on release 2.0, in place of ``reset_rx``, ``race_free`` and
-``install_order``, because only listed runs give figures for goals. You run
-them with::
+most that sign-off takes: ``workload``, ``latency``, ``lost_tx_probe``,
+``same_line``, ``busy_bank``, ``reset_core``, ``bank_stride``,
+``full_tables``, ``install_order``, ``full_rate_bank``, ``full_rate_take``
+and ``link_drop_count``. The last three fail on releases 1.0 and 1.1 and pass
+on release 2.0, and they are listed because only listed runs give figures
+for goals. You run them with::
 
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
-The runs ``lost_rx_half``, ``lost_tx_probe``, ``reset_cfg``, ``busy_bank``,
-``reset_rx``, ``race_free`` and ``install_order`` are listed as an extra
-bench of the same top in ``signoff/rvc.block.toml``, which
+The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
+``reset_rx``, ``race_free`` and ``random`` with seed 1 are listed as an
+extra bench of the same top in ``signoff/rvc.block.toml``, which
 ``signoff/rvc.toml`` includes. The coverage and mutant checks run them with
-the others, and every one of them must pass there with no mutant on, but
-the bench check and the gate-level simulation do not run them, and a
-release counts only the runs of ``design.json``. ``bank_stride`` took the
-place of ``reset_cfg`` in ``design.json`` in commit 6d94d9d, because it
-catches a mutant of the first draw that no other run catches (see Coverage
-and mutants). You run one of them alone from the ``.cmd`` file of any run,
-with its ``+test=NAME`` in place of the one there.
+the others, and every one of them must pass there with no mutant on, but the
+bench check and the gate-level simulation do not run them, and a release
+counts only the runs of ``design.json``. The choice of the twelve follows the
+mutants of release 2.0's RTL (see Coverage and mutants). You run one of them
+alone from the ``.cmd`` file of any run, with its ``+test=NAME`` in place of
+the one there.
 
 Besides passing, four runs must meet goals of ``signoff/rvc.toml`` on the
 figures that they print:
@@ -268,9 +268,53 @@ time.
 Coverage and mutants
 --------------------
 
-The figures of this section are of release 1.0's RTL and of the sixteen
-runs of that time. Coverage and mutants have not yet been measured on
-release 2.0's RTL or with the three runs that it added.
+On release 2.0's RTL, ``signoff run signoff/rvc.toml --only
+design,bench,coverage,mutants -j 4`` on the runs of the present
+``design.json`` and extra bench gave these figures (before the commit that
+lists them, with the same RTL, bench and runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - All nineteen runs
+     - ``design.json``'s twelve alone
+   * - Lines covered
+     - 90%
+     - 99.4% (1,430 of 1,439)
+     - 99.1%
+   * - Branches covered
+     - 90%
+     - 97.9% (562 of 574)
+     - 97.0%
+   * - Mutants caught
+     - 85% of 30
+     - 27 of 30
+     - 26 of 30
+   * - Control mutants caught
+     - 70% of 20
+     - 17 of 20
+     - 15 of 20
+
+The new RTL moved the draw. Three survivors of the first draw (mutants 8,
+17 and 20: a mirror bank clock gate's clock stuck at 1 at the RX clock mux,
+the first stage of RX group 1's reset synchronizer stuck at 1, and the probe
+table's write enable stuck at 1) and three of the control draw (93: a TX
+slot free flag stuck at 1; 95: ``op_write`` stuck at 0 where an update's
+own write suppresses its waited slot; 96: ``&update_valid`` stuck at 0 in
+the write buffer's full flag) are caught by no run. Mutants 95 and 96 sit
+in release 2.0's slot logic, and their only effect is an extra refused
+probe or a commit held a cycle, which no run's check bounds that tightly.
+The testbench is locked for release 2.0, so they stay as listed survivors.
+With ``design.json``'s twelve of release 1.0 and the three new runs in the
+extra bench instead, the twelve alone caught 24 of 30, under the release
+bar. With ``install_order``, then ``lost_tx_probe`` in place of
+``random`` and ``race_grant`` they caught 25, and with ``busy_bank`` in
+place of ``link_errors`` 26, which is the present list.
+
+The figures below are of release 1.0's RTL and of the sixteen runs of that
+time.
 
 Sign-off measures line and branch coverage over every run of both benches,
 and draws 30 mutants over the RTL and 20 more in its control logic. A mutant that a

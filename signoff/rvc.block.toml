@@ -119,15 +119,16 @@ what = "unread_input"
 names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "every writable register field lies in bits 7 to 0 (CTRL, IRQ_EN and the write-one-to-clear ERR bits), so bits 31 to 8 of a write are ignored"
 
-# Runs past those of the design's own bench section: lost half flits on RX and TX, a reset of clk_cfg's domain
-# alone, mirror updates in a bank that probes read in every cycle, and three runs of release 1.0's list (RX
-# resets, the free-list race and install order) that gave their places to release 2.0's throughput runs.
+# Runs past those of the design's own bench section: lost half flits on RX, a reset of clk_cfg's domain alone,
+# and five runs of release 1.0's list (the grant race, link errors, RX resets, the free-list race and random
+# traffic) that gave their places to release 2.0's throughput runs and to lost_tx_probe and busy_bank, with which
+# the listed runs alone catch 26 of the 30 mutants of the first draw.
 [[extra_bench]]
 top = "rvc_tb"
 files = ["tb/rvc_tb_pkg.sv", "tb/rvc_axi_master.sv", "tb/rvc_die_model.sv", "tb/rvc_slice_model.sv", "tb/rvc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=lost_rx_half", "+test=lost_tx_probe", "+test=reset_cfg", "+test=busy_bank", "+test=reset_rx", "+test=race_free",
-  "+test=install_order"]
+plusargs = ["+test=lost_rx_half", "+test=race_grant", "+test=reset_cfg", "+test=link_errors", "+test=reset_rx", "+test=race_free",
+  "+test=random +seed=1"]
 
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]

@@ -13,9 +13,8 @@ synth = "build/flow/results/asap7/rvc/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/rvc/$variant/$stage.odb"
 gds = "build/flow/results/asap7/rvc/$variant/6_final.gds"
 
-# Goals of release 2.0's throughput runs. design.json lists them in place of reset_rx, race_free and
-# install_order, which run as extra runs of the bench (signoff/rvc.block.toml), because a bench has twelve runs
-# at most and only listed runs give figures.
+# Goals of release 2.0's throughput runs, which design.json lists because only listed runs give figures. A
+# bench has twelve runs at most, so five runs of release 1.0's list run as extra runs (signoff/rvc.block.toml).
 
 # one install every five cycles with a mirror bank read in every cycle
 [[goal]]
