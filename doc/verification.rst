@@ -304,8 +304,11 @@ table's write enable stuck at 1) and three of the control draw (93: a TX
 slot free flag stuck at 1; 95: ``op_write`` stuck at 0 where an update's
 own write suppresses its waited slot; 96: ``&update_valid`` stuck at 0 in
 the write buffer's full flag) are caught by no run. Mutants 95 and 96 sit
-in release 2.0's slot logic, and their only effect is an extra refused
-probe or a commit held a cycle, which no run's check bounds that tightly.
+in release 2.0's slot logic. Mutant 95 takes a waited slot also when the
+update's own write goes in that cycle, which costs refused probes that no
+run bounds that tightly. Mutant 96 matters only when both write buffer
+entries are full as an install commits, which the slot rule keeps from
+happening (an assertion of ``rvc_evict`` checks it in every run).
 The testbench is locked for release 2.0, so they stay as listed survivors.
 With ``design.json``'s twelve of release 1.0 and the three new runs in the
 extra bench instead, the twelve alone caught 24 of 30, under the release
