@@ -5,12 +5,19 @@
 # RELEASE, PREHOLD and TRIAL are flow variants under build/flow/results/asap7/rvc. RELEASE holds a complete
 # build's 4_1_cts, 4_cts, 5_1_grt, 5_2_route_drt (with its SPEF), 5_2_route and 6_final (with its SPEF)
 # databases; PREHOLD a 4_1_cts.odb built from the same placement with hold repair left out; TRIAL a 4_1_cts,
-# 4_cts and 5_1_grt of a changed flow. Tables and reports go to build/hold_buffers.
+# 4_cts and 5_1_grt of a changed flow. With PREHOLD given as -, the tree before hold repair is not timed:
+# each buffer goes to the first of its endpoints, with that endpoint's worst path in the final database, and
+# the columns of misses before repair are left out. Tables and reports go to HOLD_BUFFERS_OUT, by default
+# build/hold_buffers.
 set -euo pipefail
 release=$1
 prehold=$2
 trial=${3:-}
-out=build/hold_buffers
+out=${HOLD_BUFFERS_OUT:-build/hold_buffers}
+if [ "$prehold" = "-" ] && [ -n "$trial" ]; then
+  echo "hold_buffers: FAIL, a trial is classified against the tree before hold repair, which - leaves out"
+  exit 1
+fi
 mkdir -p $out
 results=build/flow/results/asap7/rvc
 scripts=$(dirname "$0")
@@ -63,10 +70,18 @@ slack $release 4_cts.odb func signoff placement WC release_cts_func_SS
 slack $release 5_1_grt.odb func signoff global_route WC release_grt_func_SS
 
 # the tree before hold repair: one corner with sign-off's constraints, and both corners as the flow had them
-for mode in func shift; do
-  slack $prehold 4_1_cts.odb $mode signoff placement BC prehold_${mode}_FF
-  slack $prehold 4_1_cts.odb $mode flow placement "WC BC" prehold_${mode}_both
-done
+before=()
+if [ "$prehold" != "-" ]; then
+  for mode in func shift; do
+    slack $prehold 4_1_cts.odb $mode signoff placement BC prehold_${mode}_FF
+    slack $prehold 4_1_cts.odb $mode flow placement "WC BC" prehold_${mode}_both
+  done
+  before=(--pick $out/prehold_func_both.start.rpt --pick $out/prehold_shift_both.start.rpt
+    --count "FF, func" $out/prehold_func_FF.start.rpt
+    --count "FF, shift" $out/prehold_shift_FF.start.rpt
+    --count "FF, either" $out/prehold_func_FF.start.rpt,$out/prehold_shift_FF.start.rpt
+    --count "both corners, either" $out/prehold_func_both.start.rpt,$out/prehold_shift_both.start.rpt)
+fi
 
 echo "hold_buffers: classifying"
 python3 $scripts/hold_buffers.py \
@@ -77,12 +92,7 @@ python3 $scripts/hold_buffers.py \
   --final $out/${release}_6_final.holds.csv \
   --routed $out/release_final_func.start.rpt $out/release_final_shift.start.rpt \
   --clocks $out/release_final_func.clocks --divider 'u_clkrst.divider_q$_SDFF_PN0_' \
-  --pick $out/prehold_func_both.start.rpt --pick $out/prehold_shift_both.start.rpt \
-  --count "FF, func" $out/prehold_func_FF.start.rpt \
-  --count "FF, shift" $out/prehold_shift_FF.start.rpt \
-  --count "FF, either" $out/prehold_func_FF.start.rpt,$out/prehold_shift_FF.start.rpt \
-  --count "both corners, either" $out/prehold_func_both.start.rpt,$out/prehold_shift_both.start.rpt \
-  --margin 15 --csv $out/buffers.csv --rst $out/buffers.rst
+  "${before[@]}" --margin 15 --csv $out/buffers.csv --rst $out/buffers.rst
 
 echo "hold_buffers: slack change from each stage to the routed databases"
 python3 $scripts/hold_margin.py \
