@@ -20,16 +20,31 @@ if {$mode eq "func"} {
   # The committed constraints, read with the tree built, count the port budgets from the routed tree's
   # mean arrival, as sign-off does; scan_en stays free as in every repair of the flow.
   set ::rvc_scan_en_free 1
-  file copy -force $::env(RVC_SDC) $::env(RESULTS_DIR)/5_eco_func.sdc
-  load_design $::env(ECO_INPUT) 5_eco_func.sdc
+  set sdc 5_eco_func.sdc
+  file copy -force $::env(RVC_SDC) $::env(RESULTS_DIR)/$sdc
 } elseif {$mode eq "shift"} {
   # scan_en stays free, so that the registers behind clock gates are timed (constraints/rvc_shift.sdc)
   set ::rvc_scan_en_free 1
-  file copy -force $::env(RVC_SHIFT_SDC) $::env(RESULTS_DIR)/5_eco_shift.sdc
-  load_design $::env(ECO_INPUT) 5_eco_shift.sdc
+  set sdc 5_eco_shift.sdc
+  file copy -force $::env(RVC_SHIFT_SDC) $::env(RESULTS_DIR)/$sdc
 } else {
   utl::error FLW 970 "eco.tcl: ECO_MODE must be func or shift, not '$mode'"
 }
+
+# time on the input's parasitics, read before the constraints
+# The port budgets count from a register pin at the mean clock arrival of the port registers, which the
+# constraints pick when they are read (at_mean_arrival). Read before the parasitics, they picked that pin on
+# a tree without wires: in run 19, u_tx.inst_buffer[198] where sign-off took u_rx.u_ret.evict_read_done_line[0],
+# and probe_addr[9] met hold here by 3.4 ps and missed it by 5.0 ps at sign-off. The design is loaded with
+# empty constraints, the parasitics go in, and the mode's constraints follow, so that the pin is picked on
+# the routed wires at this corner, as sign-off picks it. The parasitics are extracted in a session of their
+# own (flow/eco_extract.tcl), because extract_parasitics rewrites every routed wire, and the router read the
+# rewritten wires of run 5 as shorts on every layer.
+set empty [open $::env(RESULTS_DIR)/5_eco_empty.sdc w]
+close $empty
+load_design $::env(ECO_INPUT) 5_eco_empty.sdc
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+read_sdc $::env(RESULTS_DIR)/$sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -50,10 +65,6 @@ if {$mode eq "func"} {
   set_false_path -hold -to [all_outputs]
 }
 
-# time on the input's parasitics
-# The parasitics are extracted in a session of their own (flow/eco_extract.tcl), because extract_parasitics rewrites
-# every routed wire, and the router read the rewritten wires of run 5 as shorts on every layer.
-read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 set tag "$mode at $::env(CORNERS)"
 puts "eco.tcl: $tag, before repair"
 report_worst_slack -max

@@ -17,14 +17,21 @@ set corner $::env(CORNERS)
 set ::clock_tree_built 1
 set ::rvc_scan_en_free 1
 if {$mode eq "func"} {
-  file copy -force $::env(RVC_SDC) $::env(RESULTS_DIR)/5_4_vt_func.sdc
-  load_design $::env(VT_INPUT) 5_4_vt_func.sdc
+  set sdc 5_4_vt_func.sdc
+  file copy -force $::env(RVC_SDC) $::env(RESULTS_DIR)/$sdc
 } elseif {$mode eq "shift"} {
-  file copy -force $::env(RVC_SHIFT_SDC) $::env(RESULTS_DIR)/5_4_vt_shift.sdc
-  load_design $::env(VT_INPUT) 5_4_vt_shift.sdc
+  set sdc 5_4_vt_shift.sdc
+  file copy -force $::env(RVC_SHIFT_SDC) $::env(RESULTS_DIR)/$sdc
 } else {
   utl::error FLW 981 "eco_vt.tcl: VT_MODE must be func or shift, not '$mode'"
 }
+# The parasitics go in before the constraints, so that the port budgets' reference pin is picked on the
+# routed wires at this corner, as sign-off picks it (flow/eco.tcl says why).
+set empty [open $::env(RESULTS_DIR)/5_4_vt_empty.sdc w]
+close $empty
+load_design $::env(VT_INPUT) 5_4_vt_empty.sdc
+read_spef $::env(RESULTS_DIR)/$::env(VT_SPEF)
+read_sdc $::env(RESULTS_DIR)/$sdc
 set ::block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -38,7 +45,6 @@ if {$mode eq "func"} {
   set_false_path -hold -to $other_pins
   set_false_path -hold -to [all_outputs]
 }
-read_spef $::env(RESULTS_DIR)/$::env(VT_SPEF)
 
 # the RVT cells, which hold repair may take, come from their own LEF: the flow's earlier stages load LVT and
 # SLVT only
