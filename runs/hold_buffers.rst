@@ -534,14 +534,248 @@ hold step repairs the SRAM data pins in shift, where it cannot see func
 setup, and an ``HB4xp67`` costs more at SS than a BUFx2. Global routing's
 setup repair mended it (+18.8 ps), removing 28 of those cells.
 
+Release 2.0: the fix in a full build (run 19)
+---------------------------------------------
+
+Release 2.0 (run 19, one ``make signoff NUM_CORES=12`` from a clean checkout
+of commit c6b14b3, runs/run19.rst) carries the fix: hold repair with the
+``HB1xp67`` to ``HB4xp67`` delay cells freed in the tree stage and the shift
+hold step, and a repair margin of 11 ps. Its RTL differs from release 1.0's
+(272 registers more), so its tables count another design, on its own
+placement. The table below was written by
+
+.. code-block:: text
+
+   HOLD_BUFFERS_OUT=build/hold_buffers_run19 scripts/hold_buffers.sh run19 -
+
+on copies of run 19's databases. No tree of release 2.0 was built without
+hold repair, so the columns of misses before repair are left out, and each
+buffer is counted at the first of its endpoints, with that endpoint's worst
+path in the final database at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Buffers
+     - Endpoints
+     - clk_core
+     - clk_cfg
+     - rx_fclk*
+     - scan hop
+     - functional
+     - crossing
+     - divider
+     - input port
+     - output port
+   * - clock tree stage
+     - 6,134
+     - 6,749
+     - 5,845
+     - 233
+     - 56
+     - 3,317
+     - 2,277
+     - 4
+     - 0
+     - 533
+     - 3
+   * - shift hold step
+     - 1,073
+     - 1,745
+     - 978
+     - 1
+     - 94
+     - 798
+     - 269
+     - 6
+     - 0
+     - 0
+     - 0
+   * - global route stage
+     - 139
+     - 221
+     - 106
+     - 0
+     - 33
+     - 88
+     - 34
+     - 0
+     - 0
+     - 17
+     - 0
+   * - routed ECO
+     - 24
+     - 12
+     - 24
+     - 0
+     - 0
+     - 3
+     - 2
+     - 0
+     - 0
+     - 19
+     - 0
+
+The counts are the cells named as hold buffers that each session added and
+that remain in the final database. The repair's log reports fewer
+insertions (RSZ-0032: 2,906 and 1,080 in the two repairs of the tree stage,
+3,986 in all, against the 6,134 cells that the database holds from that
+stage, all but 3 of them ``HB4xp67``), because one insertion may place
+several delay cells in a row. Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Release 1.0 (run 18)
+     - Release 2.0 (run 19)
+   * - clock tree stage
+     - 16,114
+     - 6,134
+   * - shift hold step
+     - 2,003
+     - 1,073
+   * - global route stage
+     - 254
+     - 139
+   * - routed ECO
+     - 84
+     - 24
+   * - In the final database
+     - 18,455 of 90,067 placed cells
+     - 7,370 of 81,065 placed cells
+
+Scan hops remain the largest class (4,206 of 7,370), and ``clk_core``
+endpoints take 94% of the cells. Run 20, the same build continued from the
+router's database with the routed ECO's constraints read after the
+parasitics (runs/run19.rst), added 35 cells in the routed ECO instead of 24;
+the rows above it are the same databases.
+
+The change of hold slack from each stage to run 19's routed databases, by
+the same script (``scripts/hold_margin.py``, one corner a session at FF,
+sign-off's constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to later database
+     - Endpoints
+     - Worst
+     - 0.1%
+     - 1%
+     - 5%
+     - Median
+     - Misses left, margin 5
+     - Misses left, margin 8
+     - Misses left, margin 11
+     - Misses left, margin 15
+   * - tree to global route, func
+     - 20,814
+     - -25.3
+     - -22.1
+     - -8.9
+     - -1.9
+     - +1.0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tree to global route, shift
+     - 12,846
+     - -25.3
+     - -23.6
+     - -10.8
+     - -2.8
+     - +0.5
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global route to router's database, func
+     - 17,812
+     - -24.9
+     - -17.5
+     - -8.0
+     - -3.8
+     - -0.8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global route to router's database, shift
+     - 11,493
+     - -15.8
+     - -8.9
+     - -5.6
+     - -3.0
+     - -0.6
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global route to final, func
+     - 17,812
+     - -20.4
+     - -17.3
+     - -8.0
+     - -3.8
+     - -0.8
+     - 0
+     - 0
+     - 0
+     - 0
+   * - global route to final, shift
+     - 11,493
+     - -15.8
+     - -8.9
+     - -5.6
+     - -3.0
+     - -0.6
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tree to final, func
+     - 20,814
+     - -23.7
+     - -19.7
+     - -8.7
+     - -2.4
+     - +0.1
+     - 0
+     - 0
+     - 0
+     - 0
+   * - tree to final, shift
+     - 12,846
+     - -23.7
+     - -20.7
+     - -11.1
+     - -3.3
+     - -0.1
+     - 0
+     - 0
+     - 0
+     - 0
+
+The margin of 11 ps, set from run 18's BUFx2 repairs, holds for the delay
+cells: 99% of the endpoints lose at most 8.9 and 10.8 ps from the tree to
+global routing, and at most 8.0 and 5.6 ps from global routing to the
+router's database, in func and shift. No endpoint that the stage had
+repaired to 5 ps or more would have read under 0 ps later. The routed ECO's
+own session still found 4 func endpoints under 0 ps at FF on the router's
+database. These sessions, like that one in run 19, read the constraints
+before the parasitics, so the port budgets count from a reference pin picked
+on a tree without wires (runs/run19.rst), and their input-port figures carry
+that error; the register-to-register figures do not.
+
 What was not checked
 --------------------
 
 * Detailed routing, the routed ECO, the final stage and sign-off were not
-  run on the trial, so its routed hold, the ECO's buffer count, the TX lane
-  skew and the clock report are unmeasured. The change from global routing
-  to the routed database rests on run 18's BUFx2 repairs; the trial's delay
-  cells were measured only from the tree to global routing.
+  run on the trial. Release 2.0's build (run 19) ran them on the fixed flow,
+  with the figures above, on another RTL and placement than the trial's.
 * Slew and capacitance were read at SS and FF in the trial's sessions (0
   violations) but not at TT, and the delay cells were not checked against
   sign-off's electrical rules on a routed database.
