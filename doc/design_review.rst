@@ -410,11 +410,11 @@ no install ready to commit waits on a full write buffer).
      - low
      - Judged at placement and after routing.
      - placed trial and sign-off timing
-     - See the run record of release 2.0.
+     - Met in runs 19 and 20: the register is not among the worst setup endpoints of ``clk_core`` in ``func`` at SS, which begin at +2.9 ps (runs/run19.rst).
    * - R2.0-11
      - The change adds 272 flops, a 256-bit write-data select and a clock gate, about 130 um2, and the proposal did not say what that does to the outline.
      - low
      - The outline stays. The hold repair of release 2.0 takes more area out than the change adds.
      - flow synthesis, sign-off's placement check
-     - See the run record of release 2.0.
+     - Met: 68,106 cells synthesized against release 1.1's 66,901, and 12,734 um2 of cells routed against 13,021 um2, in the same outline (runs/run19.rst).
 

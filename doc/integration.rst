@@ -11,25 +11,18 @@ every port and register is specified in the Paignton-RVC interface
 document, and this note covers what you need to place, clock, reset and
 supply the block.
 
-The block is not signed off. Release 1.0 is the design and flow of commit
-7e18a26, as runs 14 and 15 built them, each with one ``make signoff`` from
-a clean checkout (runs/run15.rst), and sign-off gives SIGNOFF OPEN: only
-the TX lane window, which stands in ``signoff/pending``, fails. Every
-figure below is of run 15, unless another run is named.
-
-Release 1.1 is release 1.0 with the functional ECO of review row S7, built
-on release 1.0's final database by run 17 (runs/run17.rst). Run 18, one
-``make signoff`` from a clean checkout of commit 6fb4768, built both releases
-again, byte for byte as runs 16 and 17 had, and judged both with the same
-verdicts (runs/run18.rst). Release 1.1 keeps the
-pins, their order, the outline, the placement of every release cell and the
-clock tree, and it adds 31 cells and removes 24. Its pin positions, port
-timing, clock arrivals, lane skew and IR drop are those given below for
-release 1.0 (run 17 read the same clock and lane figures, and 2.83% of drop
-on VSS against 2.80%), and its power on the workload run is 56.8 mW. Its
-views come from ``make views VARIANT=eco`` in ``build/views_eco``. Its
-sign-off gives SIGNOFF OPEN with the TX lane window and 14 undecided
-equivalence points of the CRC logic pending.
+The block is not signed off. This note describes release 2.0, the block's
+second revision, which keeps the pins, their order, the outline, the
+macros and their places, the clocks, the resets and the constraints of
+releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
+cells (runs/run19.rst). Run 19 built it with one ``make signoff`` from a
+clean checkout of commit c6b14b3; run 20 continued that build from the
+router's database with the routed ECO's constraints read after the
+parasitics, and judged it. Pin positions, clock arrivals, scan chains and
+spare groups below are of run 19, whose placement and clock tree run 20
+keeps; timing, power and IR drop are of run 20, unless another run is
+named. Releases 1.0 and 1.1 stay as run 18 built them at commit 6bd736e
+(runs/run18.rst).
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
 any path through an SRAM) are estimates.
 
@@ -68,8 +61,8 @@ Ports by edge
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver. The LLC slice
 ports are timed with a 5 fF load and every other port with 10 fF.
 
-The pin positions below were read from run 15's final database with
-OpenROAD. Positions
+The pin positions below were read from run 19's final DEF (releases 1.0 and
+1.1 have the same positions, but for the scan ports). Positions
 are the pin centres along the edge, in um from the die's southwest corner
 (x for the north and south edges, y for the west edge).
 
@@ -119,7 +112,7 @@ are the pin centres along the edge, in um from the die's southwest corner
    * - South: ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, each below the first or last flop of its chain
      - M5
      - 8
-     - 5.868 to 82.764
+     - 5.436 to 82.764
      - none
    * - South: ``cfg_`` (AXI4-Lite, write then read channels)
      - M5
@@ -129,8 +122,8 @@ are the pin centres along the edge, in um from the die's southwest corner
    * - South: ``scan_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of chains 4 to 7
      - M5
      - 10
-     - 142.812 to 148.860
-     - 0.432, and 2.592 before ``scan_out[7]``
+     - 142.812 to 149.724
+     - 0.432, and 3.456 before ``scan_out[7]``
    * - South: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core``
      - M5
      - 4
@@ -172,7 +165,7 @@ Clocks
      - 1.0 GHz
      - forwarded by the stacked die, asynchronous to ``clk_core`` and to each other
 
-.. list-table:: Clock insertion in run 15, from the pin, ps
+.. list-table:: Clock insertion in run 20, from the pin, ps
    :header-rows: 1
 
    * - Clock
@@ -184,28 +177,28 @@ Clocks
    * - ``clk_core``
      - ``clk_core``, south
      - 350, skew 80
-     - 322.2, skew 54.1
-     - 221.5, skew 47.0
-     - 286.7 and 192.8
+     - 330.4, skew 58.6
+     - 224.8, skew 53.0
+     - 285.2 and 191.6
    * - ``clk_cfg``
      - from ``clk_core``, through the divider
      - 420
-     - 256.7, skew 7.7
-     - 151.7, skew 8.1
-     - 247.8 and 145.4
+     - 264.7, skew 4.5
+     - 155.2, skew 4.6
+     - 256.9 and 149.9
    * - ``rx_fclk0``, ``rx_fclk1``
      - north, in their groups
      - none
-     - 150.6 and 156.8, skew 14.9 and 18.5
-     - 90.8 and 95.7, skew 8.6 and 12.4
-     - 136.0 and 83.3, 138.6 and 85.1
+     - 156.5 and 160.3, skew 18.0 and 21.1
+     - 95.6 and 98.9, skew 11.9 and 14.9
+     - 138.9 and 85.4, 141.7 and 87.9
 
-Insertion and skew come from ``scripts/clock_report.tcl`` on run 15's final
+Insertion and skew come from ``scripts/clock_report.tcl`` on run 20's final
 database, and the mean arrivals from sign-off's timing of it. The 350 ps cap on ``clk_core`` matches the
 neighbouring slices. Drive every slice's ``clk_core`` pin with the same
 arrival, and balance the chip tree against the insertion above at both
 corners, because the LLC ports between this block and its slice are timed
-from the mean arrival at the port registers (286.7 ps at SS). A difference
+from the mean arrival at the port registers (285.2 ps at SS). A difference
 in insertion between this block and its slice comes straight off the 400 ps
 budgets of those ports.
 
@@ -235,13 +228,13 @@ core reset keeps the register contents.
 Port budgets
 ------------
 
-.. list-table:: Budgets outside the block and run 15's figures
+.. list-table:: Budgets outside the block and run 20's figures
    :header-rows: 1
 
    * - Ports
      - Mode
      - Budget outside the block
-     - Run 15
+     - Run 20
    * - ``evict_``, ``probe_``, ``ret_``
      - ``func``
      - 400 ps input and output delay on ``clk_core``, from the mean arrival at the port registers
@@ -273,10 +266,14 @@ its clock at the pins on both edges, at SS and FF with 5% OCV. In runs 10
 to 15, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
 34.9 ps at SS (``tx0_data[7]``, on the falling edge's early side) and
 20.6 ps at FF. Run 9, before the swap, gave 35.9 ps at SS, with 6 of 68
-lanes over by at most 0.9 ps.
+lanes over by at most 0.9 ps. **Release 2.0 misses it at SS**: runs 19 and
+20 give 36.7 ps, with 7 lanes of group 0 (``tx0_data[2]`` and ``[4]`` to
+``[9]``) over by up to 1.7 ps on the falling edge's early side, and 23.1 ps
+at FF (cause in runs/run19.rst).
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses in runs 11 to 15 by 28.0 ps at SS and
-13.4 ps at FF late, and by 7.9 ps at SS early. Sign-off's window, which is narrower than
+uncertainty of ``tx_fclk*``, misses in run 20 by 30.0 ps at SS and 13.8 ps
+at FF late, and by 9.7 ps at SS early (releases 1.0 and 1.1: 28.0, 13.4
+and 7.9 ps). Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
 Every TX lane and clock pin is driven by an SLVT ``BUFx6f`` pin buffer
@@ -346,17 +343,17 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced and ordered by placement, of 1,771 or 1,772 flops each in run 15,
+balanced and ordered by placement, of 1,805 or 1,806 flops each in run 19,
 with lockup latches where a chain crosses between clock edges. For shift,
 hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk_core`` at 100 MHz.
 Every chain then runs on the ``clk_core`` pin, the RX clocks are not needed,
 the resets are held inactive, and ``clk_cfg_out`` carries ``clk_core``.
 Change ``scan_in`` and the functional inputs from 1 ns after the clock edge.
-A chain load takes about 17.7 us. In functional use ``scan_mode`` and
+A chain load takes about 18.1 us. In functional use ``scan_mode`` and
 ``scan_en`` must be 0.
 
-``scripts/scan_shift_sim.py`` shifted every chain of run 15's final netlist
-with no bit wrong (422 s). The reset synchronizers and the RX FIFO write pointers
+``scripts/scan_shift_sim.py`` shifted every chain of run 20's final netlist
+with no bit wrong (714 s). The reset synchronizers and the RX FIFO write pointers
 are not on the chains. The block is timed in two modes, ``func`` and
 ``shift``, so capture at speed is not part of its sign-off.
 
@@ -367,8 +364,8 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For release 1.0, ``make views NUM_CORES=2`` wrote them from run 15's
-database in about 11 minutes, beside sign-off. None of them is committed. The netlist holds
+For release 2.0, ``make views NUM_CORES=4`` wrote them from run 20's
+database in about 4 minutes, after sign-off. None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.
 
@@ -411,17 +408,17 @@ designed for 2%, which leaves 1% for the levels above, and the block is
 signed off at the full 3% on its own. If your chip budget for the levels
 above is larger than 1%, agree the split before the grid is frozen.
 
-Sign-off's power analysis of run 15 used the activity of the testbench's
-sustained workload run (7,219 ns) in ``func`` at TT: 56.3 mW, of which
-29.0 mW in the macros, 8.0 mW in the clock network and 1.3 mW leakage
-(run 9: 56.2 mW). This is an estimate, because the SRAM views are typical-only. Power
+Sign-off's power analysis of run 20 used the activity of the testbench's
+sustained workload run (7,201 ns) in ``func`` at TT: 56.0 mW, of which
+29.3 mW in the macros, 8.1 mW in the clock network and 1.3 mW leakage
+(release 1.0, run 15: 56.3 mW). This is an estimate, because the SRAM views are typical-only. Power
 in ``shift`` was not analysed.
 
 The IR analysis feeds each rail at 1.6 um points on the M9 straps, on a
 staggered grid with 40 um between columns and 80 um between the points of
-one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 15, with the M8 and M9 straps over the
-centre macros and along the north edge, it gave 2.64% on VDD and 2.80%
-(19.6 mV) on VSS against the 3% limit (run 5, without the straps: 3.53% and
+one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 20, with the M8 and M9 straps over the
+centre macros and along the north edge, it gave 2.60% on VDD and 2.88%
+(20.2 mV) on VSS against the 3% limit (run 5, without the straps: 3.53% and
 3.36%). The block therefore leaves the levels above about 0.2% of the 3%,
 not the 1% that its grid was designed to leave.
 
@@ -494,61 +491,60 @@ A unit group sits at the median place of the registers it serves, and a grid
 group at a point of a 4 x 4 grid over the core (``core_<row><column>``,
 counted from the southwest corner). A grid point within 20 um of a unit
 group is left out, and a point that falls on a macro or its halo moves to
-the nearest free place. The figures below come from a trial of the flow
-with the hook, from run 18's floorplan through global routing, and give the
-centre of each group after legalization. The final run's
-``spares.rpt`` in the flow's reports folder will replace them.
+the nearest free place. The figures below are the centres of the groups
+after legalization in run 19, from the ``spares.rpt`` that
+``flow/spares.tcl`` writes to the flow's reports folder; run 20 keeps them.
 
-.. list-table:: Spare groups in the trial from run 18's floorplan
+.. list-table:: Spare groups in run 19
    :header-rows: 1
 
    * - Group
      - Centre (um)
      - Beside
    * - ``evict_stage``
-     - (9.5, 100.6)
-     - eviction staging registers, west of the eviction buffer
+     - (10.3, 112.0)
+     - eviction staging registers, west of the eviction buffer (520 registers)
    * - ``evict``
-     - (58.8, 131.9)
-     - eviction intake and the buffer's port logic, east of the eviction buffer
+     - (59.7, 126.1)
+     - eviction intake and the buffer's port logic (3,102 registers)
    * - ``lookup``
-     - (93.3, 102.9)
-     - mirror update registers, east of the way predictor
+     - (99.1, 94.7)
+     - mirror update registers (314 registers)
    * - ``probe``
-     - (119.6, 117.2)
-     - probe table entries and address match
+     - (122.2, 115.4)
+     - probe table entries and address match (3,786 registers)
    * - ``counters``
-     - (126.8, 19.8)
-     - event counters of the register block
+     - (126.7, 21.8)
+     - event counters of the register block (256 registers)
    * - ``core_11``, ``core_12``, ``core_13``
-     - (10.2, 30.6), (38.9, 30.8), (87.4, 30.9)
+     - (10.5, 30.6), (38.9, 30.6), (87.3, 30.6)
      - west edge and the channels between the mirror banks
-   * - ``core_22``, ``core_24``
-     - (58.6, 90.6), (134.7, 87.3)
-     - north of mirror bank 1, and the probe logic's southern part
+   * - ``core_21``, ``core_22``, ``core_24``
+     - (10.5, 87.4), (58.9, 90.4), (134.7, 87.4)
+     - west edge, north of mirror bank 1, and the probe logic's southern part
    * - ``core_31``, ``core_33``, ``core_34``
-     - (10.1, 144.3), (96.8, 144.2), (134.6, 144.2)
+     - (10.5, 144.2), (96.8, 144.2), (134.7, 144.2)
      - between the two line buffers, east of the probe table, and the probe logic's northern part
    * - ``core_41`` to ``core_44``
-     - (20.6, 201.1), (58.7, 201.3), (96.7, 201.1), (134.3, 201.2)
+     - (21.0, 201.1), (58.9, 201.1), (96.8, 201.1), (134.7, 201.1)
      - RX capture and TX launch logic below the north edge
 
-The 17 groups hold 1,037 cells and 137.6 um2, 1.05% of the 13,118 um2 of
-logic cells at global routing in that trial. ``make image`` draws each group
-with an outline and its name. Sign-off's structure, equivalence and RTL
-checks accept the spares as they are, with no ``[[allow]]`` entry, since
-their outputs drive nothing. So does the gate-level simulation of the bench.
-These checks ran on run 18's final database with the groups added by the
-same script, not on a routed database of the trial.
+The 18 groups hold 1,098 cells and 145.7 um2: 1.38% of the 10,528 um2 of
+standard cells at placement, and 1.14% of the 12,734 um2 of cells in the
+routed block. ``make image`` draws each group with an outline and its name.
+Sign-off's structure, equivalence, RTL and gate-level checks passed on runs
+19 and 20 with the groups in place and no ``[[allow]]`` entry, since their
+outputs drive nothing.
 
 Not checked
 -----------
 
-* Sign-off's TX lane window stands in ``signoff/pending``. The per-lane
-  report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9 and met it on
-  every lane in runs 10 to 15, by 0.1 ps on the worst.
-* The register paths meet setup and hold with little to spare: +2.3 ps
-  at SS and +1.7 ps at FF in ``func`` in runs 12 to 15. The Vt-swap step repairs
+* Sign-off's TX lane window stands in ``tb/pending``. The per-lane
+  report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9, met it on
+  every lane in runs 10 to 18, by 0.1 ps on the worst, and misses it by
+  1.7 ps on 7 lanes in release 2.0 (runs 19 and 20).
+* The register paths meet setup and hold with little to spare: +2.9 ps
+  at SS and +2.9 ps at FF in ``func`` in run 20. The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.
@@ -556,8 +552,7 @@ Not checked
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not
   analysed, because sign-off reports one workload.
-* The spare groups have not yet been through detailed routing, the timing
-  ECO, the Vt swaps or filler insertion, nor through sign-off's timing,
-  layout and deck checks. No metal-only change has been made with them.
+* No metal-only change has been made with the spare groups, so the way an
+  ECO takes one into use is untried.
 * The per-port slack of the LLC, ``cfg_`` and RX ports is not broken out
   in the sign-off reports, only the worst endpoints of each mode.

@@ -94,7 +94,9 @@ the south edge.
      - 148.0
 
 The 14,169 scan flops are shared out so that the chains differ by at most
-one flop.
+one flop. Release 2.0 has 14,441 scan flops: in run 19 chain 0 holds 1,806
+and chains 1 to 7 hold 1,805 each, with one lockup latch a chain
+(``scan_chains.rpt`` in the flow's reports folder).
 
 The chains are ordered by location, and each starts and ends in the
 southern band of its own strip. The rising-edge flops are cut into eight
@@ -121,8 +123,8 @@ each ``scan_in`` and ``scan_out`` pin connects the port.
 
 The kit's scan flops have only a QN output, so each flop inverts. A chain of
 n flops shows at ``scan_out`` the bit shifted in n cycles earlier, inverted
-when n is odd. Chains 1 to 7 (1,771 flops) therefore invert and chain 0
-(1,772 flops) does not. Lockup
+when n is odd. Chains 1 to 7 (1,771 flops in run 9, 1,805 in release 2.0)
+therefore invert and chain 0 (1,772 and 1,806 flops) does not. Lockup
 latches and buffers do not invert.
 
 A synchronizer stage is always followed in its chain by its own next stage,
@@ -179,7 +181,8 @@ holds every synchronized reset inactive, so every chain shifts on the
      - 9 ns
 
 The shift constraints allow 3,000 ps of input and output delay on the scan
-ports. A full load or unload takes 1,772 cycles, or 17.7 us.
+ports. A full load or unload of release 2.0 takes 1,806 cycles, or
+18.1 us.
 
 Scan exceptions
 ---------------
@@ -344,6 +347,9 @@ placement. The last one ran on the final netlist of run 9, inside its
    * - Scan shift simulation, run 15's final netlist (release 1.0, runs/run15.rst), chains of 1,771 or 1,772 flops
      - PASS, 3,576 or 3,577 bits checked a chain, none wrong
      - 7 min
+   * - Scan shift simulation, run 20's final netlist (release 2.0, runs/run19.rst), chains of 1,805 or 1,806 flops
+     - PASS, 3,644 or 3,645 bits checked a chain, none wrong
+     - 12 min
 
 ``ret_hit`` and ``ret_last`` are loaded only with an answer, from a clock
 gate, and have no reset, so they stay unknown until the first answer. The

@@ -156,3 +156,23 @@ RTL, the constraints and the flow scripts are as released.
   checkout, built release 1.0 (2 hours 3 minutes) and release 1.1 (54
   minutes) byte for byte as runs 16 and 17, and judged both, in 224 minutes
   in all (runs/run18.rst).
+
+Release 2.0
+-----------
+
+Commits 61f3a1b to c6b14b3 build release 2.0 at the head: the locked
+``tb/pending``, the removal of release 1.1's ECO configuration (both
+earlier releases stay buildable at commit 6bd736e), the release 2.0 RTL and
+its review (doc/design_review.rst, rows R2.0-1 to R2.0-11), hold repair
+with the kit's delay cells and an 11 ps margin (runs/hold_buffers.rst),
+spare cells, and the bench list and goals of release 2.0.
+
+* Run 19, one ``make signoff NUM_CORES=12`` from a clean checkout of
+  c6b14b3 on a new machine (15 cores, 48 GB), took 207 minutes and printed
+  SIGNOFF FAIL on slack (the TX lane window and two hold endpoints at FF)
+  and record.
+* Commit 342e9ec reads the routed ECO's and the Vt-swap step's constraints
+  after the parasitics, which mends those hold endpoints; run 20 continued
+  run 19's build from the router's database with it (runs/run19.rst).
+* ``make ci`` in a clean clone of c6b14b3 with an empty HOME passed 11 of 11
+  steps in 14 minutes 50 s at 3 threads, beside run 19's detailed routing.

@@ -649,8 +649,9 @@ several delay cells in a row. Against release 1.0:
 Scan hops remain the largest class (4,206 of 7,370), and ``clk_core``
 endpoints take 94% of the cells. Run 20, the same build continued from the
 router's database with the routed ECO's constraints read after the
-parasitics (runs/run19.rst), added 35 cells in the routed ECO instead of 24;
-the rows above it are the same databases.
+parasitics (runs/run19.rst), added 31 hold cells in the routed ECO instead
+of 24 (26 of them in func at FF, by its log); the rows above it are the same
+databases.
 
 The change of hold slack from each stage to run 19's routed databases, by
 the same script (``scripts/hold_margin.py``, one corner a session at FF,

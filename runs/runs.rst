@@ -183,3 +183,21 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 22,443 (65% utilization)
      - run18.rst
+   * - 19 (one ``make signoff NUM_CORES=12`` from a clean checkout of c6b14b3: release 2.0, its RTL, hold repair with delay cells and spare cells)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF FAIL (slack, record)
+     - at SS in sign-off +2.9 on registers and -30.0 on the TX lanes
+     - -1,592 in sign-off at SS, TX lanes
+     - -5.0 in func at FF on two ``probe_addr`` inputs, +2.2 in shift (FF), -9.7 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 21,979 (64.3% utilization)
+     - run19.rst
+   * - 20 (run 19's build continued from the router's database at commit 8c3df07: the routed ECO and the Vt-swap step read the constraints after the parasitics)
+     - GDS, full sign-off with ``--record`` and the project's own scripts: SIGNOFF OPEN (slack: the TX lane window, pending)
+     - at SS in sign-off +2.9 on registers and -30.0 on the TX lanes (pending)
+     - -1,591 in sign-off at SS, TX lanes
+     - +2.9 in func and +3.1 in shift (FF, registers), -9.7 on the TX lanes' early side (SS), sign-off
+     - not run (global routing of run 19)
+     - 0 router violations, 0 deck violations
+     - 21,979 (64.3% utilization)
+     - run19.rst

@@ -1,27 +1,63 @@
 name,figure,value
 rvc,bench_bank_stride_installs_0,120
 rvc,bench_bank_stride_installs_1,119
-rvc,bench_bank_stride_refused_probes_0,9
-rvc,bench_bank_stride_refused_probes_1,6
+rvc,bench_bank_stride_refused_probes_0,2
+rvc,bench_bank_stride_refused_probes_1,3
 rvc,bench_cancel_flit_latency,5
-rvc,bench_cycles,7219
+rvc,bench_cycles,7201
+rvc,bench_full_rate_bank_installs,120
+rvc,bench_full_rate_bank_periodic_row_probe_installs,120
+rvc,bench_full_rate_bank_row_probe_installs_0,120
+rvc,bench_full_rate_bank_row_probe_installs_1,120
+rvc,bench_full_rate_bank_row_probe_installs_2,120
+rvc,bench_full_rate_bank_row_probe_installs_3,120
+rvc,bench_full_rate_bank_row_probe_installs_4,120
+rvc,bench_full_rate_take_installs_0,120
+rvc,bench_full_rate_take_installs_1,120
+rvc,bench_full_rate_take_installs_2,120
+rvc,bench_full_rate_take_installs_3,120
+rvc,bench_full_rate_take_installs_4,117
+rvc,bench_full_rate_take_installs_5,117
+rvc,bench_full_rate_take_installs_6,110
+rvc,bench_full_rate_take_installs_7,110
+rvc,bench_full_rate_take_takes_0,17
+rvc,bench_full_rate_take_takes_1,17
+rvc,bench_full_rate_take_takes_2,17
+rvc,bench_full_rate_take_takes_3,17
+rvc,bench_full_rate_take_takes_4,17
+rvc,bench_full_rate_take_takes_5,17
+rvc,bench_full_rate_take_takes_6,16
+rvc,bench_full_rate_take_takes_7,16
 rvc,bench_install_cycles_per_line,5
+rvc,bench_link_drop_count_accepted,2012
+rvc,bench_link_drop_count_dropped_evictions,1770
+rvc,bench_link_drop_count_drops,10
+rvc,bench_link_drop_count_installs,242
+rvc,bench_link_drop_count_unaccounted,0
 rvc,bench_probe_flit_latency,4
 rvc,bench_probe_lost_slots,0
-rvc,cell_area_um2,12927.4
+rvc,cell_area_um2,12734.3
 rvc,core_area_um2,34459.7
 rvc,die_area_um2,36044.5
-rvc,excepted_endpoints,970
+rvc,excepted_endpoints,890
 rvc,exceptions,16
-rvc,hold_slack_ns,-0.008926
+rvc,full_rate_take_lines_0,137
+rvc,full_rate_take_lines_1,137
+rvc,full_rate_take_lines_2,137
+rvc,full_rate_take_lines_3,137
+rvc,full_rate_take_lines_4,134
+rvc,full_rate_take_lines_5,134
+rvc,full_rate_take_lines_6,126
+rvc,full_rate_take_lines_7,126
+rvc,hold_slack_ns,-0.009707
 rvc,max_delays_ns,1
 rvc,multicycles,-1
 rvc,period_ns,1
-rvc,power_mw,56.1607
-rvc,setup_slack_ns,-0.026475
-rvc,synth_cells,66861
-rvc,timed_endpoints,60335
-rvc,wire_length_um,668603
+rvc,power_mw,55.9874
+rvc,setup_slack_ns,-0.029991
+rvc,synth_cells,68106
+rvc,timed_endpoints,61425
+rvc,wire_length_um,587977
 rvc_eco,bench_bank_stride_installs_0,120
 rvc_eco,bench_bank_stride_installs_1,119
 rvc_eco,bench_bank_stride_refused_probes_0,18

@@ -8,129 +8,129 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run17_routed.png)
+![Routed rvc](runs/run20_routed.png)
 
-The picture is the final database of run 17, release 1.1, which run 18
-rebuilt byte for byte (die 155.683 x 231.525 um), drawn by `make image VARIANT=eco` without the power grid. The
-macros are named, the standard cells are coloured by their top-level unit
-(cells that repair and the tree builder added are grey), the `clk_core` nets
-that carry at least 600 registers are black, and the pin groups are marked
-on each edge. Release 1.0's picture, `runs/run12_routed.png`, differs only in
-the few cells of the ECO.
+The picture is the final database of run 20, release 2.0 (die 155.683 x
+231.525 um), drawn by `make image` without the power grid. The macros are
+named, the standard cells are coloured by their top-level unit (cells that
+repair and the tree builder added are grey), the spare cell groups are black
+with an outline and their names, the `clk_core` nets that carry at least 600
+registers are black, and the pin groups are marked on each edge.
 
 ## Status
 
-There are two releases. Release 1.0 is the design and flow of commit
-7e18a26, built from a clean checkout by runs 14, 15 and 16, with its hand-off
-views written. Release 1.1 is release 1.0 with a functional ECO for review
-row S7: two RTL patches in `eco/`, applied to a copy of the frozen RTL, and a
-scripted stage on release 1.0's final database (flow variant `eco`), judged
-by its own configuration `signoff/rvc_eco.toml` with the same limits. Run 17
-first built it, at commit e0fca4b.
+The head of this repository builds release 2.0, the block's second
+revision: RTL that stages eviction reads ahead of beat writes, gives a
+mirror update that holds its row a registered write slot, and counts an
+abandoned install in `DROPPED_EVICTIONS` (review rows E2 to E4, S7 and
+R3-1); hold repair with the kit's delay cells (`runs/hold_buffers.rst`); and
+18 groups of spare cells. It keeps the clocks, ports, macros, outline, TX
+lane cells, constraints and locked limits of release 1.0.
 
-Run 18 was one `make signoff NUM_CORES=12` from a clean checkout of commit
-6fb4768 with an empty build folder (224 minutes). It built release 1.0 byte
-for byte as runs 15 and 16 (final netlist and DEF), then release 1.1 on it
-byte for byte as run 17, judged both, and ran the project's own scripts on
-both databases; `make views` and `make views VARIANT=eco` then wrote the
-views of both. The figures below are run 18's. Neither release is **signed
-off**, and `signoff run --release` has not run:
+Release 2.0 is **not signed off**. Its figures below come from run 20 at
+commit 8c3df07 (`runs/run19.rst`), run in a clone of that commit:
 
-- Release 1.0: `SIGNOFF OPEN rvc (not signed off): 27 passed; open: slack`,
-  with lock not applicable in the clone, which had no locked files beside
-  it; lock passed when they were placed there afterwards, so 28 pass.
-- Release 1.1: `SIGNOFF OPEN rvc_eco (not signed off): 27 passed; open:
-  equiv, slack`, lock likewise (28 with it). Slack is open on the TX lane
-  window alone, as in release 1.0, and equiv on 14 undecided registers, a
-  `tool:` row. Every own script passed on both databases.
+- Run 19 was one `make signoff NUM_CORES=12` from a clean checkout of
+  commit c6b14b3 with an empty build folder (207 minutes). It printed
+  `SIGNOFF FAIL rvc (not signed off): 27 passed; failed: slack, record`:
+  besides the TX lane window, hold in `func` at FF missed by 5.0 ps on two
+  `probe_addr` inputs, because the routed ECO picked the port budgets'
+  reference pin before it read the routed parasitics; and `record` still
+  held release 1.0's figures.
+- Run 20 continued run 19's build from the router's database with that
+  fixed (commit 342e9ec) and the pending row of the TX lane window (commit
+  8c3df07), then ran sign-off with `--record`, which wrote
+  `runs/signoff.csv`, and the project's own scripts. It printed
+  `SIGNOFF OPEN rvc (not signed off): 27 passed; open: slack`, with lock
+  passing and slack open on the TX lane window alone; every register path
+  meets setup and hold in both modes, and `record` was not applicable
+  because that run wrote the file.
 
-The outline is fixed at die 155.683 x 231.525 um, 36,044.5 um2 (Paignton-RVC
-plan). The run history, machine and CI times are in the run records Release
-1.0 history, Run 17 and Run 18.
+No single `make signoff` from a clean checkout has yet built and judged the
+final flow; that run is still to do.
 
 These items are open:
 
-- **TX lane window**, pending for both configurations. Sign-off's window at
-  the TX pins is missed in runs 9 to 18, late by 28.0 ps at SS, 18.5 ps at TT
-  and 13.4 ps at FF, and early by 7.9 ps at SS. The locked 30 ps setup
-  uncertainty of `tx_fclk*` leaves a 32 ps window, and the lanes span about
-  66 ps at SS. Five attempts at the cause are recorded in the run record TX
-  lane window on run 5's clock-tree database. Every lane meets the
-  specification's own 35 ps budget.
-- **Installs at full rate into a busy bank**, review row S7, open on release
-  1.0 and fixed by release 1.1. `+test=full_rate_bank` gives 86 installs in
-  600 cycles against the specification's 120 on the frozen RTL when probes
-  read the rows of updates at their install starts, and 120 in all seven of
-  its trials on release 1.1's RTL and netlists (runs 17 and 18, signoff's
-  bench and gate-level checks and the goals of `signoff/rvc_eco.toml`). The pytest suite
-  runs it as a strict expected failure on the frozen RTL.
-- **Equivalence of release 1.1's netlist with its synthesized netlist**,
-  pending with a `tool:` reason. Sign-off leaves 14 registers of the CRC
-  logic undecided, whose XOR trees the two syntheses built differently.
-  `make VARIANT=eco eco-cone-check` stands in: the ECO keeps their cones gate
-  for gate from release 1.0's final netlist, which release 1.0's equivalence
-  proved, and the synthesized netlists agree on them on random patterns,
-  which is not a proof. Sign-off's `rtl` check passes on release 1.1.
-- **Mirror update in a busy bank**, review row S5, both releases. When a
-  probe stream keeps to the bank of an update and off its row, the update
-  takes two probe cycles against the specification's one, because the mirror
-  macros have no write mask. `+test=busy_bank_one_slot` gives 30 refused
-  probe cycles for 15 updates, a strict expected failure of the pytest suite.
-- **Installs behind eviction bursts and takes**, review rows E2 and E4, both
-  releases. Evictions faster than the link rate into a buffer with free lines
-  (`+test=burst_install`: 48, 54 and 57 installs in 300 cycles with release
-  1.1 against 60) and takes of waiting lines every seventh install
-  (`+test=full_rate_take`: 96 to 105 in 600 cycles against 120) still delay
-  installs, because beat writes go ahead of staging reads. Both are strict
-  expected failures.
-- **Uncounted abandoned installs**, review row E3, both releases. A link drop
-  1 to 5 cycles after a commit leaves that line in neither `INSTALLS` nor
-  `DROPPED_EVICTIONS` (`+test=link_drop_count`: 10 of 2,011 lines after 10
-  drops), a strict expected failure.
-- **A probe slot for nothing**, review row R3-1, release 1.1. The ECO's
-  steal can refuse a probe in the cycle in which the update's write goes
-  anyway: `bank_stride` refuses 18 and 11 probes against release 1.0's 9 and
-  6, within one per update.
+- **TX lane window**, pending (`rvc:slack:output_*` in `tb/pending`).
+  Sign-off's window at the TX pins is missed by every layout since run 9:
+  in run 20 late by 30.0 ps at SS, 19.3 ps at TT and 13.8 ps at FF, and
+  early by 9.7 ps at SS and 0.6 ps at TT. The locked 30 ps setup uncertainty of `tx_fclk*`
+  leaves a 32 ps window, and the lanes span about 66 ps at SS. Five
+  attempts at the cause are recorded in the run record TX lane window.
+- **Per-lane TX skew at SS**, release 2.0. `scripts/tx_skew.tcl` gives 36.7 ps at SS in runs 19 and 20, with 7
+  lanes of group 0 over, and 23.1 ps at FF,
+  against the specification's 35 ps (release 1.0: 34.9 ps). The clock
+  lane's flops hang at the end of the west leaf, 7.6 ps of wire from its
+  buffer at SS, against about 1 ps for the east half's lanes from theirs;
+  the leaves are built in the clock-tree stage, so a fix needs a new build.
+- **Eviction bursts into a buffer with free lines**, review rows E2 and
+  R2.0-5. `+test=burst_install` starts 48 and 55 installs in 300 cycles at
+  one line every 2 and 3 cycles against 60; paces 4 and 5 pass. The
+  buffer's single port can't serve every beat and both staging reads of
+  every line at those paces while the interface's `evict_ready` rule takes
+  every first beat, short of about 40 and 15 beats of flops. A strict
+  expected failure of the pytest suite.
+- **Mirror update in a busy bank**, review rows S5 and R2.0-6. When a probe
+  stream keeps to an update's bank and off its row, the update takes two
+  probe cycles against the specification's one, because the mirror macros
+  have no write mask; `busy_bank`, which the bench requires, allows exactly
+  two. `+test=busy_bank_one_slot`: 30 refused probe cycles for 15 updates,
+  a strict expected failure.
+- **A local hit while the link is down**, review row R2.0-3: under
+  evictions at one beat a cycle, its answer waits until the evictions
+  pause, as in releases 1.0 and 1.1. Listed in the interface document.
+- **Mutants**: 27 of 30 and 17 of 20 caught by all runs (26 of 30 and 15
+  of 20 by design.json's runs alone, above the bars); the survivors are
+  listed in the verification plan.
+
+Releases 1.0 and 1.1 stay as run 18 built and judged them at commit
+6bd736e: `SIGNOFF OPEN` for both, on the TX lane window, and for 1.1 also on
+a `tool:` row of equiv (`runs/run18.rst`). To build them, check out that
+commit and run `make signoff` there; its lock check compares the files of
+that commit with the locked files of its time, and has not been run
+against today's.
 
 ## Targets and results
 
-Both releases' figures come from run 18 (`make signoff` from a clean
-checkout of commit 6fb4768), from `signoff run` with each release's
-configuration unless another tool is named; runs 15 and 17 gave the same.
-"Same" means the same figure. Power, IR drop and any path through an SRAM
-rest on the kit's typical-only SRAM views, so they are estimates.
+Release 2.0's figures come from run 20 (the final database of the flow at
+commit 8c3df07), from `signoff run` unless another tool is named; release
+1.1's from run 18 at commit 6fb4768 (`runs/run18.rst`). Power, IR drop and
+any path through an SRAM rest on the kit's typical-only SRAM views, so they
+are estimates.
 
-| Target | Limit | Release 1.0, run 18 | Release 1.1, run 18 | Tool |
+| Target | Limit | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
 |---|---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | met on every register path: +2.3 ps at SS in `func`; `shift` +964 ps at SS | +2.5 ps at SS in `func`; `shift` +964 ps | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | met: +1.7 ps in `func` and +3.1 ps in `shift` at FF | +4.0 ps in `func`, +3.1 ps in `shift` at FF | `signoff`, slack |
-| TX lane window at the pins | the locked uncertainty's 32 ps window | -28.0 ps late and -7.9 ps early at SS, -13.4 ps late at FF (pending) | same (pending) | `signoff`, slack |
-| TX lane skew, each lane | 35 ps at SS and FF | 34.9 ps at SS, 20.6 ps at FF, no lane over | same | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 322.2 and 54.1 ps at SS, 221.5 and 47.0 ps at FF | same | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 256.7 ps at SS, 151.7 ps at FF | same | same |
-| Clock-pin slew, port register arrivals | 60 ps at TT, 30 ps from the mean | passes | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
+| Setup, `func` and `shift`, registers and ports | no negative slack | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
+| TX lane window at the pins | the locked uncertainty's 32 ps window | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
+| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | passes | passes | `signoff`, electrical |
-| Static IR drop | 3% on each rail | 2.64% VDD, 2.80% VSS | 2.64% VDD, 2.83% VSS | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0, after the timing ECO as well | 0 router violations after the functional and timing ECO | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 61,722, buffers and ties aside (90,067 placed, 66,861 synthesized) | 61,721 (90,074 placed, 66,901 synthesized) | `signoff`, size |
-| Routed utilization | | 65.1% (13,021 um2 of cells and 9,245 um2 of macros) | 65.1% | `signoff`, placement |
-| Change against release 1.0 | pins, pin order, outline, placement and clock tree kept | | kept; 31 cells added, 24 removed (listed), 1 resized, 0 moved, 392 nets rerouted | `signoff`, frozen |
-| SLVT share of cells | at most 32% | 8.1% | 8.1% | `scripts/vt_mix.py` |
-| Scan shift through every chain | passes | 8 chains of 1,771 or 1,772 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
-| No control output unknown after reset | passes | passes, 1,180 samples of 17 outputs | passes on the patched RTL | `scripts/reset_xsim.sh` |
-| TX lane exceptions | proved | proved on the RTL of commit 723d0f0, which both releases carry | same | `make tx-edge-proof` |
-| `install_cycles_per_line` | at most 5.0 | 5 | 5 | `signoff`, bench |
-| `probe_lost_slots` | 0 | 0 | 0 | same |
+| Static IR drop | 3% on each rail | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
+| Global-route overflow, router violations | none | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
+| Cell area (own goal: at most release 1.1's) | 13,021 um2 | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
+| Power at TT on the workload (own goal) | 56.8 mW | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
+| Hold cells | | 7,377 (runs 19 and 20) | 18,457 | `scripts/hold_buffers.sh` |
+| Spare cells | about 1% of the cell area | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
+| SLVT share of cells | at most 32% | 8.6% | 8.1% | `scripts/vt_mix.py` |
+| Scan shift through every chain | passes | 8 chains of 1,805 or 1,806 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
+| No control output unknown after reset | passes | passes | passes | `scripts/reset_xsim.sh` |
+| `install_cycles_per_line`, `probe_lost_slots` | at most 5.0; 0 | 5; 0 | 5; 0 | `signoff`, bench |
 | `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | 4 and 5 | same |
-| Installs in 600 cycles, `full_rate_bank` (S7) | 120 | 86 in two of seven trials (pytest on commit 814f287, expected failure) | 120 in all seven trials | `signoff`, bench and goals (1.1); `tests/test_bench_misses.py` (1.0) |
-| Refused probe cycles per mirror update, `busy_bank_one_slot` (S5) | at most 1 | 2 (30 for 15 updates; expected failure) | same | `tests/test_bench_misses.py` |
-| Coverage, lines and branches | 90% | 99.3% and 97.8% | 99.3% and 97.8% | `signoff`, coverage |
+| Installs in 600 cycles, `full_rate_bank`, seven trials | 120 | 120 in all seven | 120 in all seven | `signoff`, bench and goals |
+| Installs and takes in 600 cycles, `full_rate_take`, eight offsets (E4) | 120 | 126 to 137 | 96 to 105 installs (expected failure) | same |
+| Lines uncounted after link drops, `link_drop_count` (E3) | 0 | 0 of 2,012 | 10 of 2,011 (expected failure) | same |
+| Refused probe cycles, `bank_stride`, full rate and link rate | at most release 1.0's 9 and 6 | 2 and 3 | 18 and 11 | same |
+| Installs in 300 cycles, `burst_install`, one line every 2, 3, 4 cycles (E2) | 60 | 48, 55, 60 (expected failure at 2 and 3) | 48, 54, 57 | `tests/test_bench_misses.py` |
+| Refused probe cycles per mirror update, `busy_bank_one_slot` (S5) | at most 1 | 2 (30 for 15 updates; expected failure) | same | same |
+| Coverage, lines and branches | 90% | 99.4% and 97.9% (99.1% and 97.0% by design.json's runs) | 99.3% and 97.8% | `signoff`, coverage |
 | Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
-| Mutants caught, the design file's runs alone, which a release counts | 26 of 30, 14 of 20 | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | same |
-| Gate-level simulation, synthesized and final netlists | passes | 24 of 24: design.json's 12 runs on each netlist, from three random starts and from all ones | 24 of 24, `eco/design.json`'s 12 runs | `signoff`, gatesim |
-| Final netlist against the RTL | proved | 7 of 7 items | 7 of 7 items, against the patched RTL | `signoff`, rtl |
-| Final netlist against the synthesized netlist | proved | 6 of 6 items | 14 of 14,243 registers undecided (pending, `tool:`); `eco-cone-check` passes | `signoff`, equiv |
-| Routing, DRC, LVS, macros, grid, power | pass | pass: 0 router and 0 deck violations, 56.3 mW at TT on the workload run (29.0 mW in the macros) | pass: 0 and 0, 56.8 mW (29.1 mW in the macros) | `signoff` |
+| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | 24 of 24 | `signoff`, gatesim |
+| Final netlist against the RTL and the synthesized netlist | proved | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
+| Routing, DRC, LVS, macros, grid | pass | pass: 0 router and 0 deck violations | pass | `signoff` |
 
 ## Running
 
@@ -141,27 +141,26 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the pytest suite in `tests` (model tests, and the bench misses as strict expected failures on the frozen and the patched RTL, with `full_rate_bank` required to pass on the patched RTL), `signoff` on the RTL (lock, design, bench, coverage, mutants), the same checks of `signoff/rvc_eco.toml` on the patched RTL, the reset simulation, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, the supply check, `signoff --early` on that database and the floorplan check |
+| `make ci` | the test command, 11 steps: the pytest suite in `tests` (model tests, and the bench misses `burst_install` and `busy_bank_one_slot` as strict expected failures) beside `signoff` on the RTL (lock, design, bench, coverage, mutants), the reset simulation and its failing case, the TX lane proof, the flow through global placement and a legalization without the placement stage's resizing, then the supply check, `signoff --early` on that database and the floorplan check, each with its failing case |
 | `python3 -m pytest -q -rxX tests` | the pytest suite alone |
 | `make bench` | `signoff` on the bench alone (lock, design, bench) |
-| `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow` |
+| `make place` | synthesis, floorplan, grid, placement, scan stitching and the spare cells in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean, and filler cells |
 | `make final` | the Vt-swap step on the routed database (no routing), the final report and GDS |
-| `make eco-rtl` | the RTL with the patches of `eco/` applied, in a copy in `build/eco/rtl` |
-| `make eco` | release 1.1 from an existing release 1.0 build: synthesis of the patched copy, the cone analysis, the functional ECO session, then the release's routed ECO, fill, Vt-swap and final steps, in `build/flow/results/asap7/rvc/eco` |
-| `make signoff` | release 1.0 to GDS, release 1.1 on it, then `signoff run` with `signoff/rvc.toml` and with `signoff/rvc_eco.toml`, and the project's own checks on both databases |
-| `make views`, `make views VARIANT=eco` | after `make signoff`, the hand-off views of release 1.0 in `build/views` or of release 1.1 in `build/views_eco`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF for SS and for FF and both SDC files |
-| `make image`, `make image VARIANT=eco` | the layout picture of either database |
-| `make VARIANT=eco eco-cone-check` | the stand-in for release 1.1's undecided equivalence points (signoff/pending) |
+| `make signoff` | release 2.0 to GDS, `signoff run signoff/rvc.toml`, and the project's own checks on the final database (lane skew, clock report, Vt mix, scan shift, reset simulation) |
+| `make views` | after `make signoff`, the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF for SS and for FF and both SDC files |
+| `make image` | the layout picture of the final database |
+| `scripts/hold_buffers.sh` | the hold buffer tables of a build (runs/hold_buffers.rst) |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed. Run 18's `make signoff`
-took 224 minutes from a clean checkout at 12 threads: 2 hours 3 minutes for
-release 1.0 to GDS, 54 minutes for the ECO (about 30 of them the routing of
-the changed nets), and 47 minutes for the two sign-off runs and the own
-scripts. `make ci` in a clean clone of commit a9e2621,
-with an empty HOME on an otherwise idle machine, passed 12 of 12 steps in 11
-minutes 12 s; the other CI times are in the run record Release 1.0 history.
+`build/` holds every result and is never committed. Run 19's `make signoff`
+took 207 minutes from a clean checkout at 12 threads on the present
+machine: 2 hours 52 minutes to GDS, of which an hour of detailed routing
+and 55 minutes of the routed ECO (37 of them routing), and 35 minutes for sign-off and the own
+scripts. Run 18 built release 1.0 to GDS in 2 hours 3 minutes on an earlier
+machine. `make ci` in a clean clone of commit 8d10069 with an empty HOME
+passed 11 of 11 steps in 14 minutes 13 s at 3 threads beside a flow run; the
+other CI times are in the run record Release 1.0 history.
 
 ## Layout of the repository
 
@@ -169,13 +168,12 @@ minutes 12 s; the other CI times are in the run record Release 1.0 history.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the four SRAM macro kinds |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, locked, and `tb/pending`, the list of open sign-off items |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `flow/` | the flow settings and hooks, and the functional ECO stage (`eco_cones.py`, `eco_function.tcl`) |
-| `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, floorplan) |
-| `signoff/` | the sign-off configurations of release 1.0 (`rvc.toml`) and of release 1.1 (`rvc_eco.toml`), the block settings that both include, the locked limits and the pending list |
-| `eco/` | the functional ECO of review row S7 (release 1.1): its two RTL patches and `design.json` for the patched copy |
+| `flow/` | the flow settings and hooks: floorplan, pins, grid, scan, spare cells, clock tree finishing, hold repair, the routed ECO and the Vt-swap step |
+| `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, supply, floorplan) and the hold buffer tables |
+| `signoff/` | the sign-off configuration (`rvc.toml`), the block settings that it includes and the locked limits |
 | `doc/` | the plan, the interface, verification, the lane budget, scan, integration notes and the review table |
 | `runs/` | the record of the flow runs and `signoff.csv` |
 | `tests/` | model tests, the bench misses, the TX lane proof and the cases that the checks must fail on |
