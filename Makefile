@@ -19,7 +19,7 @@ RTL = $(wildcard rtl/*.sv)
 SDC = constraints/rvc_func.sdc
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case clock-report \
+.PHONY: all synth floorplan place global-place cts route final views early model bench check-floorplan check-floorplan-cases tx-skew tx-skew-case port-slack port-slack-case clock-report \
 	vt-mix scan-shift reset-xsim tx-edge-proof image signoff ci
 
 all: place
@@ -227,6 +227,27 @@ tx-skew-case:
 		openroad -no_init -exit -no_splash scripts/tx_skew.tcl 2>&1 | tee $(REPORTS)/tx_skew_case.log; \
 	grep -q "^tx_skew: FAIL, .* lane nets have no parasitics" $(REPORTS)/tx_skew_case.log
 
+# Setup and hold at every output port outside the TX lanes, in both modes at SS, TT and FF. Every session
+# runs even when an earlier one fails.
+port-slack:
+	mkdir -p $(REPORTS)
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=$$mode CORNER=$$corner \
+				openroad -no_init -exit -no_splash scripts/port_slack.tcl 2>&1 | tee $(REPORTS)/port_slack_$${mode}_$$corner.log; \
+			grep -q "^port_slack: PASS" $(REPORTS)/port_slack_$${mode}_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# The check must fail on a late ret_valid.
+port-slack-case:
+	mkdir -p $(REPORTS)
+	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) MODE=func CORNER=SS EXTRA_SDC=tests/cases/port_slack_late.sdc \
+		openroad -no_init -exit -no_splash scripts/port_slack.tcl 2>&1 | tee $(REPORTS)/port_slack_case.log; \
+	grep -q "^port_slack: FAIL, func at SS" $(REPORTS)/port_slack_case.log
+
 clock-report:
 	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=WC openroad -no_init -exit -no_splash scripts/clock_report.tcl
 	ODB=$(FINAL_ODB) SPEF=$(FINAL_SPEF) CORNER=BC openroad -no_init -exit -no_splash scripts/clock_report.tcl
@@ -273,7 +294,7 @@ bench:
 signoff: final
 	mkdir -p build
 	status=0; \
-	( $(MAKE) -k -j 5 tx-skew clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
+	( $(MAKE) -k -j 6 tx-skew port-slack clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
 	signoff run signoff/rvc.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
 	wait $$scripts || status=1; \
 	echo "signoff: scripts on the final database"; \

@@ -116,7 +116,9 @@ reason = "the register port answers only OKAY (00) or SLVERR (10), so bit 0 of e
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_wdata[30]", "cfg_wdata[31]"]
+names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+  "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+  "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "every writable register field lies in bits 7 to 0 (CTRL, IRQ_EN and the write-one-to-clear ERR bits), so bits 31 to 8 of a write are ignored"
 
 # Runs past those of the design's own bench section: lost half flits on RX, a reset of clk_cfg's domain alone,
