@@ -26,7 +26,11 @@ module rvc_clkrst (
   logic       divider_q;
   logic       cfg_clk_divided;
   logic       cfg_reset_sync_n;
-  logic [1:0] cfg_reset_delay;
+  logic       cfg_reset_core_sync_n;
+  logic       cfg_reset_core_q;
+  logic       cfg_stopped_clear_n;
+  logic       cfg_delay_clear_n;
+  logic       cfg_reset_delayed_n;
   logic       rx0_reset_sync_n;
   logic       rx1_reset_sync_n;
 
@@ -80,11 +84,39 @@ module rvc_clkrst (
     .rst_sync_n (cfg_reset_sync_n)
   );
 
-  always_ff @(posedge clk_cfg) begin
-    cfg_reset_delay <= {cfg_reset_delay[0], cfg_reset_sync_n};
+  // Bring rst_cfg_n into clk_core, which runs while clk_cfg is stopped
+  rvc_reset_sync u_cfg_core_reset_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_cfg_n),
+    .rst_sync_n (cfg_reset_core_sync_n)
+  );
+
+  always_ff @(posedge clk_core) begin
+    cfg_reset_core_q <= cfg_reset_core_sync_n;
   end
 
-  assign cfg_rst_n = cfg_reset_delay[1] | scan_mode;
+  // The delay flops below keep their old or power-up value while clk_cfg is
+  // stopped, so clear them from clk_core when rst_cfg_n is seen while both
+  // core delay stages hold the divider. The clear then lands on a clk_core
+  // edge with clk_cfg low, and ends one clk_core cycle before clk_cfg restarts.
+  always_ff @(posedge clk_core) begin
+    cfg_stopped_clear_n <= cfg_reset_core_q | core_reset_delay[0] | core_reset_delay[1];
+  end
+
+  assign cfg_delay_clear_n = cfg_stopped_clear_n | scan_mode;
+
+  // Move the assertion onto a clk_cfg edge while clk_cfg runs
+  rvc_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_cfg_delay_reset_sync (
+    .clk   (clk_cfg),
+    .rst_n (cfg_delay_clear_n),
+    .d     (cfg_reset_sync_n),
+    .q     (cfg_reset_delayed_n)
+  );
+
+  assign cfg_rst_n = cfg_reset_delayed_n | scan_mode;
 
   // RX group clocks, clk_core in shift
   rvc_clkmux u_rx0_clk_mux (

@@ -94,7 +94,7 @@ module rvc_regs
   logic [COUNTERS-1:0]           count_second;
   logic [COUNTERS-1:0][31:0]     counter_q;
 
-  // Port outputs, low while the register domain is in reset
+  // Port outputs and link enable, low while the register domain is in reset
   assign cfg_awready = write_ready_q & cfg_rst_n;
   assign cfg_wready = write_ready_q & cfg_rst_n;
   assign cfg_bvalid = bvalid_q & cfg_rst_n;
@@ -103,8 +103,8 @@ module rvc_regs
   assign cfg_rvalid = rvalid_q & cfg_rst_n;
   assign cfg_rresp = rresp_q;
   assign cfg_rdata = rdata_q;
-  assign cfg_irq = |(err_q & irq_en_q);
-  assign link_en = link_en_q;
+  assign cfg_irq = |(err_q & irq_en_q) & cfg_rst_n;
+  assign link_en = link_en_q & cfg_rst_n;
   assign err_link_pending = |(err_q & ERR_LINK_MASK);
 
   // Write decode

@@ -51,13 +51,20 @@ if ! iverilog -g2012 -o "$work/reset_xsim.vvp" -s reset_xsim_tb tests/reset_xsim
   fail "iverilog could not build the RTL, see $work/compile.log"
 fi
 
-# simulate
-echo "reset_xsim: simulating${skip:+ with $skip never asserted}"
+# Simulate each release order from an unknown state, and pass only when every order passes.
+orders=(core_cfg_rx rx_together rx_cfg_core rx_core_cfg)
 plusargs=()
 [ -n "$skip" ] && plusargs+=("+skip=$skip")
-vvp -n "$work/reset_xsim.vvp" "${plusargs[@]}" | tee "$work/reset_xsim.log" | grep --line-buffered "^reset_xsim_tb\|^RESET" || true
-if grep -q "^RESET XSIM PASS$" "$work/reset_xsim.log" && ! grep -q "FAIL" "$work/reset_xsim.log"; then
-  echo "reset_xsim: PASS"
-else
-  fail "the run did not pass, see $work/reset_xsim.log"
-fi
+failed=()
+for order in "${orders[@]}"; do
+  echo "reset_xsim: simulating the release order $order${skip:+ with $skip never asserted}"
+  log="$work/reset_xsim_$order.log"
+  vvp -n "$work/reset_xsim.vvp" "+order=$order" "${plusargs[@]}" | tee "$log" | grep --line-buffered "^reset_xsim_tb\|^RESET" || true
+  if grep -q "^RESET XSIM PASS$" "$log" && ! grep -q "FAIL" "$log"; then
+    echo "reset_xsim: $order passes"
+  else
+    failed+=("$order")
+  fi
+done
+[ ${#failed[@]} -eq 0 ] || fail "the release orders ${failed[*]} did not pass, see $work/reset_xsim_*.log"
+echo "reset_xsim: PASS"

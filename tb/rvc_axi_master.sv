@@ -172,4 +172,67 @@ module rvc_axi_master (
     read_busy = 0;
   endtask
 
+  // a write whose response the fabric holds off with bready low
+  task automatic write_unanswered(input logic [11:0] addr, input logic [31:0] data);
+    int waited;
+    write_busy = 1;
+    drive_point();
+    cfg_awvalid = 1;
+    cfg_awaddr = addr;
+    cfg_wvalid = 1;
+    cfg_wdata = data;
+    cfg_wstrb = 4'hF;
+    cfg_bready = 0;
+    waited = 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      if (cfg_awready) break;
+      waited++;
+      if (waited > 16) fail($sformatf("write to %h not taken", addr));
+    end
+    @(posedge clk_cfg_out);
+    #(0.2 * period_ns);
+    cfg_awvalid = 0;
+    cfg_wvalid = 0;
+    @(negedge clk_cfg_out);
+    if (!cfg_bvalid) fail($sformatf("write response to %h not offered in the cycle after the write", addr));
+  endtask
+
+  // a read whose data the fabric holds off with rready low
+  task automatic read_unanswered(input logic [11:0] addr);
+    int waited;
+    read_busy = 1;
+    drive_point();
+    cfg_arvalid = 1;
+    cfg_araddr = addr;
+    cfg_rready = 0;
+    waited = 0;
+    forever begin
+      @(negedge clk_cfg_out);
+      if (cfg_arready) break;
+      waited++;
+      if (waited > 16) fail($sformatf("read of %h not taken", addr));
+    end
+    @(posedge clk_cfg_out);
+    #(0.2 * period_ns);
+    cfg_arvalid = 0;
+    @(negedge clk_cfg_out);
+    if (!cfg_rvalid) fail($sformatf("read data of %h not offered in the cycle after the address", addr));
+  endtask
+
+  // Drop every request and pending response, as the fabric's own reset does
+  task automatic fabric_reset();
+    cfg_awvalid = 0;
+    cfg_awaddr = '0;
+    cfg_wvalid = 0;
+    cfg_wdata = '0;
+    cfg_wstrb = '0;
+    cfg_bready = 0;
+    cfg_arvalid = 0;
+    cfg_araddr = '0;
+    cfg_rready = 0;
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
 endmodule

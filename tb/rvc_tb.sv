@@ -234,6 +234,26 @@ module rvc_tb;
     end
   end
 
+  // cfg_ ready, valid and interrupt as the fabric sees them at each clk_cfg_out edge of a watched register reset
+  bit cfg_reset_watch = 0;
+  int cfg_reset_edges = 0;
+  logic [5:0] cfg_before_edge = '0;
+
+  always begin
+    @(posedge tb_clk);
+    #(0.5 * period_ns);
+    cfg_before_edge = {cfg_awready, cfg_wready, cfg_bvalid, cfg_arready, cfg_rvalid, cfg_irq};
+  end
+
+  always @(posedge clk_cfg_out) begin
+    if (cfg_reset_watch && !finished) begin
+      cfg_reset_edges++;
+      if (cfg_before_edge !== 6'b0)
+        fail($sformatf("clk_cfg_out edge %0d of the register reset sees awready, wready, bvalid, arready, rvalid, irq = %b",
+                       cfg_reset_edges, cfg_before_edge));
+    end
+  end
+
   // port trace for comparing two builds, off in the listed runs
   bit trace_ports = 0;
 
@@ -2327,6 +2347,86 @@ module rvc_tb;
     check_counters(1, "at the end");
   endtask
 
+  // Register reset while a core reset stops clk_cfg, with a response waiting and cfg_irq high. The rounds
+  // release the resets together, rst_cfg_n first, and rst_core_n first with rst_cfg_n held 4 clk_cfg cycles more.
+  task automatic test_reset_cfg_stopped();
+    line_t a;
+    logic [31:0] st;
+    make_pool(128, 32, 50);
+    for (int round = 0; round < 3; round++) begin
+      info($sformatf("register reset under a core reset, round %0d", round));
+      a = fresh_owned();
+      u_slice.framing_next = 2'b11;
+      u_slice.req_evict(a);
+      wait_accepted(a);
+      cycles(8);
+      rd_check(REG_ERR, 32'h40, "ERR after an eviction framing error");
+      wr(REG_IRQ_EN, 32'h40);
+      check_irq(7'h40, 7'h40);
+      wait_quiet(2000, "before the resets");
+
+      // leave a response waiting with its ready low
+      if (round == 1) u_axi.read_unanswered(REG_ERR);
+      else u_axi.write_unanswered(REG_IRQ_EN, 32'h7F);
+      cycles(2 + int'(rnd_below(4)));
+
+      // stop clk_cfg, then reset the register domain and the fabric
+      u_axi.monitor_on = 0;
+      u_slice.hold = 1;
+      #(0.27 * period_ns);
+      rst_core_n = 1'b0;
+      core_active = 1'b0;
+      ref_disturb("core reset");
+      cycles(6 + int'(rnd_below(7)));
+      #(0.4 * period_ns);
+      rst_cfg_n = 1'b0;
+      u_axi.fabric_reset();
+      cfg_reset_edges = 0;
+      cfg_reset_watch = 1;
+      cycles(4 + int'(rnd_below(9)));
+
+      // release in the round's order
+      #(0.3 * period_ns);
+      if (round == 2) begin
+        rst_core_n = 1'b1;
+        counts_snapshot();
+        cycles(1);
+        core_active = 1'b1;
+        cycles(13 + int'(rnd_below(6)));
+        #(0.2 * period_ns);
+        rst_cfg_n = 1'b1;
+      end else begin
+        rst_cfg_n = 1'b1;
+        if (round == 1) begin
+          cycles(2 + int'(rnd_below(6)));
+          #(0.5 * period_ns);
+        end
+        rst_core_n = 1'b1;
+        counts_snapshot();
+        cycles(1);
+        core_active = 1'b1;
+      end
+      cycles(24);
+      cfg_reset_watch = 0;
+      if (cfg_reset_edges < 8) fail($sformatf("only %0d clk_cfg_out edges after the resets", cfg_reset_edges));
+      info($sformatf("no cfg_ response or interrupt at %0d clk_cfg_out edges", cfg_reset_edges));
+
+      // reset values, then the link and traffic again
+      u_axi.monitor_on = 1;
+      u_slice.hold = 0;
+      check_register_rules(0);
+      read_status(st);
+      if (st[0]) fail("link up after the register reset");
+      check_counters(1, "after the resets");
+      enable_link();
+      u_slice.random_traffic = 1;
+      cycles(300);
+      u_slice.random_traffic = 0;
+      wait_quiet(3000, "after traffic");
+      check_counters(1, "after traffic");
+    end
+  endtask
+
   // RX group resets alone in mid-traffic
   task automatic test_reset_rx();
     logic [31:0] err;
@@ -2564,6 +2664,7 @@ module rvc_tb;
       "link_errors": test_link_errors();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
+      "reset_cfg_stopped": test_reset_cfg_stopped();
       "reset_rx": test_reset_rx();
       "full_tables": test_full_tables();
       "install_order": test_install_order();
