@@ -637,7 +637,8 @@ gets ``OKAY``. A write to a read-only register is ignored.
      - evictions dropped by a local hit or while the link is not up, and installs abandoned at link-down
 
 The counters are 32 bits and wrap. A write of any value to a counter clears
-it (RC). ``cfg_irq`` is high while ``ERR & IRQ_EN`` is not zero.
+it (RC). ``cfg_irq`` is high while ``ERR & IRQ_EN`` is not zero and the
+register domain is out of reset.
 
 The AXI4-Lite port handles one write and one read at a time. A write takes its
 address and data in the same cycle, once both are valid, and its response is
@@ -649,10 +650,33 @@ Resets
 
 Each reset input is synchronized in its own domain. In the core and register
 domains its assertion reaches the logic two clock cycles after the
-synchronizer, through plain flops, so that outputs and the divider change only
+synchronizer, through two flops, so that outputs and the divider change only
 on clock edges. Its release is seen after the synchronizer and those flops.
 In an RX domain the synchronizer output clears the FIFO write pointer at
 once, because the RX clock can be absent.
+
+``clk_cfg`` is stopped while the core is in reset, so ``rst_cfg_n`` is also
+synchronized in ``clk_core``. After ``rst_cfg_n`` is asserted, the register
+domain is in reset from the earlier of these edges at the latest:
+
+* the third rising edge of ``clk_cfg``
+* the third rising edge of ``clk_core`` while ``clk_cfg`` is stopped by a
+  core reset (``clk_cfg_out`` is then low)
+
+The second edge is enough when the assertion meets the setup time of the
+synchronizer.
+
+It stays in reset until the fourth or fifth rising edge of ``clk_cfg`` after
+``rst_cfg_n`` is released, counted from the first edge after ``clk_cfg``
+restarts if it was stopped. While it is in reset, ``cfg_awready``,
+``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``, ``cfg_rvalid`` and
+``cfg_irq`` are low and the core sees ``LINK_EN`` as 0. A response that was
+waiting at the assertion is never offered. At power-up the same holds,
+whatever the state of the flops, from the third rising edge of ``clk_core``
+after ``rst_core_n`` and ``rst_cfg_n`` are both asserted. The fabric
+therefore sees these outputs low at every ``clk_cfg_out`` edge until the
+register domain leaves reset, in every release order that the integration
+notes allow.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +686,7 @@ once, because the RX clock can be absent.
    * - ``rst_core_n``
      - Every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
    * - ``rst_cfg_n``
-     - The registers clear, so ``LINK_EN`` drops and the link goes down, with the answers of the link-down rule. The ``cfg_`` ready and valid outputs are low.
+     - The registers clear, so ``LINK_EN`` drops and the link goes down, with the answers of the link-down rule. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low. A response waiting at the assertion is dropped.
    * - ``rst_rx0_n``, ``rst_rx1_n``
      - That group's capture and FIFO clear, ``ERR.RX_RESET`` is set and the link goes down, with the answers of the link-down rule. Software clears the bit to train again.
 

@@ -391,16 +391,28 @@ Resets
 
 Every reset input passes through a synchronizer in its own domain, which
 asserts at once and releases on a clock edge. In the core and register
-domains the synchronizer output passes through two more plain flops. The
+domains the synchronizer output passes through two more flops. The
 divider, every synchronous state reset and the ready and valid gates of the
 ports are driven only from the last of these flops. Assertion and release
 therefore reach the logic on clock edges, two cycles after the synchronizer.
 The port gates and the logic behind them change on the same edge, so no port
 accepts a transfer while the logic behind it is in reset.
 
+``clk_cfg`` stops while the core is in reset, and the register domain's
+two flops would then keep their old or power-up value into the first
+``clk_cfg`` edges after the release. ``rst_cfg_n`` is therefore also
+synchronized in ``clk_core``, and while its ``clk_core`` copy is asserted
+and both core flops are low, so that the divider is held, a ``clk_core``
+flop clears the register domain's two flops. The clear lands on a ``clk_core`` edge
+with ``clk_cfg`` low and ends one ``clk_core`` cycle before ``clk_cfg``
+restarts, so the register domain is in reset at its first edge in every
+release order and after power-up. ``cfg_irq`` and the link enable are gated
+by the same reset as the ready and valid outputs.
+
 All state is reset synchronously, because the kit's scan flops have no reset
-pin. Only the synchronizers and the RX FIFO write pointers have asynchronous
-clears, and they are listed as scan exceptions. The RX domains use the
+pin. Only the synchronizers, the register domain's two reset flops and the
+RX FIFO write pointers have asynchronous clears, and they are listed as scan
+exceptions. The RX domains use the
 synchronizer output directly. Their write pointers need an asynchronous
 clear because their clock can be absent, and everything else in a group is
 discarded by the link-down rule. The divider is reset synchronously, so
@@ -417,7 +429,7 @@ discarded by the link-down rule. The divider is reset synchronously, so
      - All core state clears, and every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and the forwarded TX clocks stop. ``clk_cfg`` and ``clk_cfg_out`` stop low, so the registers keep their contents. The event counters, which count in ``clk_core``, clear. After release the link trains again, clearing the mirror, if ``CTRL.LINK_EN`` is 1 and no error bit is set.
    * - ``rst_cfg_n``
      - ``clk_cfg``
-     - The registers clear, counters included, so ``LINK_EN`` drops and the link goes down under rule 10. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low. Core state outside the register block is not reset.
+     - The registers clear, counters included, so ``LINK_EN`` drops and the link goes down under rule 10. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low, also when ``clk_cfg`` is stopped by a core reset, and a response waiting at the assertion is dropped. Core state outside the register block is not reset.
    * - ``rst_rx0_n``, ``rst_rx1_n``
      - ``rx_fclk0``, ``rx_fclk1``
      - That group's capture flops and FIFO clear, ``ERR.RX_RESET`` is set and the link goes down under rule 10. The other group keeps running, and its flits are ignored until the link trains again.
@@ -921,7 +933,8 @@ The self-checking testbench contains a stacked-die model that answers
 probes from a sparse 2048 x 16 array, injects CRC errors and crossing
 cancels, and a slice model that checks every answer against the reference
 model. Its runs are ``workload``, ``latency``, ``race_grant``, ``race_free``,
-``same_line``, ``link_errors``, ``reset_core``, ``reset_cfg``, ``reset_rx``,
+``same_line``, ``link_errors``, ``reset_core``, ``reset_cfg``,
+``reset_cfg_stopped``, ``reset_rx``,
 ``full_tables``, ``install_order``, ``bank_stride``, ``full_rate_bank``,
 ``full_rate_take``, ``link_drop_count``, ``busy_bank``, ``random``,
 ``lost_rx_half``, ``lost_tx_probe`` and ``contract``. The last one breaks the
@@ -1151,7 +1164,7 @@ install or between its five flits. The stacked die would answer miss and the
 line would then sit in both the slice and the stacked die.
 
 In the core and register domains the reset synchronizer output passes
-through two more plain flops, and the divider, the state resets and the port
+through two more flops, and the divider, the state resets and the port
 gates are driven only from the last one. The synchronizer output asserts
 asynchronously, and used directly it could make the divider flop metastable.
 The result would be a runt ``clk_cfg`` pulse that corrupts registers a core

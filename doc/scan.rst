@@ -188,7 +188,7 @@ Scan exceptions
 ---------------
 
 The only flop of the kit with a clear (``DFFASRHQNx1``) has no scan input,
-and no scan flop has a clear. The 64 flops that need an asynchronous clear
+and no scan flop has a clear. The 68 flops that need an asynchronous clear
 therefore stay out of the chains. ``scan_chains.rpt`` lists each one.
 
 .. list-table::
@@ -198,8 +198,8 @@ therefore stay out of the chains. ``scan_chains.rpt`` lists each one.
      - Count
      - Reason for the asynchronous clear
    * - ``u_clkrst.u_*_reset_sync``, both stages
-     - 8
-     - a reset synchronizer asserts at once from its reset input
+     - 12
+     - a reset synchronizer asserts at once from its reset input, and the register domain's two reset flops (``u_cfg_delay_reset_sync``) are cleared while ``clk_cfg`` is stopped
    * - ``u_rx.u_group*.u_read_sync``
      - 16
      - read pointer synchronizer in the RX domain, cleared by the group reset while the forwarded clock may be stopped
@@ -289,16 +289,41 @@ does not take the function ``parity_set`` in ``rvc_crc16.sv`` as a constant
 function, and the script stops on an older Icarus.
 
 All clocks run throughout, with the RX clocks at other phases and slightly
-off the core frequency, and every input is idle. The bench asserts all four
-resets together after time 0, releases ``rst_core_n`` first (``clk_cfg`` is
-held low until then, and ``rst_cfg_n`` acts only on its edges), then
-``rst_cfg_n``, ``rst_rx0_n`` and ``rst_rx1_n``. From 10 ns after the last
-release it samples these outputs twice a cycle: ``evict_ready``,
-``probe_ready``, ``ret_valid``, ``ret_last``, ``ret_hit``, the ``cfg_``
-ready, valid and ``cfg_irq`` outputs, ``tx0_ctl``, ``tx1_ctl``,
-``tx_fclk0``, ``tx_fclk1``, ``clk_cfg_out`` and ``scan_out``. After 300
-cycles it asserts each reset alone for 20 cycles and runs 200 more cycles
-after each. Any unknown sample fails the run.
+off the core frequency, and the inputs are idle except where noted. The
+bench asserts all four resets together after time 0 and releases them in
+one of four orders, one simulation each, every one from an unknown state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Releases
+   * - ``core_cfg_rx``
+     - ``rst_core_n``, ``rst_cfg_n`` 20 ns later, then the RX resets
+   * - ``rx_together``
+     - the RX resets, then ``rst_core_n`` and ``rst_cfg_n`` together
+   * - ``rx_cfg_core``
+     - the RX resets, ``rst_cfg_n``, then ``rst_core_n`` 7.3 ns later
+   * - ``rx_core_cfg``
+     - the RX resets, ``rst_core_n``, then ``rst_cfg_n`` 20 ns later
+
+From 10 ns after the resets are asserted until 24 ns after the last release
+of ``rst_core_n`` and ``rst_cfg_n``, every ``clk_cfg_out`` edge must see the
+``cfg_`` ready and valid outputs and ``cfg_irq`` at 0. From 10 ns after the
+last release the bench samples these outputs twice a cycle:
+``evict_ready``, ``probe_ready``, ``ret_valid``, ``ret_last``, ``ret_hit``,
+the ``cfg_`` ready, valid and ``cfg_irq`` outputs, ``tx0_ctl``,
+``tx1_ctl``, ``tx_fclk0``, ``tx_fclk1``, ``clk_cfg_out`` and ``scan_out``.
+After 300 cycles it asserts each reset alone for 20 cycles and runs 200 more
+cycles after each. Last, it sets ``ERR.EVICT_FRAMING`` with an eviction and
+``IRQ_EN`` = 0x40 so that ``cfg_irq`` is high, leaves a write response
+waiting with ``cfg_bready`` low, asserts ``rst_core_n``, and 8.3 ns later
+``rst_cfg_n`` with the fabric's own reset. It releases the two 6 ns later,
+together, ``rst_cfg_n`` 5.3 ns first, or ``rst_core_n`` 16.7 ns first, and
+checks every ``clk_cfg_out`` edge until 24 ns after the release as above.
+Any unknown sample, any such output at 1, and a missing ``cfg_irq`` or
+write response before the resets fail the run. The script passes only when
+every order passes.
 
 .. code-block:: sh
 

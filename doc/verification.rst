@@ -30,7 +30,8 @@ for goals. You run them with::
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
 The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
-``reset_rx``, ``race_free`` and ``random`` with seed 1 are listed as an
+``reset_rx``, ``race_free``, ``random`` with seed 1 and
+``reset_cfg_stopped`` are listed as an
 extra bench of the same top in ``signoff/rvc.block.toml``, which
 ``signoff/rvc.toml`` includes. The coverage and mutant checks run them with
 the others, and every one of them must pass there with no mutant on, but the
@@ -157,6 +158,13 @@ Runs
    * - ``reset_cfg``
      - Register reset in mid-traffic, with the ``cfg_`` outputs held low and
        a read offered across the release.
+   * - ``reset_cfg_stopped``
+     - Register reset while a core reset stops ``clk_cfg``, with a write or
+       read response waiting and ``cfg_irq`` high. The resets are released
+       together, ``rst_cfg_n`` first, or ``rst_core_n`` first. No ready,
+       valid or ``cfg_irq`` may be high at any ``clk_cfg_out`` edge until 24
+       cycles after the release, and the registers then read their reset
+       values.
    * - ``reset_rx``
      - Each RX group reset alone in mid-traffic, ``ERR.RX_RESET`` and
        training again.
