@@ -91,6 +91,7 @@ module rvc_clkrst (
     .rst_sync_n (cfg_reset_core_sync_n)
   );
 
+  // Move its assertion onto a clk_core edge
   always_ff @(posedge clk_core) begin
     cfg_reset_core_q <= cfg_reset_core_sync_n;
   end
