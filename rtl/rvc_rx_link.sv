@@ -25,8 +25,6 @@ module rvc_rx_link
   output logic err_protocol
 );
 
-  localparam logic [PAYLOAD_BITS-1:0] ACK_PAYLOAD = {RX_TRAIN_ACK, 109'b0};
-  localparam logic [FLIT_BITS-1:0] ACK_FLIT = {crc16(ACK_PAYLOAD), ACK_PAYLOAD};
   localparam logic [1:0] LAST_CONTINUATION = 2'd3;
 
   // Cycles that a word of one group may wait for the other group's half. The
@@ -36,42 +34,15 @@ module rvc_rx_link
 
   // Pop
 
-  logic [1:0] ack_candidate;
-  logic ack_match;
-  logic ack_accept;
-
-  // A train acknowledgment is a fixed flit, so each group can spot its own
-  // half. During training each group drops words until its half of an
-  // acknowledgment is at the head, and the two are then popped together.
-  // This realigns the groups after an overflow. Group 0 carries only zero
-  // payload bits of any single-flit packet, so when the two halves differ
-  // in their control bits the group 0 word is the one dropped.
-  assign ack_candidate[0] = word_valid[0] & (word_data0 == ACK_FLIT[63:0]) & (word_ctl0[1:0] == 2'b11);
-  assign ack_candidate[1] = word_valid[1] & (word_data1 == ACK_FLIT[127:64]) & (word_ctl1[1:0] == 2'b11);
-  assign ack_match = word_ctl0 == word_ctl1;
-  assign ack_accept = link_training & (&ack_candidate) & ack_match;
-
-  // Check each flit that both groups present together during training, so
-  // that a corrupted train acknowledgment sets RX_CRC and stops training
-  // instead of leaving it waiting for an acknowledgment that never matches.
-  logic [CRC_W-1:0] train_crc;
-  logic train_pair;
-  logic train_crc_error;
-
-  rvc_crc16 u_train_crc (
-    .payload({word_data1[PAYLOAD_BITS-65:0], word_data0}),
-    .crc(train_crc)
-  );
-
-  assign train_pair = link_training & (&word_valid) & ack_match & (word_ctl0[1:0] == 2'b11);
-  assign train_crc_error = train_pair & (train_crc != word_data1[63:PAYLOAD_BITS-64]);
-
+  // While the link is not up, each group is drained at once. The last word
+  // of each group is kept in its half of the stage 1 flit and checked once
+  // both groups have stayed empty for UNPAIRED_CYCLES. The stacked die sends
+  // nothing after its answer to the train flit, so that answer is the flit
+  // checked, and stale answers of the earlier link before it are never
+  // paired with it.
   always_comb begin
     if (link_up) begin
       word_pop = {2{&word_valid}};
-    end else if (link_training) begin
-      word_pop[0] = word_valid[0] & (~ack_candidate[0] | ack_candidate[1]);
-      word_pop[1] = word_valid[1] & (~ack_candidate[1] | (ack_candidate[0] & ack_match));
     end else begin
       word_pop = word_valid;
     end
@@ -92,6 +63,42 @@ module rvc_rx_link
 
   assign unpaired_error = link_up & (^word_valid) & (unpaired_count == 5'(UNPAIRED_CYCLES - 1));
 
+  // Last words while the link is not up
+
+  logic drained;
+  logic [4:0] empty_count;
+  logic [3:0] pop_balance;
+  logic settled;
+
+  // Count the halves popped from each group since the last check. A
+  // difference means a half was lost, even when a later word of the same
+  // group hides it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_up || settled) begin
+      drained <= 1'b0;
+      pop_balance <= '0;
+    end else begin
+      if (|word_pop) begin
+        drained <= 1'b1;
+      end
+      if (word_pop == 2'b01) begin
+        pop_balance <= pop_balance + 4'd1;
+      end else if (word_pop == 2'b10) begin
+        pop_balance <= pop_balance - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_up || (|word_valid)) begin
+      empty_count <= '0;
+    end else if (empty_count != 5'(UNPAIRED_CYCLES)) begin
+      empty_count <= empty_count + 5'd1;
+    end
+  end
+
+  assign settled = drained & (empty_count == 5'(UNPAIRED_CYCLES));
+
   // Stage 1, flit popped
 
   logic flit_valid;
@@ -108,9 +115,12 @@ module rvc_rx_link
   end
 
   always_ff @(posedge clk) begin
-    if (&word_valid) begin
-      flit <= {word_data1, word_data0};
+    if (word_pop[0]) begin
+      flit[63:0] <= word_data0;
       flit_ctl0 <= word_ctl0;
+    end
+    if (word_pop[1]) begin
+      flit[127:64] <= word_data1;
       flit_ctl1 <= word_ctl1;
     end
   end
@@ -119,6 +129,7 @@ module rvc_rx_link
 
   logic [1:0] sequence_expected;
   logic checked_valid;
+  logic checked_train;
   logic [PAYLOAD_BITS-1:0] checked_payload;
   logic checked_start;
   logic checked_align_error;
@@ -127,19 +138,20 @@ module rvc_rx_link
 
   logic [CRC_W-1:0] flit_crc;
 
-  assign groups_agree = flit_ctl0 == flit_ctl1;
+  // halves popped in different numbers never form a flit
+  assign groups_agree = (flit_ctl0 == flit_ctl1) & (pop_balance == '0);
 
   rvc_crc16 u_check_crc (
     .payload(flit[PAYLOAD_BITS-1:0]),
     .crc(flit_crc)
   );
 
-  // the sequence restarts from the acknowledgment's own count
+  // the sequence restarts from the count of the last flit of training
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_expected <= '0;
-    end else if (ack_accept) begin
-      sequence_expected <= word_ctl0[3:2] + 2'd1;
+    end else if (settled) begin
+      sequence_expected <= flit_ctl0[3:2] + 2'd1;
     end else if (flit_valid) begin
       sequence_expected <= flit_ctl0[3:2] + 2'd1;
     end
@@ -153,13 +165,21 @@ module rvc_rx_link
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked_train <= 1'b0;
+    end else begin
+      checked_train <= settled & link_training;
+    end
+  end
+
   // A CRC against misaligned halves means nothing, so only the alignment
   // error is reported then
   always_ff @(posedge clk) begin
-    if (flit_valid) begin
+    if (flit_valid || settled) begin
       checked_payload <= flit[PAYLOAD_BITS-1:0];
       checked_start <= flit_ctl0[1];
-      checked_align_error <= ~groups_agree | (flit_ctl0[3:2] != sequence_expected);
+      checked_align_error <= ~groups_agree | (flit_valid & (flit_ctl0[3:2] != sequence_expected));
       checked_crc_error <= groups_agree & (flit_crc != flit[FLIT_BITS-1 -: CRC_W]);
     end
   end
@@ -178,6 +198,7 @@ module rvc_rx_link
   logic continuation;
   logic hit_end;
   logic protocol_error;
+  logic train_answer;
 
   assign checked_type = checked_payload[PAYLOAD_BITS-1 -: 3];
   assign checked_tag = checked_payload[108:102];
@@ -189,6 +210,10 @@ module rvc_rx_link
   assign continuation = accept & ~checked_start & hit_open;
   assign hit_end = continuation & (hit_continuations == LAST_CONTINUATION);
   assign protocol_error = accept & ~single & ~hit_start & ~continuation;
+
+  // Only the stacked die's answer to the train flit is passed on in
+  // training. Any other packet there is a stale answer of the earlier link.
+  assign train_answer = checked_train & ~checked_align_error & ~checked_crc_error & checked_start & (checked_type == RX_TRAIN_ACK || checked_type == RX_ERROR);
 
   // After the first error nothing more is passed on until the link has gone
   // down, which that error causes.
@@ -233,17 +258,15 @@ module rvc_rx_link
       err_align <= 1'b0;
       err_protocol <= 1'b0;
     end else begin
-      pkt_valid <= ack_accept | single | hit_end;
-      err_crc <= (checked_valid & ~halted & checked_crc_error) | train_crc_error;
-      err_align <= (checked_valid & ~halted & checked_align_error) | unpaired_error;
+      pkt_valid <= train_answer | single | hit_end;
+      err_crc <= ((checked_valid & ~halted) | checked_train) & checked_crc_error;
+      err_align <= (((checked_valid & ~halted) | checked_train) & checked_align_error) | unpaired_error;
       err_protocol <= protocol_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ack_accept) begin
-      pkt_type <= RX_TRAIN_ACK;
-    end else if (hit_end) begin
+    if (hit_end) begin
       pkt_type <= RX_HIT;
     end else begin
       pkt_type <= checked_type;

@@ -128,7 +128,7 @@ top = "rvc_tb"
 files = ["tb/rvc_tb_pkg.sv", "tb/rvc_axi_master.sv", "tb/rvc_die_model.sv", "tb/rvc_slice_model.sv", "tb/rvc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lost_rx_half", "+test=race_grant", "+test=reset_cfg", "+test=link_errors", "+test=reset_rx", "+test=race_free",
-  "+test=random +seed=1"]
+  "+test=random +seed=1", "+test=train_errors", "+test=train_stale"]
 
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]

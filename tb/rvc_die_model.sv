@@ -27,12 +27,26 @@ module rvc_die_model (
   real rx_phase[2] = '{0.31, 0.77};
   real rx_scale[2] = '{0.997, 1.003};
 
+  // Move a group's rising edge once to this fraction of a core cycle after
+  // the clk_core edge, and keep it there at the core frequency. Whole cycles
+  // in the value delay that group's lanes by as many of its own cycles.
+  real rx_lock_phase[2] = '{-1.0, -1.0};
+  int rx_lag[2] = '{0, 0};
+
   // armed error injections
   bit inject_tx_flip = 0;
   bit inject_rx_crc = 0;
   bit inject_seq_skip = 0;
   bit inject_ctl_mismatch = 0;
   bit corrupt_train_ack = 0;
+  int train_ack_flip_bit = 70;
+  int lose_train_ack_half = -1;
+  int train_ack_delay = 0;
+  longint train_ack_due = -1;
+  int stale_type = -1;
+  int stale_tag = 0;
+  logic [1:0] stale_count = 2'b00;
+  longint rx_half_edge = -1;
   int flood_count = 0;
   int flood_group = 0;
   int lose_rx_half = -1;
@@ -250,8 +264,13 @@ module rvc_die_model (
     end
     if (is_train_ack && corrupt_train_ack) begin
       corrupt_train_ack = 0;
-      s.f[70] = ~s.f[70];
-      ref_disturb("train acknowledgment with a CRC error");
+      s.f[train_ack_flip_bit] = ~s.f[train_ack_flip_bit];
+      ref_disturb($sformatf("train acknowledgment with bit %0d flipped", train_ack_flip_bit));
+    end
+    if (is_train_ack && lose_train_ack_half >= 0) begin
+      s.lost_group = lose_train_ack_half;
+      lose_train_ack_half = -1;
+      ref_disturb($sformatf("RX valid cleared on group %0d of the train acknowledgment", s.lost_group));
     end
     if (inject_ctl_mismatch) begin
       inject_ctl_mismatch = 0;
@@ -318,10 +337,24 @@ module rvc_die_model (
     clear_state();
     serial_cancelled.delete();
     rx_flush();
+
+    // an answer of the earlier link, sent just before the train flit arrived
+    if (stale_type >= 0) begin
+      rx_slot_t s;
+      s.f = make_flit(single_payload(stale_type[2:0], stale_tag));
+      s.start = 1'b1;
+      s.seq = stale_count;
+      s.ctl_flip = 0;
+      s.lost_group = -1;
+      rx_out.push_back(s);
+      info($sformatf("stacked die: stale answer of type %0d with sequence count %0d before the acknowledgment", stale_type, stale_count));
+      stale_type = -1;
+    end
     rx_seq = 2'b00;
     die_down = 0;
     ref_train();
-    queue_single(RX_TRAIN_ACK, -1);
+    if (train_ack_delay > 0) train_ack_due = cyc + train_ack_delay;
+    else queue_single(RX_TRAIN_ACK, -1);
   endfunction
 
   function automatic void die_probe(flit_t f);
@@ -655,6 +688,10 @@ module rvc_die_model (
     second_clock1 = tx_fclk1;
     if (!finished) begin
       tx_cycle();
+      if (train_ack_due >= 0 && cyc >= train_ack_due) begin
+        train_ack_due = -1;
+        queue_single(RX_TRAIN_ACK, -1);
+      end
       serve_due();
       rx_produce();
       for (int g = 0; g < 2; g++) if (rx_credit[g] < 2) rx_credit[g]++;
@@ -662,12 +699,23 @@ module rvc_die_model (
   end
 
   // RX lane groups, each on its own forwarded clock, data centred on both edges
+  typedef struct {
+    logic [31:0] d0;
+    logic [31:0] d1;
+    logic [1:0] c0;
+    logic [1:0] c1;
+  } lanes_t;
+
   task automatic rx_group(input int g);
     real quarter;
     logic [31:0] d0;
     logic [31:0] d1;
     logic [1:0] c0;
     logic [1:0] c1;
+    lanes_t delayed[$];
+    lanes_t word;
+    logic [1:0] last_c1;
+    last_c1 = rx_idle_seq[g];
     quarter = period_ns * rx_scale[g] / 4.0;
     #(rx_phase[g] * period_ns);
     forever begin
@@ -687,6 +735,7 @@ module rvc_die_model (
         s = rx_out[rx_ptr[g]];
         rx_ptr[g]++;
         rx_credit[g]--;
+        rx_half_edge = cyc;
         d0 = s.f[64*g+:32];
         d1 = s.f[64*g+32+:32];
         c0 = {s.start, 1'b1};
@@ -704,6 +753,19 @@ module rvc_die_model (
           rx_ptr[1]--;
         end
       end
+
+      // delay the lanes by the group's lag, idle cycles first
+      if (rx_lag[g] > 0 || delayed.size() > 0) begin
+        while (delayed.size() < rx_lag[g]) delayed.push_back('{32'h0, 32'h0, 2'b00, last_c1});
+        while (delayed.size() > rx_lag[g] && delayed[0].c0 == 2'b00) void'(delayed.pop_front());
+        delayed.push_back('{d0, d1, c0, c1});
+        word = delayed.pop_front();
+        d0 = word.d0;
+        d1 = word.d1;
+        c0 = word.c0;
+        c1 = word.c1;
+      end
+      last_c1 = c1;
       if (g == 0) begin
         rx0_data = d0;
         rx0_ctl = c0;
@@ -726,6 +788,17 @@ module rvc_die_model (
       if (g == 0) rx_fclk0 = 1'b0;
       else rx_fclk1 = 1'b0;
       #(quarter);
+      if (rx_lock_phase[g] >= 0.0) begin
+        real shift;
+        rx_lag[g] = int'($floor(rx_lock_phase[g]));
+        shift = rx_lock_phase[g] - rx_lag[g] - 0.25;
+        if (shift < 0.0) shift = shift + 1.0;
+        rx_lock_phase[g] = -1.0;
+        rx_scale[g] = 1.0;
+        quarter = period_ns / 4.0;
+        @(posedge clk_core);
+        #(shift * period_ns);
+      end
     end
   endtask
 

@@ -2535,6 +2535,128 @@ module rvc_tb;
     wait_quiet(2000, "after the late answers");
   endtask
 
+  // cycles from the last RX half of a training to cfg_irq for its error
+  localparam int TRAIN_CHECK_CYCLES = 32;
+
+  // RX group edges for the training runs, in core cycles after the clk_core edge. The whole
+  // cycles delay a group's lanes, so that its halves reach the core that much later.
+  real train_phases[5][2] = '{'{0.312, 1.187}, '{0.187, 0.312}, '{1.93, 0.05}, '{0.64, 0.64}, '{0.45, 2.2}};
+
+  // take the link down and move the RX groups to a phase pair while it is down
+  task automatic link_off_at_phase(input int phase);
+    logic [31:0] st;
+    int polls;
+    u_slice.hold = 1;
+    wait_quiet(3000, "before a training case");
+    ref_disturb("LINK_EN cleared for a training case");
+    wr(REG_CTRL, 32'h0);
+    polls = 0;
+    forever begin
+      read_status(st);
+      if (st[1:0] == 2'b00) break;
+      polls++;
+      if (polls > 40) fail($sformatf("STATUS %h after LINK_EN was cleared", st));
+    end
+    u_die.rx_lock_phase[0] = train_phases[phase][0];
+    u_die.rx_lock_phase[1] = train_phases[phase][1];
+    cycles(12);
+    info($sformatf("RX group 0 at %0.3f and group 1 at %0.3f cycles after clk_core", train_phases[phase][0], train_phases[phase][1]));
+  endtask
+
+  // Training with a corrupted or lost half must end in want alone, within bound cycles of the last RX half.
+  task automatic train_error_case(input string what, input logic [31:0] want, input int bound);
+    logic [31:0] err;
+    logic [31:0] st;
+    int waited;
+    wr(REG_CTRL, 32'h1);
+    waited = 0;
+    while (cfg_irq !== 1'b1) begin
+      next_cycle();
+      waited++;
+      if (waited > 3000) begin
+        read_status(st);
+        rd(REG_ERR, err);
+        fail($sformatf("%s: no link error 3000 cycles after LINK_EN was set, ERR %h, STATUS %h", what, err, st));
+      end
+    end
+    info($sformatf("%s: cfg_irq %0d cycles after the last RX half", what, cyc - u_die.rx_half_edge));
+    if (cyc - u_die.rx_half_edge > bound)
+      fail($sformatf("%s: cfg_irq %0d cycles after the last RX half, expected %0d at most", what, cyc - u_die.rx_half_edge, bound));
+    rd(REG_ERR, err);
+    if (err !== want) fail($sformatf("%s: ERR %h, expected %h", what, err, want));
+    read_status(st);
+    if (st[1:0] !== 2'b00) fail($sformatf("%s: STATUS %h after the error, expected the link down", what, st));
+    recover_link(err);
+    u_slice.hold = 0;
+  endtask
+
+  // corrupted and lost train acknowledgments and a corrupted train flit, at several RX group phases
+  task automatic test_train_errors();
+    wr(REG_IRQ_EN, 32'hFF);
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int half = 0; half < 2; half++) begin
+        link_off_at_phase(phase);
+        u_die.corrupt_train_ack = 1;
+        u_die.train_ack_flip_bit = (half == 0) ? 5 + 9 * phase : 70 + 11 * phase;
+        u_die.train_ack_delay = (phase % 2 == 0) ? 260 + 25 * phase : 0;
+        train_error_case($sformatf("train acknowledgment with bit %0d flipped", u_die.train_ack_flip_bit), 32'h01, TRAIN_CHECK_CYCLES);
+      end
+
+      link_off_at_phase(phase);
+      ref_disturb("train flit with a CRC error");
+      u_die.inject_tx_flip = 1;
+      train_error_case("train flit with a CRC error", 32'h02, TRAIN_CHECK_CYCLES);
+
+      for (int half = 0; half < 2; half++) begin
+        link_off_at_phase(phase);
+        u_die.lose_train_ack_half = half;
+        u_die.train_ack_delay = (phase % 2 == 1) ? 300 : 0;
+        train_error_case($sformatf("train acknowledgment without its group %0d half", half), 32'h04, TRAIN_CHECK_CYCLES);
+      end
+    end
+    u_die.train_ack_delay = 0;
+    u_slice.hold = 0;
+  endtask
+
+  // A stale single-flit answer of the earlier link just before the train acknowledgment
+  // must be ignored, whatever its type and count, at several RX group phases.
+  task automatic test_train_stale();
+    logic [2:0] kinds[3] = '{RX_MISS, RX_CANCEL_ACK, RX_ERROR};
+    line_t ls[$];
+    logic [31:0] err;
+    logic [31:0] st;
+    wr(REG_IRQ_EN, 32'hFF);
+    for (int phase = 0; phase < 5; phase++) begin
+      for (int k = 0; k < 3; k++) begin
+        link_off_at_phase(phase);
+        u_slice.hold = 0;
+        u_die.stale_type = kinds[k];
+        u_die.stale_count = 2'((k + phase) % 4);
+        u_die.stale_tag = rnd_below(probe_depth);
+
+        // a miss or cancel acknowledgment also long before the acknowledgment, so that it is checked alone
+        u_die.train_ack_delay = (kinds[k] != RX_ERROR && phase % 2 == 1) ? 300 : 0;
+        info($sformatf("stale answer of type %0d with count %0d before the acknowledgment", kinds[k], u_die.stale_count));
+        enable_link();
+        for (int step = 0; step < 2; step++) begin
+          cycles(40);
+          rd(REG_ERR, err);
+          read_status(st);
+          if (err !== 32'h0 || !st[0])
+            fail($sformatf("ERR %h and STATUS %h %s after training with a stale answer of type %0d and count %0d", err, st,
+                           step == 0 ? "once the link was up" : "after probes of installed lines", kinds[k], u_die.stale_count));
+          if (step == 0) begin
+            install_fresh(3, ls);
+            foreach (ls[i]) probe_now(ls[i]);
+            settle(600, "probes after training with a stale answer");
+            foreach (ls[i]) expect_hit(ls[i], "probe after training with a stale answer");
+          end
+        end
+      end
+    end
+    u_die.train_ack_delay = 0;
+  endtask
+
   // watchdog
   initial begin
     int limit;
@@ -2578,6 +2700,8 @@ module rvc_tb;
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
       "lost_tx_probe": test_lost_tx_probe();
+      "train_errors": test_train_errors();
+      "train_stale": test_train_stale();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_test(4000);
