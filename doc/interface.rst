@@ -494,7 +494,7 @@ the link is up again. The error bits are:
      - an error report from the stacked die
    * - 2
      - ``ALIGN``
-     - the two groups disagree in their control bits, the sequence count skips, or one group holds a flit half that the other group does not pair for 16 cycles
+     - the two groups disagree in their control bits, the sequence count skips, one group holds a flit half that the other group does not pair for 16 cycles, or in training the groups deliver different numbers of halves
    * - 3
      - ``OVERFLOW``
      - an RX FIFO written while full
@@ -511,11 +511,41 @@ the link is up again. The error bits are:
      - ``TIMEOUT``
      - a link probe left without its answer, 2,048 to 3,072 cycles after it was taken
 
-``EVICT_FRAMING`` does not take the link down. RX flits are ignored while the
-link is down, except a train acknowledgment during training. During training, a
-flit that both groups present together and that fails its CRC check sets
-``RX_CRC`` and takes the link down, so a corrupted acknowledgment never
-leaves training waiting.
+``EVICT_FRAMING`` does not take the link down.
+
+RX flits are ignored while the link is down. During training each group's
+halves are taken as they arrive, and one flit is checked once both groups
+have been empty for 16 cycles: the last half of each group, together with the
+number of halves each group delivered since the previous check. The block
+sends nothing after the train flit until the link is up, so the stacked die's
+answer to the train flit is the last RX flit of training. Answers of the
+earlier link that the die sent before the train flit reached it come ahead of
+that answer, and are never paired with it, whatever their type and count.
+The checked flit gives one of these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checked flit
+     - Result
+   * - a train acknowledgment
+     - the acknowledgment has arrived, and the link is up once the mirror clear has ended
+   * - an error report (the train flit failed the stacked die's CRC check)
+     - ``TX_CRC``
+   * - a flit whose CRC fails
+     - ``RX_CRC``
+   * - halves whose control bits differ, or groups that delivered different numbers of halves (a half was lost)
+     - ``ALIGN``
+   * - any other packet
+     - ignored, training goes on
+
+Each of these error bits takes the link down. You see it in ``ERR``, and
+``cfg_irq`` if it is enabled, within 32 cycles of the last flit half at the
+RX pins, so a corrupted or lost train flit or acknowledgment never leaves
+training waiting. An answer of the earlier link is checked only when both
+groups then stay empty for 16 cycles before the die's answer comes, and it is
+then judged by the same table. A stale error report checked in this way also
+sets ``TX_CRC``, because it cannot be told from an answer to the train flit.
 
 Lost flits
 ~~~~~~~~~~
@@ -529,10 +559,13 @@ few cycles of each other. While the link is up, a half that one group holds
 for 16 consecutive cycles, with no half from the other group, sets
 ``ALIGN``. You see the bit in ``ERR`` within 32 cycles of the lone half at
 the pins. If more flits follow the lost half, they pair wrongly and set
-``ALIGN`` earlier.
+``ALIGN`` earlier. During training a lost half of the acknowledgment sets
+``ALIGN`` through the check of Link states, within the same 32 cycles.
 
-On TX, the stacked die cannot answer a probe whose flit it did not receive
-whole. Every probe table entry that waits for a link answer has an age,
+On TX, a train flit that fails the stacked die's CRC check is answered with
+an error report and no acknowledgment, which sets ``TX_CRC`` through the
+check of Link states. The stacked die cannot answer a probe whose flit it
+did not receive whole. Every probe table entry that waits for a link answer has an age,
 which is cleared when the entry is allocated and counts a tick every 1,024
 cycles. An entry that has waited for three ticks sets ``TIMEOUT``. A probe
 still unanswered 3,072 cycles after it was taken has therefore timed out,

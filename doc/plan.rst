@@ -330,15 +330,30 @@ frees every probe and eviction entry, clears the mirror and the way predictor
 by a walk of 256 rows (all banks at once), and sends one train flit. The
 sequence count restarts at 0. Probe requests are refused while the mirror is
 cleared. The link is up when the clear has ended and a train acknowledgment
-has arrived. RX flits other than the train acknowledgment are ignored while
-the link is not up.
+has arrived.
+
+RX flits are ignored while the link is down. While the link is not up, each
+RX group is drained as its halves arrive, and the last half of each group is
+kept in its half of the first stage register of ``rvc_rx_link``, with a count
+of the halves each group delivered. The block sends nothing after the train
+flit, so the stacked die's answer to it is the last RX flit of training, and
+the answers of the earlier link that the die sent before it arrive ahead of
+it. When both groups have been empty for 16 cycles, the kept flit goes
+through the CRC and control checks of the second stage. A train
+acknowledgment ends training once the clear has ended, an error report sets
+``ERR.TX_CRC``, a CRC failure sets ``ERR.RX_CRC``, unequal counts or control
+bits set ``ERR.ALIGN``, and any other packet is ignored. The bit reaches
+``ERR`` within 32 cycles of the last half at the RX pins. Group 0 carries
+only zero payload bits of every single-flit packet, so only the position of
+a half, not its content, can tell the acknowledgment from a stale answer.
 
 The link goes down when ``CTRL.LINK_EN`` is 0 or a link error bit is set: an
 RX CRC error, an error report from the stacked die, group misalignment, RX
 FIFO overflow, an RX reset, an RX packet that no state expects, or a link
 probe time-out. Misalignment includes a flit half that one RX group holds
 for 16 cycles while the other group has none, which is how a half lost on
-RX shows when no traffic follows it. The time-out comes from a 2-bit age per
+RX shows when no traffic follows it, and a training check whose groups
+delivered different numbers of halves. The time-out comes from a 2-bit age per
 probe entry, cleared at allocation and counted on a tick every 1,024 cycles
 while the entry waits for a link answer. Age 3 sets ``ERR.TIMEOUT`` (bit 7),
 between 2,048 and 3,072 cycles after the probe, well above the stacked die's

@@ -38,7 +38,8 @@ bench check and the gate-level simulation do not run them, and a release
 counts only the runs of ``design.json``. The choice of the twelve follows the
 mutants of release 2.0's RTL (see Coverage and mutants). You run one of them
 alone from the ``.cmd`` file of any run, with its ``+test=NAME`` in place of
-the one there.
+the one there. The training runs ``train_errors`` and ``train_stale`` are
+listed in the extra bench as well.
 
 Besides passing, four runs must meet goals of ``signoff/rvc.toml`` on the
 figures that they print:
@@ -216,6 +217,23 @@ Runs
        probes and probes that wait on them, so that the lost probe waits
        alone in entry 33, and then with entries 0 to 33 held, so that it
        waits in entry 34.
+   * - ``train_errors``
+     - Extra bench. The link is taken down and trained again at five pairs
+       of RX group edges, with either group's halves up to two core cycles
+       behind the other's or both in one cycle. At each pair the die flips one
+       bit of the train acknowledgment in group 0 and then in group 1, fails
+       the train flit's CRC check and sends an error report instead, and
+       clears the valid bit of each group in turn on the acknowledgment.
+       Some acknowledgments come 260 to 360 cycles late, after the mirror
+       clear. ``ERR`` must read ``RX_CRC``, ``TX_CRC`` and ``ALIGN`` alone
+       in turn, ``cfg_irq`` must rise within 32 cycles of the last RX half,
+       the link must be down, and it must train again.
+   * - ``train_stale``
+     - Extra bench. At the same five pairs of edges, the die sends a miss,
+       a cancel acknowledgment or an error report of the earlier link with
+       sequence count 0 to 3 just before the train acknowledgment, some of
+       them 300 cycles ahead of it. The link must come up with ``ERR`` at 0,
+       and evicted lines must then hit with no link error.
    * - ``busy_bank_one_slot``
      - Not a sign-off run (see Known misses). The stream and groups of
        ``busy_bank``, held to the specification's bound instead: each group

@@ -686,7 +686,7 @@ class RvcModel:
 
     def rx_unpaired_half(self, cycles):
         """One lane group has held a word for this many cycles that the other has not paired."""
-        if self.link == "up" and cycles >= UNPAIRED_CYCLES:
+        if self.link != "down" and cycles >= UNPAIRED_CYCLES:
             self._set_error(ERR_ALIGN)
 
     def wait(self, cycles):

@@ -65,7 +65,7 @@ module rvc_rx_link
 
   // Last words while the link is not up
 
-  logic drained;
+  logic half_taken;
   logic [4:0] empty_count;
   logic [3:0] pop_balance;
   logic settled;
@@ -75,11 +75,11 @@ module rvc_rx_link
   // group hides it.
   always_ff @(posedge clk) begin
     if (!rst_n || link_up || settled) begin
-      drained <= 1'b0;
+      half_taken <= 1'b0;
       pop_balance <= '0;
     end else begin
       if (|word_pop) begin
-        drained <= 1'b1;
+        half_taken <= 1'b1;
       end
       if (word_pop == 2'b01) begin
         pop_balance <= pop_balance + 4'd1;
@@ -97,7 +97,7 @@ module rvc_rx_link
     end
   end
 
-  assign settled = drained & (empty_count == 5'(UNPAIRED_CYCLES));
+  assign settled = half_taken & (empty_count == 5'(UNPAIRED_CYCLES));
 
   // Stage 1, flit popped
 

@@ -407,6 +407,40 @@ def test_unpaired_half_is_an_alignment_error():
     assert block.link == "down"
 
 
+def training_block():
+    block = m.RvcModel()
+    block.write(m.REG_CTRL, 1)
+    assert block.link == "training"
+    return block
+
+
+def test_corrupted_or_lost_training_answer_is_a_link_error():
+    block = training_block()
+    block.rx(m.rx_single(m.RX_TRAIN_ACK) ^ (1 << 70), True)
+    assert block.err == 1 << m.ERR_RX_CRC
+    assert block.link == "down"
+
+    block = training_block()
+    block.rx(m.rx_single(m.RX_ERROR), True)
+    assert block.err == 1 << m.ERR_TX_CRC
+    assert block.link == "down"
+
+    block = training_block()
+    block.rx_unpaired_half(m.UNPAIRED_CYCLES)
+    assert block.err == 1 << m.ERR_ALIGN
+    assert block.link == "down"
+
+
+def test_stale_answers_in_training_are_ignored():
+    block = training_block()
+    block.rx(m.rx_single(m.RX_MISS, 9), True)
+    block.rx(m.rx_single(m.RX_CANCEL_ACK, 3), True)
+    assert block.err == 0
+    assert block.link == "training"
+    block.rx(m.rx_single(m.RX_TRAIN_ACK), True)
+    assert block.link == "up"
+
+
 def test_eviction_framing_does_not_hold_training():
     block = m.RvcModel()
     block.err = 1 << m.ERR_EVICT_FRAMING
