@@ -220,14 +220,15 @@ Runs
    * - ``train_errors``
      - Extra bench. The link is taken down and trained again at five pairs
        of RX group edges, with either group's halves up to two core cycles
-       behind the other's or both in one cycle. At each pair the die flips one
-       bit of the train acknowledgment in group 0 and then in group 1, fails
-       the train flit's CRC check and sends an error report instead, and
-       clears the valid bit of each group in turn on the acknowledgment.
-       Some acknowledgments come 260 to 360 cycles late, after the mirror
-       clear. ``ERR`` must read ``RX_CRC``, ``TX_CRC`` and ``ALIGN`` alone
-       in turn, ``cfg_irq`` must rise within 32 cycles of the last RX half,
-       the link must be down, and it must train again.
+       behind the other's or both in one cycle. At each pair the die flips
+       one bit of the train acknowledgment, fails the train flit's CRC check
+       and sends an error report instead, and clears one group's valid bit
+       on the acknowledgment. The group of the flipped bit and of the lost
+       half changes from pair to pair, and some acknowledgments come 260 to
+       360 cycles late, after the mirror clear. ``ERR`` must read
+       ``RX_CRC``, ``TX_CRC`` and ``ALIGN`` alone in turn, ``cfg_irq`` must
+       rise within 32 cycles of the last RX half, the link must be down, and
+       it must train again.
    * - ``train_stale``
      - Extra bench. At the same five pairs of edges, the die sends a miss,
        a cancel acknowledgment or an error report of the earlier link with

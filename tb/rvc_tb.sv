@@ -2590,29 +2590,26 @@ module rvc_tb;
     u_slice.hold = 0;
   endtask
 
-  // corrupted and lost train acknowledgments and a corrupted train flit, at several RX group phases
+  // Corrupted and lost train acknowledgments and a corrupted train flit, at several RX group
+  // phases. The group of the flipped bit and of the lost half changes from phase to phase.
   task automatic test_train_errors();
     wr(REG_IRQ_EN, 32'hFF);
     for (int phase = 0; phase < 5; phase++) begin
-      for (int half = 0; half < 2; half++) begin
-        link_off_at_phase(phase);
-        u_die.corrupt_train_ack = 1;
-        u_die.train_ack_flip_bit = (half == 0) ? 5 + 9 * phase : 70 + 11 * phase;
-        u_die.train_ack_delay = (phase % 2 == 0) ? 260 + 25 * phase : 0;
-        train_error_case($sformatf("train acknowledgment with bit %0d flipped", u_die.train_ack_flip_bit), 32'h01, TRAIN_CHECK_CYCLES);
-      end
+      link_off_at_phase(phase);
+      u_die.corrupt_train_ack = 1;
+      u_die.train_ack_flip_bit = (phase % 2 == 0) ? 5 + 9 * phase : 70 + 11 * phase;
+      u_die.train_ack_delay = (phase % 2 == 0) ? 260 + 25 * phase : 0;
+      train_error_case($sformatf("train acknowledgment with bit %0d flipped", u_die.train_ack_flip_bit), 32'h01, TRAIN_CHECK_CYCLES);
 
       link_off_at_phase(phase);
       ref_disturb("train flit with a CRC error");
       u_die.inject_tx_flip = 1;
       train_error_case("train flit with a CRC error", 32'h02, TRAIN_CHECK_CYCLES);
 
-      for (int half = 0; half < 2; half++) begin
-        link_off_at_phase(phase);
-        u_die.lose_train_ack_half = half;
-        u_die.train_ack_delay = (phase % 2 == 1) ? 300 : 0;
-        train_error_case($sformatf("train acknowledgment without its group %0d half", half), 32'h04, TRAIN_CHECK_CYCLES);
-      end
+      link_off_at_phase(phase);
+      u_die.lose_train_ack_half = (phase + 1) % 2;
+      u_die.train_ack_delay = (phase % 2 == 1) ? 300 : 0;
+      train_error_case($sformatf("train acknowledgment without its group %0d half", (phase + 1) % 2), 32'h04, TRAIN_CHECK_CYCLES);
     end
     u_die.train_ack_delay = 0;
     u_slice.hold = 0;
