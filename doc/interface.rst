@@ -660,7 +660,7 @@ once, because the RX clock can be absent.
    * - Reset
      - Alone, in mid-traffic
    * - ``rst_core_n``
-     - Every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
+     - Every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. The RX FIFOs are not reset. They drop, one a cycle, the flits that the stacked die sends in the reset, and these set no error bit. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
    * - ``rst_cfg_n``
      - The registers clear, so ``LINK_EN`` drops and the link goes down, with the answers of the link-down rule. The ``cfg_`` ready and valid outputs are low.
    * - ``rst_rx0_n``, ``rst_rx1_n``
@@ -669,6 +669,11 @@ once, because the RX clock can be absent.
 After ``rst_core_n`` is released, an eviction or probe offered in the first
 cycle in which its ready is high is taken. The first probes after the release
 are answered miss until the link is up again.
+
+The stacked die can go on answering the probes that a core reset abandoned,
+up to 1,024 cycles after it, one flit a cycle. The flits that reach the block
+before training starts never overflow the RX FIFOs, at any RX clock phase
+and any crossing delay within the constraints, so they set no ``OVERFLOW``.
 
 Timing at the ports
 -------------------

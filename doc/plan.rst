@@ -318,6 +318,16 @@ cross in each direction, so the FIFO settles near half full, and the
 remaining entries absorb the offset between the two groups. A write to a full
 FIFO is a link error.
 
+The read pointer advances at most one entry a cycle, so it always reaches the
+RX side in Gray order, one bit at a time. It is loaded from the write pointer
+only while the write side is in reset, when the RX copy of the read pointer is
+held clear too. A core reset clears neither pointer, nor the synchronizer
+that brings the write pointer into ``clk_core``, because the stacked die can
+go on answering abandoned probes through the reset. While the core is in reset
+and for 4 cycles after the release, the read side drops one word a cycle
+whenever the FIFO holds one. The FIFO keeps its normal fill through the
+reset, and the RX side never judges fullness against a cleared pointer.
+
 Link training and link-down
 ---------------------------
 
@@ -414,7 +424,7 @@ discarded by the link-down rule. The divider is reset synchronously, so
      - A reset of this domain alone, in mid-traffic
    * - ``rst_core_n``
      - ``clk_core`` and the divider
-     - All core state clears, and every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and the forwarded TX clocks stop. ``clk_cfg`` and ``clk_cfg_out`` stop low, so the registers keep their contents. The event counters, which count in ``clk_core``, clear. After release the link trains again, clearing the mirror, if ``CTRL.LINK_EN`` is 1 and no error bit is set.
+     - All core state clears, and every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and the forwarded TX clocks stop. ``clk_cfg`` and ``clk_cfg_out`` stop low, so the registers keep their contents. The event counters, which count in ``clk_core``, clear. The RX FIFOs keep running and drop the words that reach their read side in the reset and in the 4 cycles after it. After release the link trains again, clearing the mirror, if ``CTRL.LINK_EN`` is 1 and no error bit is set.
    * - ``rst_cfg_n``
      - ``clk_cfg``
      - The registers clear, counters included, so ``LINK_EN`` drops and the link goes down under rule 10. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low. Core state outside the register block is not reset.

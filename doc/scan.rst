@@ -188,7 +188,7 @@ Scan exceptions
 ---------------
 
 The only flop of the kit with a clear (``DFFASRHQNx1``) has no scan input,
-and no scan flop has a clear. The 64 flops that need an asynchronous clear
+and no scan flop has a clear. The 40 flops that need an asynchronous clear
 therefore stay out of the chains. ``scan_chains.rpt`` lists each one.
 
 .. list-table::
@@ -203,9 +203,6 @@ therefore stay out of the chains. ``scan_chains.rpt`` lists each one.
    * - ``u_rx.u_group*.u_read_sync``
      - 16
      - read pointer synchronizer in the RX domain, cleared by the group reset while the forwarded clock may be stopped
-   * - ``u_rx.u_group*.u_write_sync``
-     - 24
-     - write pointer synchronizer into ``clk_core``, cleared by the core reset
    * - ``u_rx.u_group*.write_binary``, ``write_gray``, ``write_live``
      - 16
      - RX FIFO write pointer, cleared by the group reset while the forwarded clock may be stopped

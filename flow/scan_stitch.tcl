@@ -132,7 +132,6 @@ proc scan_serpentine {units core_bottom core_height row_height} {
 set exception_reasons {
   {*_reset_sync.*}  "reset synchronizer, cleared at once by its reset input"
   {*.u_read_sync.*}  "RX FIFO read pointer synchronizer, cleared by its group reset while the forwarded clock may be stopped"
-  {*.u_write_sync.*} "RX FIFO write pointer synchronizer into clk_core, cleared by the core reset"
   {*.write_binary*}  "RX FIFO write pointer, cleared by its group reset while the forwarded clock may be stopped"
   {*.write_gray*}    "RX FIFO write pointer, cleared by its group reset while the forwarded clock may be stopped"
   {*.write_live*}    "RX FIFO write pointer live bit, cleared by its group reset while the forwarded clock may be stopped"

@@ -21,9 +21,9 @@ module rvc_rx_group
   localparam int POINTER_W = 4;
   localparam int ENTRY_W = 2 * LANES + 3;
 
-  // Core-side wait after a reset of either side, in cycles. It covers the
-  // two synchronizer stages and the extra pointer stage before the read
-  // pointer is taken from the write pointer for the last time.
+  // Core-side wait after a reset of either side, in cycles. After an RX
+  // reset it covers the two synchronizer stages and the extra pointer stage
+  // behind the last load of the read pointer from the write pointer.
   localparam int SETTLE_CYCLES = 4;
 
   function automatic logic [POINTER_W-1:0] gray_to_binary(input logic [POINTER_W-1:0] gray);
@@ -119,14 +119,20 @@ module rvc_rx_group
   logic live_delayed;
   logic [SETTLE_CYCLES-1:0] settle;
   logic read_ready;
+  logic write_reset_seen;
+  logic fifo_empty;
+  logic discard;
   logic overflow_seen;
   logic [ENTRY_W-1:0] head;
 
+  // A core reset leaves this synchronizer running. The die can go on
+  // sending through the reset, so the read side must keep the true write
+  // pointer and go on freeing entries.
   rvc_sync #(
     .WIDTH(POINTER_W + 2)
   ) u_write_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d({overflow_flag, write_live, write_gray}),
     .q(write_sync)
   );
@@ -141,7 +147,7 @@ module rvc_rx_group
 
   // wait for the pointers to settle after either reset
   always_ff @(posedge clk) begin
-    if (!rst_n || !write_sync[POINTER_W] || !live_delayed) begin
+    if (!rst_n || write_reset_seen) begin
       settle <= '0;
     end else begin
       settle <= {settle[SETTLE_CYCLES-2:0], 1'b1};
@@ -149,27 +155,33 @@ module rvc_rx_group
   end
 
   assign read_ready = settle[SETTLE_CYCLES-1];
+  assign write_reset_seen = ~write_sync[POINTER_W] | ~live_delayed;
+  assign fifo_empty = read_gray == write_gray_core;
 
-  // Until ready, follow the write pointer, which empties the FIFO.
-  // Words left from before a core reset are dropped this way.
+  // drop words while not ready, one a cycle
+  assign discard = ~read_ready & ~fifo_empty;
+
+  // Take the write pointer only while the write side is in reset, when the
+  // RX copy of the read pointer is held clear. At any other time the read
+  // pointer moves one step a cycle, so it reaches the RX side in Gray order.
   always_ff @(posedge clk) begin
-    if (!read_ready) begin
+    if (write_reset_seen) begin
       read_binary <= gray_to_binary(write_gray_core);
       read_gray <= write_gray_core;
-    end else if (word_pop) begin
+    end else if (word_pop || discard) begin
       read_binary <= read_binary + 4'd1;
       read_gray <= (read_binary + 4'd1) ^ ((read_binary + 4'd1) >> 1);
     end
   end
 
   assign head = memory[read_binary[2:0]];
-  assign word_valid = read_ready & (read_gray != write_gray_core);
+  assign word_valid = read_ready & ~fifo_empty;
   assign word_data = head[2*LANES-1:0];
   assign word_ctl = {head[ENTRY_W-1:2*LANES], 1'b1};
 
   // Report an overflow once, on its rising edge. The previous value is held
-  // at 1 until the read side is ready, because the FIFO fills while the core
-  // is in reset and that flag must not be reported.
+  // at 1 until the read side is ready, so that a flag raised before an RX
+  // reset or a core reset is not reported again.
   always_ff @(posedge clk) begin
     if (!rst_n || !read_ready) begin
       overflow_seen <= 1'b1;
