@@ -688,6 +688,15 @@ the reference model with directed cases, among them that every accepted
 line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``, when the
 link goes down at each flit of an install.
 
+``tests/test_rx_group_reset.py`` simulates one RX group in Icarus through a
+core reset alone, with the stacked die sending a flit in every RX cycle. The
+group's synchronizers are replaced by a copy that delays each crossing wire,
+which the top-level bench cannot do. The 2,560 cases cover write pointers 2
+to 5 at the reset, 20 RX clock phases, read and write wire delays of 50 to
+900 ps and sending from the reset or from the release. Every case must show
+no overflow, no dropped flit, no read pointer move of more than one bit and
+no word out of order. Release 2.0's RTL fails 2,275 of them.
+
 Cases that no listed run reaches
 --------------------------------
 
