@@ -1,4 +1,4 @@
-"""Bench runs that release 2.0 still misses"""
+"""Bench runs that sign-off's bench check does not judge: the extra runs, and the listed misses"""
 
 import glob
 import json
@@ -82,9 +82,9 @@ def build_bench(work, design_file):
     return os.path.join(work, "obj", "bench")
 
 
-def run_bench(binary, test):
-    progress(f"running +test={test}")
-    result = subprocess.run([binary, "+verilator+seed+1", f"+test={test}", "+period_ns=1"], cwd=ROOT,
+def run_bench(binary, test, plusargs=()):
+    progress(f"running +test={test} {' '.join(plusargs)}")
+    result = subprocess.run([binary, "+verilator+seed+1", f"+test={test}", *plusargs, "+period_ns=1"], cwd=ROOT,
                             capture_output=True, text=True, timeout=120)
     lines = result.stdout.splitlines()
     for line in lines:
@@ -156,3 +156,25 @@ def test_busy_bank_one_slot(bench):
 @pytest.mark.xfail(strict=True, raises=AssertionError, reason=BURST.format("48 and 55"))
 def test_burst_install(bench):
     check_burst_install(bench)
+
+
+def extra_runs():
+    with open(os.path.join(ROOT, "signoff", "rvc.block.toml"), "rb") as handle:
+        signoff = tomllib.load(handle)
+    runs = [entry.split() for bench in signoff.get("extra_bench", []) for entry in bench["plusargs"]]
+    if not runs:
+        raise RuntimeError("signoff/rvc.block.toml lists no extra bench run")
+    return runs
+
+
+# Sign-off's bench check runs only design.json's twelve runs, and its coverage and mutant checks take the extra
+# runs without judging their verdicts, so each extra run must pass here.
+@pytest.mark.parametrize("plusargs", extra_runs(), ids=lambda plusargs: ",".join(arg.lstrip("+") for arg in plusargs))
+def test_extra_run(bench, plusargs):
+    tests = [arg for arg in plusargs if arg.startswith("+test=")]
+    if len(tests) != 1:
+        pytest.fail(f"extra run {plusargs} names {len(tests)} tests")
+    others = [arg for arg in plusargs if arg not in tests]
+    lines = run_bench(bench, tests[0].split("=", 1)[1], others)
+    verdict = verdict_of(lines)
+    assert verdict == "BENCH PASS", verdict
