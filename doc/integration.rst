@@ -324,9 +324,10 @@ At power-up, use this order:
 
 Any other order is safe. ``rst_cfg_n`` may be released while ``clk_cfg`` is
 stopped, because its synchronizer was cleared at assertion and the register
-domain then resets when ``clk_cfg`` starts. An RX reset that is still asserted when the register
-domain leaves reset sets ``ERR.RX_RESET``, and software must clear it before
-the link trains. Resets are held inactive in ``shift``.
+domain then resets when ``clk_cfg`` starts. An RX reset that is asserted
+before the core domain leaves reset sets no error bit. The link stays down
+until both RX resets are released, and then trains if ``CTRL.LINK_EN`` is 1.
+Resets are held inactive in ``shift``.
 
 Slice contract
 --------------

@@ -210,8 +210,10 @@ block then keeps counting beats by position.
 
 An accepted line waits in the eviction buffer (32 lines). Installs leave in
 the order in which the lines were accepted. The way is taken from a per-set
-round-robin pointer (the way predictor), which starts at way 0 after the
-mirror is cleared and moves to the next way at each accepted line of its set.
+round-robin pointer (the way predictor). The pointer is way 0 in every set
+when the mirror clear of a training ends, and moves to the next way at each
+accepted line of its set, also a line that is dropped because the link is
+not up.
 An install is five flits on the link. The line's partial tag enters the
 mirror when its install request leaves the eviction unit (commit), and from
 then on the install is always sent, unless the link goes down before its
@@ -378,8 +380,9 @@ groups:
      - packet start
      - sequence bit 1
 
-The sequence count is 2 bits, counts valid flits, and is 0 on the first
-valid flit after training starts. A cycle without a flit has valid and start
+The sequence count is 2 bits and counts valid flits. The train flit has
+count 0. The block checks RX flits from the count of the train
+acknowledgment on, whatever that count is. A cycle without a flit has valid and start
 at 0, data lanes at 0 and the sequence count of the last flit.
 
 TX lanes are edge-aligned: each lane switches with its group clock
@@ -461,7 +464,9 @@ once: a return, or a cancel acknowledgment if the cancel arrived before it
 served the probe. A cancel for a probe already served is ignored. It answers
 every probe within 1,024 cycles of its probe flit. A TX flit that fails its
 CRC check is answered with an error report. A train flit
-empties the arrays and is answered with a train acknowledgment. The die never
+empties the arrays and is answered with a train acknowledgment. After its
+train acknowledgment the die sends no flit of an earlier packet, because a
+continuation on the new link is a ``PROTOCOL`` error. The die never
 stalls, so the block sends a probe only while a return-buffer line is
 reserved for it.
 
@@ -477,8 +482,9 @@ acknowledgment has arrived. Probes are refused while the mirror is cleared.
 
 The link goes down when ``CTRL.LINK_EN`` is 0 or a link error bit is set.
 Every outstanding probe is then answered miss, unless its answer has already
-arrived, pending evictions are dropped, and new probes are answered miss until
-the link is up again. The error bits are:
+arrived. A hit from the eviction buffer keeps its hit. Pending evictions are
+dropped, and new probes are answered miss until the link is up again. The
+error bits are:
 
 .. list-table::
    :header-rows: 1
@@ -588,7 +594,11 @@ Registers
 Addresses are byte offsets on ``cfg_``. Every register is 32 bits, and
 ``cfg_wstrb`` enables its bytes on writes. A read of an address not listed,
 or a write to one, gets ``SLVERR`` (2'b10) with zero data. Every other access
-gets ``OKAY``. A write to a read-only register is ignored.
+gets ``OKAY``. A write to a read-only register is ignored. A write with any
+byte enabled clears a counter, and a write with no byte enabled changes
+nothing. ``CTRL``, ``ERR`` and ``IRQ_EN`` take a write only when
+``cfg_wstrb[0]`` is 1. Bits that the table does not list read as 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +680,9 @@ gets ``OKAY``. A write to a read-only register is ignored.
      - evictions dropped by a local hit or while the link is not up, and installs abandoned at link-down
 
 The counters are 32 bits and wrap. A write of any value to a counter clears
-it (RC). ``cfg_irq`` is high while ``ERR & IRQ_EN`` is not zero and the
+it (RC). A clearing write holds the counter at 0 for the ``clk_cfg`` cycle
+after it is taken, and events that reach the counter in that cycle are not
+counted. ``cfg_irq`` is high while ``ERR & IRQ_EN`` is not zero and the
 register domain is out of reset.
 
 The AXI4-Lite port handles one write and one read at a time. A write takes its
@@ -717,7 +729,7 @@ notes allow.
    * - Reset
      - Alone, in mid-traffic
    * - ``rst_core_n``
-     - Every probe, eviction and answer in the block is lost without an answer. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. The RX FIFOs are not reset. They drop, one a cycle, the flits that the stacked die sends in the reset, and these set no error bit. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
+     - Every probe, eviction and answer in the block is lost without an answer. A line whose first beat was taken is lost. Offer it again from its first beat after the release; ``evict_valid`` may fall while the core domain is in reset. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. The RX FIFOs are not reset. They drop, one a cycle, the flits that the stacked die sends in the reset, and these set no error bit. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
    * - ``rst_cfg_n``
      - The registers clear, so ``LINK_EN`` drops and the link goes down, with the answers of the link-down rule. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low. A response waiting at the assertion is dropped.
    * - ``rst_rx0_n``, ``rst_rx1_n``
@@ -728,9 +740,10 @@ cycle in which its ready is high is taken. The first probes after the release
 are answered miss until the link is up again.
 
 The stacked die can go on answering the probes that a core reset abandoned,
-up to 1,024 cycles after it, one flit a cycle. The flits that reach the block
-before training starts never overflow the RX FIFOs, at any RX clock phase
-and any crossing delay within the constraints, so they set no ``OVERFLOW``.
+up to 1,024 cycles after it, one flit a cycle. The RX FIFOs are drained as
+these flits arrive, in the reset and while the link is not up, so they never
+overflow, at any RX clock phase and any crossing delay within the
+constraints, and set no ``OVERFLOW``.
 
 Timing at the ports
 -------------------
