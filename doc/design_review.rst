@@ -11,7 +11,8 @@ run outside the listed ones. Release 1.0 (commit 7e18a26) keeps it as a
 miss, and a functional ECO on release 1.0, which makes release 1.1, fixes
 it. The review of that ECO is given in its own table below. Release 2.0
 carries the fixes of S7 and of rows E1 to E4 and R3-1 in the RTL, and its
-review is the last table. No finding eased a requirement.
+review is the table before the last. The last table gives the defects of
+release 2.0 that its next layout fixes. No finding eased a requirement.
 
 The Covered by column names the checks, with bench runs named as the
 testbench's ``+test=NAME`` and model runs as in ``model/run.sh``. The Result
@@ -418,3 +419,42 @@ no install ready to commit waits on a full write buffer).
      - flow synthesis, sign-off's placement check
      - Met: 68,106 cells synthesized against release 1.1's 66,901, and 12,734 um2 of cells routed against 13,021 um2, in the same outline (runs/run19.rst).
 
+
+Rows D1 to D5 are defects of release 2.0 as laid out at commit 089706e, each
+seen at the ports, and fixed in the RTL of the next layout. Each has a run
+that fails on the RTL of commit 089706e and passes on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - With ``rx_fclk1`` a cycle behind ``rx_fclk0``, a train acknowledgment with one bit flipped, an error report for a corrupted train flit, or an acknowledgment without one group's half left training waiting with ``ERR`` at 0 and no interrupt. During training each group dropped any word that was not its own half of an acknowledgment, and the CRC was checked only on a pair that both groups presented in one cycle. The error report was never passed on, and the lone-half count ran only while the link was up.
+     - high
+     - While the link is not up, each RX group is drained as its halves arrive, keeping its last half and the difference in halves taken. Once both groups have been empty for 16 cycles, that flit is checked: a train acknowledgment or error report is passed on (``TX_CRC`` for the report), a CRC failure sets ``RX_CRC``, unequal counts or control bits set ``ALIGN``, and any other packet is ignored. The bit is in ``ERR`` within 32 cycles of the last half at the pins.
+     - ``+test=train_errors``
+     - Fails on commit 089706e (no link error 3,000 cycles after ``LINK_EN``), passes on the fixed RTL.
+   * - D2
+     - A stale miss of the earlier link with sequence count 0 just before the train acknowledgment. Group 0 carries only zero payload bits of a single-flit packet, so its half equals the acknowledgment's, and it was paired with group 1's half of the acknowledgment. The link came up a word out of step, and its first answers set ``ALIGN``.
+     - high
+     - The check of D1 takes only the last flit of training, which is the stacked die's answer to the train flit, so no earlier flit pairs with it.
+     - ``+test=train_stale``
+     - Fails on commit 089706e (``ERR`` 0x4 once the link was up), passes on the fixed RTL.
+   * - D3
+     - Write pointer at 3, a 6-cycle core reset, the stacked die sending a flit every RX cycle after the release, ``rx_fclk`` 400 to 450 ps after ``clk_core`` and crossing wires of 600 to 900 ps. The core reset cleared the write pointer's synchronizer and the read pointer followed it to 0, so the RX side judged fullness against a stale 0, dropped flits and raised the overflow flag, which reached the first training cycle as ``ERR.OVERFLOW``. The read pointer's return crossed out of Gray order.
+     - medium
+     - The core reset leaves the FIFO pointers and the write pointer's synchronizer alone. The read pointer is loaded only in the group's own RX reset, otherwise moves one entry a cycle, and the read side drops a word a cycle until it is ready.
+     - ``tests/test_rx_group_reset.py`` (2,560 cases of write pointer, RX phase and wire delays)
+     - 2,275 of 2,560 cases fail on commit 089706e, none on the fixed RTL.
+   * - D4
+     - ``rst_cfg_n`` asserted while a core reset stops ``clk_cfg``, with a write response waiting and ``cfg_irq`` high, then released with ``rst_core_n`` or first. The register domain's two reset delay flops had no clear and kept their old or power-up value for the first two ``clk_cfg`` edges, so the fabric saw ``cfg_bvalid`` (or ``cfg_rvalid``) for no transfer and ``cfg_irq`` high, and ``LINK_EN`` kept its old value. ``cfg_irq`` was not gated by the reset.
+     - high
+     - ``rst_cfg_n`` is also synchronized in ``clk_core``. While both core reset stages hold the divider, a ``clk_core`` flop clears the two delay flops, and the clear ends one core cycle before ``clk_cfg`` restarts. ``cfg_irq`` and ``LINK_EN`` are gated by the register domain's reset.
+     - ``+test=reset_cfg_stopped``, ``scripts/reset_xsim.sh`` (four release orders)
+     - Both fail on commit 089706e and pass on the fixed RTL.
