@@ -63,6 +63,7 @@ module rvc_evict
 
   localparam int ENTRIES = EVICT_LINES;
   localparam int INDEX_W = 5;
+  localparam int HOLD_DEPTH = 3;
 
   localparam logic [2:0] ENTRY_FREE = 3'd0;
   localparam logic [2:0] ENTRY_FILL = 3'd1;
@@ -299,18 +300,21 @@ module rvc_evict
   logic [ENTRIES-1:0] pending_after;
   logic [ENTRIES-1:0] doomed_after;
   logic [ENTRIES-1:0] unwritten_after;
+  logic [HOLD_DEPTH-1:0] hold_valid_next;
+  logic [INDEX_W-1:0] hold_entry_next [HOLD_DEPTH];
   logic [ENTRIES-1:0] second_onehot;
   logic head_pending_next;
   logic head_doomed_next;
   logic head_written_next;
-  logic hold_valid_next;
-  logic [INDEX_W-1:0] hold_entry_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       pending_after[e] = (is_pending[e] & ~take_onehot[e]) | (push & beat_onehot[e]);
       doomed_after[e] = (push & beat_onehot[e]) ? ~link_up : doomed[e];
-      unwritten_after[e] = hold_valid_next & (hold_entry_next == INDEX_W'(e));
+      unwritten_after[e] = 1'b0;
+      for (int k = 0; k < HOLD_DEPTH; k++) begin
+        unwritten_after[e] = unwritten_after[e] | (hold_valid_next[k] & (hold_entry_next[k] == INDEX_W'(e)));
+      end
     end
   end
 
@@ -320,7 +324,7 @@ module rvc_evict
     if (head_empty_after_pop) begin
       head_pending_next = push;
       head_doomed_next = push & ~link_up;
-      head_written_next = ~(hold_valid_next & (hold_entry_next == beat_entry));
+      head_written_next = ~|(beat_onehot & unwritten_after);
     end else if (pop) begin
       head_pending_next = |(second_onehot & pending_after);
       head_doomed_next = |(second_onehot & doomed_after);
@@ -511,70 +515,128 @@ module rvc_evict
   end
 
   // ---------------------------------------------------------------------
-  // Eviction buffer: staging reads first, then beat writes, then answer reads
+  // Eviction buffer: answer reads first, then staging reads, then beat writes
 
-  // A beat that loses the port to a staging read waits in the hold register,
-  // and is written ahead of the beat behind it. With both registers full the
-  // held beat must go, because the port register may take a beat in this cycle.
-  logic hold_valid;
-  logic hold_second;
-  logic [INDEX_W-1:0] hold_entry;
-  logic [BEAT_BITS-1:0] hold_data;
-  logic hold_load;
+  // A beat that loses the port to a read waits in the hold queue and is
+  // written ahead of the beat behind it. An answer read takes the port only
+  // from a new beat or an idle cycle, and it may fill the queue. A staging
+  // read may leave at most one beat there. With the queue full the oldest
+  // held beat must go, because the port register may take a beat in this
+  // cycle. The second beat of a line accepted while the link is down is not
+  // written, because such a line is dropped and matches no probe.
+  logic beat_need;
+  logic [HOLD_DEPTH-1:0] hold_valid;
+  logic hold_second [HOLD_DEPTH];
+  logic [INDEX_W-1:0] hold_entry [HOLD_DEPTH];
+  logic [BEAT_BITS-1:0] hold_data [HOLD_DEPTH];
   logic hold_force;
-  logic hold_clk;
+  logic stage_allow;
+  logic answer_read;
+  logic hold_pop;
+  logic hold_push;
+  logic [1:0] hold_count;
+  logic [1:0] hold_place;
+  logic [HOLD_DEPTH-1:0] hold_load;
+  logic [HOLD_DEPTH-1:0] hold_take_beat;
 
-  assign hold_force = hold_valid & beat_valid;
-  assign stage_read = stage_need & ~hold_force;
-  assign write_now = ~stage_read & (hold_valid | beat_valid);
-  assign read_ready = ~stage_read & ~hold_valid & ~beat_valid;
-  assign hold_load = beat_valid & (hold_valid | stage_read);
+  assign beat_need = beat_valid & (~beat_second | link_up);
+  assign hold_force = beat_need & hold_valid[HOLD_DEPTH-1];
+  assign read_ready = ~hold_force & (beat_need | ~hold_valid[0]);
+  assign answer_read = read_valid & read_ready;
+  assign stage_allow = ~hold_valid[1] & ~(hold_valid[0] & beat_need);
+  assign stage_read = stage_need & stage_allow & ~read_valid;
+  assign write_now = ~stage_read & ~answer_read & (hold_valid[0] | beat_need);
+  assign hold_pop = write_now & hold_valid[0];
+  assign hold_push = beat_need & (hold_valid[0] | stage_read | answer_read);
 
-  assign hold_valid_next = hold_load | (hold_valid & stage_read);
-  assign hold_entry_next = hold_load ? beat_entry : hold_entry;
+  // Shift the queue down on a write, and add a beat behind the last one
+  assign hold_count = 2'(hold_valid[0]) + 2'(hold_valid[1]) + 2'(hold_valid[2]);
+  assign hold_place = hold_count - 2'(hold_pop);
+
+  always_comb begin
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      hold_take_beat[k] = hold_push & (hold_place == 2'(k));
+      hold_load[k] = hold_take_beat[k];
+      if (k < HOLD_DEPTH - 1) begin
+        hold_load[k] = hold_take_beat[k] | (hold_pop & hold_valid[k + 1]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < HOLD_DEPTH; k++) begin
+      hold_valid_next[k] = 2'(k) < hold_place + 2'(hold_push);
+      hold_entry_next[k] = hold_entry[k];
+      if (hold_take_beat[k]) begin
+        hold_entry_next[k] = beat_entry;
+      end else if (hold_load[k] && k < HOLD_DEPTH - 1) begin
+        hold_entry_next[k] = hold_entry[k + 1];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!state_rst_n) begin
-      hold_valid <= 1'b0;
+      hold_valid <= '0;
     end else begin
       hold_valid <= hold_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_second <= beat_second;
-      hold_entry <= beat_entry;
+  // Each place takes a new beat or the one above it, the last only a new beat
+  logic hold_second_in [HOLD_DEPTH];
+  logic [BEAT_BITS-1:0] hold_data_in [HOLD_DEPTH];
+
+  always_comb begin
+    for (int k = 0; k < HOLD_DEPTH - 1; k++) begin
+      hold_second_in[k] = hold_take_beat[k] ? beat_second : hold_second[k + 1];
+      hold_data_in[k] = hold_take_beat[k] ? beat_data : hold_data[k + 1];
     end
+    hold_second_in[HOLD_DEPTH - 1] = beat_second;
+    hold_data_in[HOLD_DEPTH - 1] = beat_data;
   end
 
-  rvc_icg u_hold_gate (
-    .clk         (clk),
-    .enable      (hold_load),
-    .test_enable (1'b0),
-    .gated_clk   (hold_clk)
-  );
+  for (genvar k = 0; k < HOLD_DEPTH; k++) begin : g_hold
+    logic hold_clk;
+    logic [BEAT_BITS-1:0] data_q;
 
-  always_ff @(posedge hold_clk) begin
-    hold_data <= beat_data;
+    always_ff @(posedge clk) begin
+      if (hold_load[k]) begin
+        hold_second[k] <= hold_second_in[k];
+        hold_entry[k] <= hold_entry_next[k];
+      end
+    end
+
+    rvc_icg u_hold_gate (
+      .clk         (clk),
+      .enable      (hold_load[k]),
+      .test_enable (1'b0),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      data_q <= hold_data_in[k];
+    end
+
+    assign hold_data[k] = data_q;
   end
 
   logic ram_ce;
   logic [5:0] ram_addr;
   logic [BEAT_BITS-1:0] ram_wdata;
 
-  assign ram_ce = stage_read | hold_valid | beat_valid | read_valid;
-  assign ram_wdata = hold_valid ? hold_data : beat_data;
+  assign ram_ce = answer_read | stage_read | hold_valid[0] | beat_need;
+  assign ram_wdata = hold_valid[0] ? hold_data[0] : beat_data;
 
   always_comb begin
-    if (stage_read) begin
-      ram_addr = {head, stage_beat};
-    end else if (hold_valid) begin
-      ram_addr = {hold_entry, hold_second};
-    end else if (beat_valid) begin
-      ram_addr = {beat_entry, beat_second};
-    end else begin
+    if (answer_read) begin
       ram_addr = {read_line, read_beat};
+    end else if (stage_read) begin
+      ram_addr = {head, stage_beat};
+    end else if (hold_valid[0]) begin
+      ram_addr = {hold_entry[0], hold_second[0]};
+    end else begin
+      ram_addr = {beat_entry, beat_second};
     end
   end
 
@@ -598,7 +660,7 @@ module rvc_evict
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      match1[e] = match_valid & (is_pending[e] | is_committed[e]) & (entry_addr[e] == match_addr);
+      match1[e] = match_valid & ((is_pending[e] & ~doomed[e]) | is_committed[e]) & (entry_addr[e] == match_addr);
     end
   end
 
@@ -805,10 +867,16 @@ module rvc_evict
       assert (stage_need == (link_up & (stage_started | stage_first) & ~(stage_have[stage_beat] | stage_reading[stage_beat])));
     end
     if (state_rst_n && stage_read) begin
-      assert (!(hold_valid && hold_entry == head) && !(beat_valid && beat_entry == head));
+      assert (!(beat_need && beat_entry == head));
+      for (int k = 0; k < HOLD_DEPTH; k++) begin
+        assert (!(hold_valid[k] && hold_entry[k] == head));
+      end
     end
-    if (state_rst_n && read_valid && read_ready) begin
-      assert (!hold_valid && !beat_valid);
+    if (state_rst_n && answer_read) begin
+      assert (!(beat_need && beat_entry == read_line));
+      for (int k = 0; k < HOLD_DEPTH; k++) begin
+        assert (!(hold_valid[k] && hold_entry[k] == read_line));
+      end
     end
     if (state_rst_n && stage_started && (&stage_have) && head_pending && !head_doomed && link_up && !head_matched && inst_ready) begin
       assert (!update_full);

@@ -73,7 +73,6 @@ module rvc_ret
   // Output slots: slot 0 is the port register
 
   logic slot0_valid;
-  logic slot0_show;
   logic slot1_valid;
   logic [ID_W-1:0] slot1_id;
   logic slot1_hit;
@@ -82,7 +81,7 @@ module rvc_ret
   logic pop;
   logic [1:0] held;
 
-  assign ret_valid = slot0_valid & slot0_show & rst_n;
+  assign ret_valid = slot0_valid & rst_n;
   assign pop = ret_valid & ret_ready;
 
   // Count the slots without this cycle's transfer, so that ret_ready does
@@ -91,26 +90,35 @@ module rvc_ret
   assign held = 2'(slot0_valid) + 2'(slot1_valid);
 
   // ---------------------------------------------------------------------
-  // Accept: a miss needs one free slot, a hit needs both and an idle buffer
+  // Accept: a miss needs one free slot, a hit from the return buffer needs
+  // both and an idle buffer, and a hit from the eviction buffer a place in
+  // its own queue. The slots stay shut while a line from the eviction
+  // buffer waits to go out, so that its two beats get them.
 
   logic hit_active;
-  logic hit_evict;
   logic [4:0] hit_line;
   logic [ID_W-1:0] hit_id;
-  logic [1:0] hit_read;
+  logic hit_second;
+  logic queue_full;
+  logic line_full;
+  logic line_waiting;
   logic accept_miss;
   logic accept_hit;
+  logic accept_evict;
 
   always_comb begin
-    if (answer_hit) begin
-      answer_ready = ~hit_active & (held == 2'd0) & (answer_evict | ~write_pending);
+    if (answer_hit && answer_evict) begin
+      answer_ready = ~queue_full;
+    end else if (answer_hit) begin
+      answer_ready = ~hit_active & ~line_waiting & (held == 2'd0) & ~write_pending;
     end else begin
-      answer_ready = ~hit_active & (held != 2'd2);
+      answer_ready = ~hit_active & ~line_waiting & (held != 2'd2);
     end
   end
 
   assign accept_miss = answer_valid & answer_ready & ~answer_hit;
-  assign accept_hit = answer_valid & answer_ready & answer_hit;
+  assign accept_hit = answer_valid & answer_ready & answer_hit & ~answer_evict;
+  assign accept_evict = answer_valid & answer_ready & answer_hit & answer_evict;
 
   // ---------------------------------------------------------------------
   // Return buffer: the second beat of a hit, then writes, then first beats
@@ -122,9 +130,9 @@ module rvc_ret
   logic [5:0] buffer_addr;
   logic [BEAT_BITS-1:0] buffer_rdata;
 
-  assign buffer_second = hit_active & ~hit_evict & hit_read[0] & ~hit_read[1];
+  assign buffer_second = hit_active & ~hit_second;
   assign buffer_write = write_pending & ~buffer_second;
-  assign buffer_first = accept_hit & ~answer_evict;
+  assign buffer_first = accept_hit;
   assign buffer_ce = buffer_second | buffer_write | buffer_first;
 
   always_comb begin
@@ -166,62 +174,180 @@ module rvc_ret
   end
 
   // ---------------------------------------------------------------------
-  // Eviction buffer reads for local hits
-
-  logic evict_grant;
-
-  assign evict_read_valid = hit_active & hit_evict & ~hit_read[1];
-  assign evict_read_line = hit_line;
-  assign evict_read_beat = hit_read[0];
-  assign evict_grant = evict_read_valid & evict_read_ready;
-
-  // The line may be reused once both beats are read
-  assign evict_read_done_valid = evict_grant & hit_read[0];
-  assign evict_read_done_line = hit_line;
-
-  // ---------------------------------------------------------------------
-  // Hit in progress
+  // Hit from the return buffer in progress
 
   logic arrive_valid;
   logic arrive_beat;
-  logic arrive_evict;
-  logic [BEAT_BITS-1:0] arrive_data;
 
   always_ff @(posedge clk) begin
     if (!state_rst_n) begin
       hit_active <= 1'b0;
-      hit_read <= '0;
+      hit_second <= 1'b0;
       arrive_valid <= 1'b0;
     end else begin
       if (accept_hit) begin
         hit_active <= 1'b1;
-        hit_read <= {1'b0, ~answer_evict};
-      end else begin
-        if (buffer_second || (evict_grant && hit_read[0])) begin
-          hit_read[1] <= 1'b1;
-        end
-        if (evict_grant && !hit_read[0]) begin
-          hit_read[0] <= 1'b1;
-        end
-        if (arrive_valid && arrive_beat) begin
-          hit_active <= 1'b0;
-        end
+        hit_second <= 1'b0;
+      end else if (buffer_second) begin
+        hit_second <= 1'b1;
+      end else if (arrive_valid && arrive_beat) begin
+        hit_active <= 1'b0;
       end
-      arrive_valid <= buffer_first | buffer_second | evict_grant;
+      arrive_valid <= buffer_first | buffer_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrive_beat <= buffer_second | (evict_grant & hit_read[0]);
-    arrive_evict <= ~buffer_first & ~buffer_second;
+    arrive_beat <= buffer_second;
     if (accept_hit) begin
-      hit_evict <= answer_evict;
       hit_line <= answer_line;
       hit_id <= answer_id;
     end
   end
 
-  assign arrive_data = arrive_evict ? evict_read_data : buffer_rdata;
+  // ---------------------------------------------------------------------
+  // Hits from the eviction buffer: a queue of line and id, served in order
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic [4:0] queue_line [QUEUE_DEPTH];
+  logic [ID_W-1:0] queue_id [QUEUE_DEPTH];
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [2:0] queue_count;
+  logic queue_pop;
+  logic inject;
+
+  assign queue_full = queue_count == 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+    end else begin
+      if (accept_evict) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 3'(accept_evict) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept_evict) begin
+      queue_line[queue_write] <= answer_line;
+      queue_id[queue_write] <= answer_id;
+    end
+  end
+
+  // Read both beats of the oldest line into the line registers. The read
+  // request leaves flops, because it reaches the eviction buffer's address
+  // select in the other unit.
+  logic [1:0] read_sent;
+  logic [1:0] read_sent_next;
+  logic read_request_next;
+  logic evict_grant;
+  logic [2:0] queue_count_next;
+
+  assign evict_grant = evict_read_valid & evict_read_ready;
+  assign queue_pop = inject;
+  assign queue_count_next = queue_count + 3'(accept_evict) - 3'(queue_pop);
+
+  always_comb begin
+    read_sent_next = read_sent;
+    if (evict_grant) begin
+      read_sent_next[evict_read_beat] = 1'b1;
+    end
+    if (inject) begin
+      read_sent_next = '0;
+    end
+  end
+
+  assign read_request_next = (queue_count_next != '0) & ~read_sent_next[1];
+
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      read_sent <= '0;
+      evict_read_valid <= 1'b0;
+    end else begin
+      read_sent <= read_sent_next;
+      evict_read_valid <= read_request_next;
+    end
+  end
+
+  // A line accepted into an empty queue is read from the command itself
+  logic [1:0] head_next;
+  logic [4:0] head_line_next;
+
+  assign head_next = queue_read + 2'(queue_pop);
+  assign head_line_next = (accept_evict && queue_count == 3'(queue_pop)) ? answer_line : queue_line[head_next];
+
+  always_ff @(posedge clk) begin
+    evict_read_beat <= read_sent_next[0];
+    evict_read_line <= head_line_next;
+  end
+
+  // The line may be reused once both beats are read
+  assign evict_read_done_valid = evict_grant & evict_read_beat;
+  assign evict_read_done_line = evict_read_line;
+
+  // Line registers, loaded the cycle after each read
+  logic line_arrive;
+  logic line_arrive_beat;
+  logic line_low_clk;
+  logic line_high_clk;
+  logic [BEAT_BITS-1:0] line_low;
+  logic [BEAT_BITS-1:0] line_high;
+
+  // The high beat goes out as it arrives when the slots are free, and
+  // waits in its register otherwise
+  assign line_waiting = line_full | (line_arrive & line_arrive_beat);
+
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      line_arrive <= 1'b0;
+      line_full <= 1'b0;
+    end else begin
+      line_arrive <= evict_grant;
+      line_full <= line_waiting & ~inject;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_arrive_beat <= evict_read_beat;
+  end
+
+  rvc_icg u_line_low_gate (
+    .clk         (clk),
+    .enable      (line_arrive & ~line_arrive_beat),
+    .test_enable (1'b0),
+    .gated_clk   (line_low_clk)
+  );
+
+  rvc_icg u_line_high_gate (
+    .clk         (clk),
+    .enable      (line_arrive & line_arrive_beat & ~inject),
+    .test_enable (1'b0),
+    .gated_clk   (line_high_clk)
+  );
+
+  always_ff @(posedge line_low_clk) begin
+    line_low <= evict_read_data;
+  end
+
+  always_ff @(posedge line_high_clk) begin
+    line_high <= evict_read_data;
+  end
+
+  // Both beats enter the slots together once they are empty, so nothing
+  // comes between them
+  logic [BEAT_BITS-1:0] line_second;
+
+  assign inject = line_waiting & ~hit_active & ~slot1_valid & (~slot0_valid | pop);
+  assign line_second = line_full ? line_high : evict_read_data;
 
   // ---------------------------------------------------------------------
   // Slot updates
@@ -230,38 +356,30 @@ module rvc_ret
   logic [ID_W-1:0] in_id;
   logic in_hit;
   logic in_last;
-  logic in_show;
   logic [BEAT_BITS-1:0] in_data;
   logic slot0_load;
   logic slot0_from_slot1;
   logic slot1_load;
 
-  // The first beat from the eviction buffer waits for the second, whose read
-  // may be delayed by eviction writes
   assign in_valid = accept_miss | arrive_valid;
   assign in_id = accept_miss ? answer_id : hit_id;
   assign in_hit = ~accept_miss;
   assign in_last = accept_miss | arrive_beat;
-  assign in_show = accept_miss | arrive_beat | ~arrive_evict;
-  assign in_data = accept_miss ? '0 : arrive_data;
+  assign in_data = accept_miss ? '0 : buffer_rdata;
 
   assign slot0_from_slot1 = pop & slot1_valid;
-  assign slot0_load = slot0_from_slot1 | (in_valid & (~slot0_valid | pop));
-  assign slot1_load = in_valid & slot0_valid & (slot1_valid | ~pop);
+  assign slot0_load = inject | slot0_from_slot1 | (in_valid & (~slot0_valid | pop));
+  assign slot1_load = inject | (in_valid & slot0_valid & (slot1_valid | ~pop));
 
   always_ff @(posedge clk) begin
     if (!state_rst_n) begin
       slot0_valid <= 1'b0;
-      slot0_show <= 1'b0;
       slot1_valid <= 1'b0;
     end else begin
       if (slot0_load) begin
         slot0_valid <= 1'b1;
-        slot0_show <= slot0_from_slot1 ? 1'b1 : in_show;
       end else if (pop) begin
         slot0_valid <= 1'b0;
-      end else if (in_valid && in_last && in_hit) begin
-        slot0_show <= 1'b1;
       end
       if (slot1_load) begin
         slot1_valid <= 1'b1;
@@ -288,15 +406,30 @@ module rvc_ret
     .gated_clk   (slot1_clk)
   );
 
+  logic [ID_W-1:0] line_id;
+
+  assign line_id = queue_id[queue_read];
+
   always_ff @(posedge slot0_clk) begin
-    ret_id <= slot0_from_slot1 ? slot1_id : in_id;
-    ret_data <= slot0_from_slot1 ? slot1_data : in_data;
+    if (inject) begin
+      ret_id <= line_id;
+      ret_data <= line_low;
+    end else if (slot0_from_slot1) begin
+      ret_id <= slot1_id;
+      ret_data <= slot1_data;
+    end else begin
+      ret_id <= in_id;
+      ret_data <= in_data;
+    end
   end
 
   // Reset the port control bits, which sit outside the slot-0 gate
   always_ff @(posedge clk) begin
     if (!state_rst_n) begin
       ret_hit <= 1'b0;
+      ret_last <= 1'b0;
+    end else if (inject) begin
+      ret_hit <= 1'b1;
       ret_last <= 1'b0;
     end else if (slot0_load) begin
       ret_hit <= slot0_from_slot1 ? slot1_hit : in_hit;
@@ -305,10 +438,17 @@ module rvc_ret
   end
 
   always_ff @(posedge slot1_clk) begin
-    slot1_id <= in_id;
-    slot1_hit <= in_hit;
-    slot1_last <= in_last;
-    slot1_data <= in_data;
+    if (inject) begin
+      slot1_id <= line_id;
+      slot1_hit <= 1'b1;
+      slot1_last <= 1'b1;
+      slot1_data <= line_second;
+    end else begin
+      slot1_id <= in_id;
+      slot1_hit <= in_hit;
+      slot1_last <= in_last;
+      slot1_data <= in_data;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -318,6 +458,13 @@ module rvc_ret
     if (state_rst_n && in_valid) begin
       assert (!(slot0_valid && slot1_valid && !pop));
       assert (!(accept_miss && arrive_valid));
+      assert (!inject);
+    end
+    if (state_rst_n && accept_evict) begin
+      assert (!queue_full);
+    end
+    if (state_rst_n && evict_read_valid) begin
+      assert (queue_count != '0 && !line_waiting);
     end
   end
 

@@ -120,7 +120,7 @@ names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[1*]", "cfg_wdata[2*]", "cfg_
 reason = "every writable register field lies in bits 7 to 0 (CTRL, IRQ_EN and the write-one-to-clear ERR bits), so bits 31 to 8 of a write are ignored"
 
 # Runs past those of the design's own bench section: lost half flits on RX, a reset of clk_cfg's domain alone,
-# and five runs of release 1.0's list (the grant race, link errors, RX resets, the free-list race and random
+# hits from the eviction buffer under full-rate evictions (evict_hit_burst, evict_hit_stream), and five runs of release 1.0's list (the grant race, link errors, RX resets, the free-list race and random
 # traffic) that gave their places to release 2.0's throughput runs and to lost_tx_probe and busy_bank, with which
 # the listed runs alone catch 26 of the 30 mutants of the first draw.
 [[extra_bench]]
@@ -128,7 +128,7 @@ top = "rvc_tb"
 files = ["tb/rvc_tb_pkg.sv", "tb/rvc_axi_master.sv", "tb/rvc_die_model.sv", "tb/rvc_slice_model.sv", "tb/rvc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=lost_rx_half", "+test=race_grant", "+test=reset_cfg", "+test=link_errors", "+test=reset_rx", "+test=race_free",
-  "+test=random +seed=1"]
+  "+test=random +seed=1", "+test=evict_hit_burst", "+test=evict_hit_stream"]
 
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]

@@ -97,6 +97,13 @@ module rvc_slice_model (
     return (counts.lines_accepted - stall_accepted) - (done_seen - stall_done) - freed;
   endfunction
 
+  // answer latencies, kept while log_answers is set
+  bit log_answers = 0;
+  line_t logged_lines[$];
+  bit logged_hits[$];
+  longint logged_handshakes[$];
+  int logged_latencies[$];
+
   // reset tracking
   int reset_cycles = 0;
   int active_cycles = 0;
@@ -385,6 +392,12 @@ module rvc_slice_model (
       int serial;
       serial = id_serial[ret_id];
       p = outstanding[serial];
+      if (log_answers) begin
+        logged_lines.push_back(p.addr);
+        logged_hits.push_back(ret_hit);
+        logged_handshakes.push_back(p.handshake_edge);
+        logged_latencies.push_back(int'(cyc - p.handshake_edge));
+      end
       if (ret_hit) begin
         if (ret_last) fail($sformatf("hit for id %0d in one beat", ret_id));
         if (p.outcome == EXP_MISS) fail($sformatf("hit for line %h, which the block cannot hold", p.addr));

@@ -2023,6 +2023,190 @@ module rvc_tb;
                      missing, accepted, installs, dropped));
   endtask
 
+  // answer latencies logged by the slice model for the given lines, -1 for a line not hit
+  function automatic void logged_hit_latencies(input line_t targets[$], output int latencies[$]);
+    latencies.delete();
+    foreach (targets[t]) begin
+      latencies.push_back(-1);
+      foreach (u_slice.logged_lines[i])
+        if (u_slice.logged_lines[i] == targets[t] && u_slice.logged_hits[i]) latencies[t] = u_slice.logged_latencies[i];
+    end
+  endfunction
+
+  function automatic void clear_logged_answers();
+    u_slice.logged_lines.delete();
+    u_slice.logged_hits.delete();
+    u_slice.logged_handshakes.delete();
+    u_slice.logged_latencies.delete();
+  endfunction
+
+  // Hits from the eviction buffer while evictions come at full rate into an empty buffer.
+  // First, with the link up, the fourth accepted line is probed and misses follow in every
+  // cycle. Then four waiting lines are probed in a row and LINK_EN is cleared behind them.
+  // Each hit must come within its bound, and no miss may wait for a hit's buffer reads.
+  task automatic test_evict_hit_burst();
+    line_t alone[$];
+    line_t takes[$];
+    int latencies[$];
+    int alone_latency;
+    int hit_latency;
+    int worst_miss;
+    int misses;
+    int late;
+    string summary;
+    int hit_bound;
+    int queued_bound;
+    int miss_bound;
+
+    // The lone hit takes 9 cycles. A hit at the head of the queue may wait 3 cycles for
+    // held beats and the return slots, and each hit ahead of it in the queue adds 5. A miss
+    // takes 7 cycles, and a miss behind a hit waits for its two beats and the backlog that
+    // they leave with a probe in every cycle.
+    hit_bound = 12;
+    queued_bound = 5;
+    miss_bound = 14;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+
+    // time a lone hit from the eviction buffer
+    alone.push_back(fresh_owned());
+    u_slice.log_answers = 1;
+    u_slice.req_evict(alone[0]);
+    wait_accepted(alone[0]);
+    u_slice.req_probe_first(alone[0]);
+    settle(400, "lone hit from the eviction buffer");
+    expect_hit(alone[0], "lone hit from the eviction buffer");
+    logged_hit_latencies(alone, latencies);
+    alone_latency = latencies[0];
+    clear_logged_answers();
+    info($sformatf("lone hit %0d cycles after its probe", alone_latency));
+    $display("FIGURE evict_hit_burst_alone %0d", alone_latency);
+    wait_quiet(2000, "after the lone hit");
+
+    info("phase: evictions at full rate into an empty eviction buffer, probe of the fourth line");
+    u_slice.owned_q.delete();
+    for (int i = 0; i < 60; i++) u_slice.add_owned(fresh_owned());
+    takes.delete();
+    takes.push_back(u_slice.owned_q[3]);
+    u_slice.evict_stream = 1;
+    wait_accepted(takes[0]);
+    u_slice.req_probe_first(takes[0]);
+    u_slice.stream = STREAM_RANDOM;
+    cycles(40);
+    u_slice.stream = STREAM_OFF;
+    cycles(120);
+    u_slice.evict_stream = 0;
+    u_slice.owned_q.delete();
+    wait_quiet(4000, "after the eviction burst");
+
+    // the hit, then every miss answered around it
+    logged_hit_latencies(takes, latencies);
+    hit_latency = latencies[0];
+    worst_miss = 0;
+    misses = 0;
+    foreach (u_slice.logged_lines[i]) begin
+      if (u_slice.logged_hits[i]) continue;
+      misses++;
+      if (u_slice.logged_latencies[i] > worst_miss) worst_miss = u_slice.logged_latencies[i];
+    end
+    clear_logged_answers();
+    info($sformatf("hit %0d cycles after its probe, %0d misses behind it, the slowest %0d cycles", hit_latency, misses, worst_miss));
+    $display("FIGURE evict_hit_burst_latency %0d", hit_latency);
+    $display("FIGURE evict_hit_burst_worst_miss %0d", worst_miss);
+    check_counters(1, "after the eviction burst");
+    if (hit_latency < 0) fail($sformatf("line %h was not answered hit from the eviction buffer", takes[0]));
+    if (misses < 20) fail($sformatf("only %0d misses answered behind the hit", misses));
+
+    info("phase: four waiting lines probed in a row, then LINK_EN cleared, evictions at full rate");
+    for (int i = 0; i < 400; i++) u_slice.add_owned(fresh_owned());
+    takes.delete();
+    for (int i = 3; i < 7; i++) takes.push_back(u_slice.owned_q[i]);
+    u_slice.evict_stream = 1;
+    wait_accepted(takes[3]);
+    for (int i = 3; i >= 0; i--) u_slice.req_probe_first(takes[i]);
+    ref_disturb("LINK_EN cleared behind four hits from the eviction buffer");
+    wr(REG_CTRL, 32'h0);
+    cycles(300);
+    u_slice.evict_stream = 0;
+    u_slice.owned_q.delete();
+    wait_quiet(4000, "after the link drop");
+    logged_hit_latencies(takes, latencies);
+    clear_logged_answers();
+    u_slice.log_answers = 0;
+    enable_link();
+    wait_quiet(4000, "after training again");
+
+    // judge both phases together, so that every figure is printed
+    summary = "";
+    late = 0;
+    foreach (latencies[i]) begin
+      summary = {summary, $sformatf(" %0d", latencies[i])};
+      $display("FIGURE evict_hit_burst_link_drop_%0d %0d", i, latencies[i]);
+      if (latencies[i] < 0 || latencies[i] > hit_bound + queued_bound * i) late++;
+    end
+    info($sformatf("hits behind the link drop after%s cycles", summary));
+    if (alone_latency != 9 || hit_latency > hit_bound || worst_miss > miss_bound || late > 0)
+      fail($sformatf("hits from the eviction buffer under full-rate evictions: lone %0d (9), with the link up %0d (at most %0d) with misses behind it up to %0d (at most %0d), four in a row with LINK_EN cleared%s (at most %0d plus %0d for each hit ahead)",
+                     alone_latency, hit_latency, hit_bound, worst_miss, miss_bound, summary, hit_bound, queued_bound));
+  endtask
+
+  // A probe in every cycle on random lines beside evictions at full rate, and every 40
+  // cycles a probe of a line waiting in the eviction buffer, which it takes back. Over
+  // 1,200 cycles probe_ready may be low in one cycle per mirror update and one per hit.
+  task automatic test_evict_hit_stream();
+    int updates;
+    int takes;
+    int drops;
+    int allowance;
+    longint start;
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    for (int i = 0; i < 400; i++) u_slice.add_owned(fresh_owned());
+    u_slice.evict_stream = 1;
+    u_slice.stream = STREAM_RANDOM;
+    cycles(80);
+
+    info("phase: probes in every cycle, evictions at full rate, a take every 40 cycles");
+    u_slice.lost_slots = 0;
+    u_slice.slot_cycles = 0;
+    u_slice.measure_slots = 1;
+    drops = counts.local_drops;
+    takes = 0;
+    start = cyc;
+    for (int i = 0; i < 1200; i++) begin
+      next_cycle();
+      if (i % 40 == 20) begin
+        line_t queue[$];
+        waiting_lines(queue);
+        if (queue.size() >= 3) begin
+          u_slice.req_probe_first(queue[2]);
+          takes++;
+        end
+      end
+    end
+    u_slice.measure_slots = 0;
+    cycles(4);
+    updates = 0;
+    foreach (install_start_edges[i])
+      if (install_start_edges[i] >= start + 3 && install_start_edges[i] < start + 1203) updates++;
+    u_slice.stream = STREAM_OFF;
+    u_slice.evict_stream = 0;
+    u_slice.owned_q.delete();
+    wait_quiet(4000, "after the take stream");
+    drops = counts.local_drops - drops;
+    allowance = updates + drops;
+    info($sformatf("%0d of %0d probe cycles refused, %0d mirror updates, %0d takes of which %0d answered from the eviction buffer",
+                   u_slice.lost_slots, u_slice.slot_cycles, updates, takes, drops));
+    $display("FIGURE evict_hit_stream_refused %0d", u_slice.lost_slots);
+    $display("FIGURE evict_hit_stream_allowance %0d", allowance);
+    check_counters(1, "after the take stream");
+    if (u_slice.slot_cycles < 1180) fail($sformatf("probe stream offered in only %0d of 1200 cycles", u_slice.slot_cycles));
+    if (takes < 25 || drops != takes) fail($sformatf("%0d of %0d takes answered from the eviction buffer", drops, takes));
+    if (u_slice.lost_slots > allowance)
+      fail($sformatf("probe_ready low in %0d of %0d cycles beside takes from the eviction buffer, above one per mirror update and one per hit (%0d and %0d)",
+                     u_slice.lost_slots, u_slice.slot_cycles, updates, drops));
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -2574,6 +2758,8 @@ module rvc_tb;
       "full_rate_take": test_full_rate_take();
       "burst_install": test_burst_install();
       "link_drop_count": test_link_drop_count();
+      "evict_hit_burst": test_evict_hit_burst();
+      "evict_hit_stream": test_evict_hit_stream();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
