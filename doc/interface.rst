@@ -218,7 +218,8 @@ then on the install is always sent, unless the link goes down before its
 last flit.
 
 A line accepted while the link is not up is dropped and counted in
-``DROPPED_EVICTIONS``. A committed install that the link-down abandons
+``DROPPED_EVICTIONS``. It matches no probe, so a probe of it after the link
+has trained again is answered as if the line had never been evicted. A committed install that the link-down abandons
 before its last flit is counted in ``DROPPED_EVICTIONS`` as well. So every
 accepted line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``,
 whether it is installed, taken back by a local hit or dropped.
@@ -312,17 +313,33 @@ specification's one probe cycle per mirror update, and is a known miss of
 the design (design review, row S5). The bank of a set is given in the
 Paignton-RVC plan, section Memories.
 
-A hit answered from the eviction buffer reads the line on the buffer's
-single port after the staging reads and after every beat that waits to be
-written. Under eviction traffic it can therefore come a few cycles later
-than its latency without contention, which the Paignton-RVC plan gives in
-section Decisions recorded from the RTL.
+A hit from the eviction buffer holds back no other answer. It waits in a
+queue of its own while its line is read on the buffer's single port, and
+other answers pass it. When both beats have been read, no new answer joins
+the return port until they have gone out together. So such a hit costs the
+answers behind it only the two cycles of its own beats. The queue holds four
+hits. A fifth waits until a place frees, and the answers behind it wait
+with it.
 
-While the link is down, lines are dropped as they arrive, so the buffer
-never fills and ``evict_ready`` stays high. Evictions at one beat a cycle
-then take the buffer's port in every cycle, and such a hit is answered only
-when they pause. The answers queued behind it wait with it (design review,
-row R2.0-3).
+The reads of such a hit go ahead of install staging and of eviction beat
+writes. With ``ret_ready`` high, its first ``ret_valid`` comes at most 12
+cycles after the probe handshake (9 without contention), plus one cycle for
+each answer beat that goes out in between and 5 cycles for each hit from the
+eviction buffer ahead of it in its queue. This bound holds in these cases:
+
+* while the link is down. The second beat of a line accepted then is not
+  written, so evictions at one beat a cycle leave every other cycle of the
+  port free.
+* with the link up, when the eviction port has had at least two cycles
+  without a beat handshake since the previous hit from the eviction buffer
+  went out.
+
+Otherwise the hit waits for those two cycles. Evictions at one beat a cycle
+into a buffer with free lines leave none, and ``evict_ready`` then gives
+them at the latest when the buffer has no free line, roughly 100 cycles
+into such a burst from an empty buffer. So a second hit from the eviction
+buffer in such a burst can come that late, while the answers behind it go
+out as usual.
 
 Release 2.0. Releases 1.0 and 1.1 (commit 6bd736e) took a waited probe
 cycle also when an idle cycle of the bank served the same operation in the

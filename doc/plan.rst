@@ -145,19 +145,30 @@ link to the return port, and assertions in ``rvc_probe`` check that no
 matched entry is freed early.
 
 The eviction buffer is one single-port macro, and its port serves three
-users in a fixed order. An install is staged by two reads of the head line,
-one a beat, and these go first. The first of them goes in the cycle in which
-staging starts. Beat writes come next, oldest first. A beat that loses the
-port to a staging read moves from the port register into a one-beat hold
-register behind it, and it is written before the beat behind it. When both
-registers hold a beat, the held beat is written in that cycle, ahead of any
-staging read, because the port register may take a new beat in the same
-cycle. So every beat that ``evict_ready`` lets in is kept, and a staging
-read waits at most one cycle for each such write. Answer reads of a local
-hit come last, in cycles in which no staging read and no beat waits. A line
-is pending, and matches probes, from the cycle after the handshake of its
-second beat, even while that beat waits in the hold register. Its staging
-starts only when both its beats are written.
+users in a fixed order. Answer reads of a local hit go first, then the two
+staging reads of the head line (one a beat) that stage an install, then
+beat writes, oldest first. The first staging read goes in the cycle in which
+staging starts. A beat that loses the port to a read moves from the port
+register into a three-beat hold queue behind it, and the queue is written
+in order ahead of the beat behind it. A staging read may leave at most one
+beat in the queue, and an answer read may fill it, but an answer read takes
+only a cycle in which a new beat arrives or the port is idle, so a held beat
+is never passed by a later write. When the queue is full and a new beat
+arrives, the oldest held beat is written in that cycle, because the port
+register may take another beat in the same cycle. So every beat that
+``evict_ready`` lets in is kept, and the two reads of one local hit find
+room unless an earlier hit has filled the queue in a burst that left no
+idle cycle. A line is pending, and matches probes, from the cycle after the
+handshake of its second beat, even while a beat of it waits in the hold
+queue. Its staging starts only when both its beats are written. Its answer
+reads come later than its last held beat can be written, and an assertion
+in ``rvc_evict`` checks that no held beat belongs to a line being read.
+
+A line accepted while the link is down is dropped at the head of the install
+queue and is never read, so its second beat is not written and it matches
+no probe. With evictions at one beat a cycle and the link down, every other
+cycle of the port is then free for answer reads, whereas a buffer that never
+fills would otherwise give them no cycle at all.
 
 At commit the install's partial tag goes into a small mirror write buffer
 that every lookup bypasses, so a later probe sees the line as a candidate
@@ -243,7 +254,8 @@ testbench checks them. These rules hold, and the message model checks them.
 #. When the link goes down, every waiting probe is answered miss at once and
    the link side of every entry is released. Pending evictions, and lines
    accepted while the link is down, are dropped at the head of the install
-   queue, one a cycle. New probes are answered miss. Entries are freed and
+   queue, one a cycle. Lines accepted while the link is down match no probe.
+   New probes are answered miss. Entries are freed and
    the mirror is cleared when the link is trained again, and the stacked die
    empties its arrays on training.
 
@@ -1057,7 +1069,7 @@ candidate way, with a local hit found in cycle 3, and for an install.
      - Eviction intake and lookup
      - TX arbiter
    * - Buffer port, every cycle
-     - a staging read of the head line, else a beat write (the held beat first), else an answer read of a local hit
+     - an answer read of a local hit, else a staging read of the head line, else a beat write (held beats first, the oldest first when the hold queue is full and a beat arrives)
      -
    * - Staging
      - two reads of the head line once both its beats are written, the first in the cycle in which staging starts
@@ -1097,9 +1109,12 @@ when that probe read comes in the cycle after the forced read's slot. The
 margins of 5 and 6 cover the entries and lines that can still be taken
 between the count, which is two registers old, and their use.
 
-Answers leave the probe table in round-robin order of their entries. The
-first ``ret_valid`` of an answer comes at these cycles after the probe
-handshake, without contention:
+Answers leave the probe table in round-robin order of their entries. A hit
+from the eviction buffer leaves its entry at once and waits in the return
+unit (``rvc_ret``) in a queue of four, which reads its line into two beat
+registers and then loads both return slots in one cycle, while misses and
+hits from the return buffer pass it. The first ``ret_valid`` of an answer
+comes at these cycles after the probe handshake, without contention:
 
 .. list-table::
    :header-rows: 1

@@ -701,4 +701,5 @@ reaches, in a scratch copy of the bench:
   assertion fired, and without either the install carried stale data.
 * A local hit while the link is down and evictions come at one beat a
   cycle (row R2.0-3). Its answer waits until the evictions pause, on
-  releases 1.0, 1.1 and 2.0 alike.
+  releases 1.0, 1.1 and 2.0 alike. The extra bench run ``evict_hit_burst``
+  now clears ``LINK_EN`` behind four such hits and checks their bound.

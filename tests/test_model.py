@@ -338,6 +338,20 @@ def test_link_down_counts_an_abandoned_install_as_dropped():
     assert not die.lines
 
 
+def test_line_accepted_while_link_down_matches_no_probe():
+    # the line is dropped at once, so a probe after training again is a plain miss
+    block, die = trained_block()
+    block.write(m.REG_CTRL, 0)
+    assert block.evict(address(30, 9), line(30))
+    assert block.counters["DROPPED_EVICTIONS"] == 1
+    block.write(m.REG_CTRL, 1)
+    block.run_link(die)
+    assert block.link == "up"
+    assert block.probe(address(30, 9), 12) == 6
+    assert answers_for(block, 12)[0].hit is False
+    assert block.counters["LOCAL_HITS"] == 0
+
+
 def test_every_accepted_line_is_counted_once_across_link_drops():
     # drop the link at each flit of an install, then train again
     block, die = trained_block()
