@@ -2151,8 +2151,8 @@ module rvc_tb;
   endtask
 
   // A probe in every cycle on random lines beside evictions at full rate, and every 40
-  // cycles a probe of a line waiting in the eviction buffer, which it takes back. Over
-  // 1,200 cycles probe_ready may be low in one cycle per mirror update and one per hit.
+  // cycles a probe of the newest line waiting in the eviction buffer, which it takes back.
+  // Over 1,200 cycles probe_ready may be low in one cycle per mirror update and one per hit.
   task automatic test_evict_hit_stream();
     int updates;
     int takes;
@@ -2179,7 +2179,7 @@ module rvc_tb;
         line_t queue[$];
         waiting_lines(queue);
         if (queue.size() >= 3) begin
-          u_slice.req_probe_first(queue[2]);
+          u_slice.req_probe_first(queue[queue.size() - 1]);
           takes++;
         end
       end
