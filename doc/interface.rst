@@ -321,11 +321,12 @@ answers behind it only the two cycles of its own beats. The queue holds four
 hits. A fifth waits until a place frees, and the answers behind it wait
 with it.
 
-The reads of such a hit go ahead of install staging and of eviction beat
-writes. With ``ret_ready`` high, its first ``ret_valid`` comes at most 12
-cycles after the probe handshake (9 without contention), plus one cycle for
-each answer beat that goes out in between and 5 cycles for each hit from the
-eviction buffer ahead of it in its queue. This bound holds in these cases:
+The reads of such a hit come after install staging and go ahead of
+eviction beat writes. With ``ret_ready`` high, its first ``ret_valid``
+comes at most 16 cycles after the probe handshake (9 without contention),
+plus one cycle for each answer beat that goes out in between and 5 cycles
+for each hit from the eviction buffer ahead of it in its queue. This bound
+holds in these cases:
 
 * while the link is down. The second beat of a line accepted then is not
   written, so evictions at one beat a cycle leave every other cycle of the

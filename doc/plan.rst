@@ -145,24 +145,24 @@ link to the return port, and assertions in ``rvc_probe`` check that no
 matched entry is freed early.
 
 The eviction buffer is one single-port macro, and its port serves three
-users in a fixed order. Answer reads of a local hit go first, then the two
-staging reads of the head line (one a beat) that stage an install, then
-beat writes, oldest first. The first staging read goes in the cycle in which
-staging starts. A beat that loses the port to a read moves from the port
-register into a three-beat hold queue behind it, and the queue is written
-in order ahead of the beat behind it. A staging read may leave at most one
-beat in the queue, and an answer read may fill it, but an answer read takes
-only a cycle in which a new beat arrives or the port is idle, so a held beat
-is never passed by a later write. When the queue is full and a new beat
-arrives, the oldest held beat is written in that cycle, because the port
-register may take another beat in the same cycle. So every beat that
+users in a fixed order. An install is staged by two reads of the head line,
+one a beat, and these go first. The first of them goes in the cycle in which
+staging starts. Answer reads of a local hit come next, then beat writes,
+oldest first. A beat that loses the port to a read moves from the port
+register into a three-beat hold queue behind it, and the queue is written in
+order ahead of the beat behind it. A staging read may leave at most one beat
+in the queue. An answer read takes an idle cycle, or, after it has waited
+two cycles, the cycle of a new beat, and it may fill the queue. The wait
+keeps its held beats from holding off the next staging read while the buffer
+is full and idle cycles come every few cycles. When the queue is full and a
+new beat arrives, the oldest held beat is written in that cycle, because the
+port register may take another beat in the same cycle. So every beat that
 ``evict_ready`` lets in is kept, and the two reads of one local hit find
-room unless an earlier hit has filled the queue in a burst that left no
-idle cycle. A line is pending, and matches probes, from the cycle after the
+room unless an earlier hit has filled the queue in a burst that left no idle
+cycle. A line is pending, and matches probes, from the cycle after the
 handshake of its second beat, even while a beat of it waits in the hold
-queue. Its staging starts only when both its beats are written. Its answer
-reads come later than its last held beat can be written, and an assertion
-in ``rvc_evict`` checks that no held beat belongs to a line being read.
+queue. Its staging starts only when both its beats are written, and an
+answer read of it waits while a beat of it is held.
 
 A line accepted while the link is down is dropped at the head of the install
 queue and is never read, so its second beat is not written and it matches
@@ -1069,7 +1069,7 @@ candidate way, with a local hit found in cycle 3, and for an install.
      - Eviction intake and lookup
      - TX arbiter
    * - Buffer port, every cycle
-     - an answer read of a local hit, else a staging read of the head line, else a beat write (held beats first, the oldest first when the hold queue is full and a beat arrives)
+     - a staging read of the head line, else an answer read of a local hit (in an idle cycle, or in a new beat's cycle after two cycles of waiting), else a beat write (held beats first, the oldest when the hold queue is full and a beat arrives)
      -
    * - Staging
      - two reads of the head line once both its beats are written, the first in the cycle in which staging starts

@@ -64,6 +64,7 @@ module rvc_evict
   localparam int ENTRIES = EVICT_LINES;
   localparam int INDEX_W = 5;
   localparam int HOLD_DEPTH = 3;
+  localparam int READ_PATIENCE = 2;
 
   localparam logic [2:0] ENTRY_FREE = 3'd0;
   localparam logic [2:0] ENTRY_FILL = 3'd1;
@@ -515,16 +516,20 @@ module rvc_evict
   end
 
   // ---------------------------------------------------------------------
-  // Eviction buffer: answer reads first, then staging reads, then beat writes
+  // Eviction buffer: staging reads first, then answer reads, then beat writes
 
   // A beat that loses the port to a read waits in the hold queue and is
-  // written ahead of the beat behind it. An answer read takes the port only
-  // from a new beat or an idle cycle, and it may fill the queue. A staging
-  // read may leave at most one beat there. With the queue full the oldest
-  // held beat must go, because the port register may take a beat in this
-  // cycle. The second beat of a line accepted while the link is down is not
-  // written, because such a line is dropped and matches no probe.
+  // written ahead of the beat behind it. A staging read may leave at most one
+  // beat there. An answer read takes an idle cycle, or after a short wait the
+  // cycle of a new beat, and it may fill the queue. With the queue full the
+  // oldest held beat must go, because the port register may take a beat in
+  // this cycle. The second beat of a line accepted while the link is down is
+  // not written, because such a line is dropped and matches no probe.
   logic beat_need;
+  logic [1:0] read_wait;
+  logic read_patient;
+  logic read_steal;
+  logic read_clash;
   logic [HOLD_DEPTH-1:0] hold_valid;
   logic hold_second [HOLD_DEPTH];
   logic [INDEX_W-1:0] hold_entry [HOLD_DEPTH];
@@ -541,10 +546,33 @@ module rvc_evict
 
   assign beat_need = beat_valid & (~beat_second | link_up);
   assign hold_force = beat_need & hold_valid[HOLD_DEPTH-1];
-  assign read_ready = ~hold_force & (beat_need | ~hold_valid[0]);
-  assign answer_read = read_valid & read_ready;
   assign stage_allow = ~hold_valid[1] & ~(hold_valid[0] & beat_need);
-  assign stage_read = stage_need & stage_allow & ~read_valid;
+  assign stage_read = stage_need & stage_allow;
+  assign read_steal = read_patient & beat_need & ~hold_valid[HOLD_DEPTH-1] & ~read_clash;
+  assign read_ready = ~stage_read & ((~beat_need & ~hold_valid[0]) | read_steal);
+  assign answer_read = read_valid & read_ready;
+
+  // Keep a read behind any held beat of its own line
+  always_comb begin
+    read_clash = 1'b0;
+    for (int k = 0; k < HOLD_DEPTH - 1; k++) begin
+      read_clash = read_clash | (hold_valid[k] & (hold_entry[k] == read_line));
+    end
+  end
+
+  // Let an answer read wait two cycles for an idle cycle before it takes a
+  // new beat's, so that its held beats do not hold off the next staging read
+  // while the buffer is full
+  always_ff @(posedge clk) begin
+    if (!state_rst_n || !read_valid || answer_read) begin
+      read_wait <= '0;
+    end else if (!read_patient) begin
+      read_wait <= read_wait + 2'd1;
+    end
+  end
+
+  assign read_patient = read_wait == 2'(READ_PATIENCE);
+
   assign write_now = ~stage_read & ~answer_read & (hold_valid[0] | beat_need);
   assign hold_pop = write_now & hold_valid[0];
   assign hold_push = beat_need & (hold_valid[0] | stage_read | answer_read);

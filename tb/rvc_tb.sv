@@ -2058,11 +2058,11 @@ module rvc_tb;
     int queued_bound;
     int miss_bound;
 
-    // The lone hit takes 9 cycles. A hit at the head of the queue may wait 3 cycles for
-    // held beats and the return slots, and each hit ahead of it in the queue adds 5. A miss
-    // takes 7 cycles, and a miss behind a hit waits for its two beats and the backlog that
-    // they leave with a probe in every cycle.
-    hit_bound = 12;
+    // The lone hit takes 9 cycles. Each of its two reads may wait 3 cycles for a staging
+    // read, held beats or a free cycle, the hit one more for the return slots, and each hit
+    // ahead of it in the queue adds 5. A miss takes 7 cycles, and a miss behind a hit waits
+    // for its two beats and the backlog that they leave with a probe in every cycle.
+    hit_bound = 16;
     queued_bound = 5;
     miss_bound = 14;
     u_die.latency = 12;
