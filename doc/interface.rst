@@ -219,10 +219,11 @@ last flit.
 
 A line accepted while the link is not up is dropped and counted in
 ``DROPPED_EVICTIONS``. It matches no probe, so a probe of it after the link
-has trained again is answered as if the line had never been evicted. A committed install that the link-down abandons
-before its last flit is counted in ``DROPPED_EVICTIONS`` as well. So every
-accepted line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``,
-whether it is installed, taken back by a local hit or dropped.
+has trained again is answered as if the line had never been evicted. A
+committed install that the link-down abandons before its last flit is
+counted in ``DROPPED_EVICTIONS`` as well. So every accepted line is counted
+once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``, whether it is installed,
+taken back by a local hit or dropped.
 
 While lines wait, an install leaves every five cycles on a link that no
 cancel or probe takes, also with evictions offered in every cycle. A local
