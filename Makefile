@@ -291,11 +291,14 @@ bench:
 
 # Sign-off runs on the final database, with the project's own scripts beside it and their output in one log
 # printed at the end. Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run, for a layout whose figures have moved.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	mkdir -p build
 	status=0; \
 	( $(MAKE) -k -j 6 tx-skew port-slack clock-report vt-mix scan-shift reset-xsim > build/signoff_scripts.log 2>&1 ) & scripts=$$!; \
-	signoff run signoff/rvc.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/rvc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	wait $$scripts || status=1; \
 	echo "signoff: scripts on the final database"; \
 	cat build/signoff_scripts.log; \
