@@ -111,16 +111,22 @@ Every timing, power or area figure that depends on them is an estimate.
 Pipeline
 --------
 
-A probe request is taken at the west port register in cycle 0. In cycle 1
-its mirror bank is read, and its line address is compared with every live
-link probe, with the probes in cycles 2 and 3 of the pipeline, and with every
-pending and committed eviction. In cycle 2 the eviction part of the match
-resolves, a probe entry is allocated, and the lookup registers the 16-bit
-candidate way mask beside the banks. In cycle 3 the probe-entry part of the
-match resolves, a return-buffer line is reserved, and the send decision and
-the whole probe flit with its CRC are formed from flops and presented to
-``rvc_tx``. The TX unit registers the request, grants it in cycle 4, and the
-first bit of the flit is on the lanes in cycle 5.
+Cycles of a probe are counted from its handshake: cycle k begins k rising
+edges of ``clk_core`` after the edge at which the handshake takes place.
+Every cycle number of a probe in this document, in text and tables, is in
+that count.
+
+The edge of the handshake takes a probe request into the west port
+register. In cycle 0 its mirror bank is read, and its line address is
+compared with every live link probe, with the probes in cycles 1 and 2 of
+the pipeline, and with every pending and committed eviction. In cycle 1 the
+eviction part of the match resolves, a probe entry is allocated, and the
+lookup registers the 16-bit candidate way mask beside the banks. In cycle 2
+the probe-entry part of the match resolves, a return-buffer line is
+reserved, and the send decision and the whole probe flit with its CRC are
+formed from flops and presented to ``rvc_tx``. The TX unit registers the
+request, grants it in cycle 3, and the first bit of the flit is on the lanes
+in cycle 4.
 
 The arbiter is the only owner of grant state. It grants one flit a cycle,
 with the train flit first, then cancels, probes and install flits. A local
@@ -135,10 +141,10 @@ An eviction arrives as two beats and waits in the eviction buffer. Its way
 comes from the way predictor, a round-robin pointer per set. The eviction
 entry is committed in the cycle its install request is taken by the TX unit,
 and from then on its install is dropped only by a link-down before its last
-flit. A probe that matched an uncommitted line in cycle 1 blocks that line's
-commit in cycle 2, where the match resolves. A line taken by a local hit stops matching new probes.
+flit. A probe that matched an uncommitted line in cycle 0 blocks that line's
+commit in cycle 1, where the match resolves. A line taken by a local hit stops matching new probes.
 
-An entry matched in cycle 1 is kept until every probe that matched it has
+An entry matched in cycle 0 is kept until every probe that matched it has
 resolved. On the eviction side an explicit hold keeps the line. On the probe
 side no hold is needed, because a link answer takes five cycles from the
 link to the return port, and assertions in ``rvc_probe`` check that no
@@ -225,7 +231,7 @@ testbench checks them. These rules hold, and the message model checks them.
 #. A probe that matches a pending eviction that is not committed is a local
    hit. The line is returned from the eviction buffer and its install is
    dropped. No link probe is sent for it, because the eviction part of the
-   match resolves in cycle 2.
+   match resolves in cycle 1.
 #. A probe that matches a committed install goes to the link whatever the
    mirror says, because the install is ahead of it on the in-order link. This
    holds even when a live link probe to the line exists. The arbiter holds
@@ -827,9 +833,9 @@ at most 32% of cells.
 Latency
 ~~~~~~~
 
-Both latencies are counted in core cycles without contention. The bench
-figures come from the top-level testbench on RTL commit f2ebeb4, which counts
-from the handshake to the lanes as it defines them.
+Both latencies are counted in core cycles without contention, in the count
+of section Pipeline. The bench figures come from the top-level testbench on
+RTL commit f2ebeb4, which counts in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +847,7 @@ from the handshake to the lanes as it defines them.
    * - Probe request to probe flit on the TX lanes (``probe_flit_latency``)
      - 6
      - 4
-     - handshake in cycle 0, flit formed from flops in cycle 3, registered in ``rvc_tx``, granted in cycle 4, first bit on the lanes in cycle 5
+     - flit formed from flops in cycle 2, registered in ``rvc_tx``, granted in cycle 3, first bit on the lanes in cycle 4
    * - Local hit to cancel on the lanes (``cancel_flit_latency``)
      - 6
      - 5
@@ -1054,13 +1060,13 @@ Each fix was removed once, and the model found its failure:
      - the line is in two places (rule 1)
    * - Arbiter owns grant state (R1, grant)
      - an answer arrives for a free entry
-   * - Cycle-1 match holds off the commit (R1, commit)
+   * - Cycle-0 match holds off the commit (R1, commit)
      - a local hit drops a committed install, and the line is in two places
    * - Matched entry kept until its probes resolve (R4)
      - a probe waits on its own entry
-   * - Cycle 1 compares with the probes in cycles 2 and 3 (R5)
+   * - Cycle 0 compares with the probes in cycles 1 and 2 (R5)
      - a second link probe to a line is sent behind a committed install
-   * - Cycle 3 sees an answer of the same cycle
+   * - Cycle 2 sees an answer of the same cycle
      - a waiter waits on a probe that is no longer live
 
 The testbench runs ``install_order``, ``race_grant``, ``race_free`` and
@@ -1073,7 +1079,7 @@ Pipeline stages
 ~~~~~~~~~~~~~~~
 
 The table gives the cycles of the RTL for a probe that is sent on a
-candidate way, with a local hit found in cycle 3, and for an install.
+candidate way, with a local hit found in cycle 2, and for an install.
 
 .. list-table::
    :header-rows: 1
@@ -1082,21 +1088,18 @@ candidate way, with a local hit found in cycle 3, and for an install.
      - Lookup and probe table
      - TX arbiter and lanes
    * - 0
-     - ``probe_`` handshake at the west port register
+     - request in the west port register, mirror bank read, address compare with every live link probe, the probes in cycles 1 and 2, and every pending and committed eviction
      -
    * - 1
-     - mirror bank read, address compare with every live link probe, the probes in cycles 2 and 3, and every pending and committed eviction
-     -
-   * - 2
      - eviction match resolved, entry allocated, candidate way mask registered beside the banks
      -
-   * - 3
+   * - 2
      - probe-entry match resolved (local hit under rule 5), return-buffer line reserved, send decision and flit with CRC formed from flops
      - probe request registered in ``rvc_tx``
-   * - 4
+   * - 3
      - local hit at the arbiter
      - probe granted, so the local hit gets a cancel
-   * - 5
+   * - 4
      -
      - first bit of the probe flit on the lanes, reply "sent" to the probe table
 
@@ -1152,7 +1155,7 @@ from the eviction buffer leaves its entry at once and waits in the return
 unit (``rvc_ret``) in a queue of four, which reads its line into two beat
 registers and then loads both return slots in one cycle, while misses and
 hits from the return buffer pass it. The first ``ret_valid`` of an answer
-comes at these cycles after the probe handshake, without contention:
+comes in these cycles of the probe, without contention:
 
 .. list-table::
    :header-rows: 1
@@ -1160,13 +1163,13 @@ comes at these cycles after the probe handshake, without contention:
    * - Answer
      - ``ret_valid`` (cycle)
    * - Miss while the link is down
-     - 6
+     - 5
    * - Miss from the mirror filter
      - 7
    * - Hit from the eviction buffer
      - 9, second beat 10
    * - Link answer
-     - W + 6, second beat W + 7, for an answer packet in cycle W
+     - a miss 14 cycles after the cycle in which its flit is at the RX pins, a hit 15 and 16 cycles after the cycle in which its last flit is there
 
 The counters count these events:
 
@@ -1191,8 +1194,9 @@ of the core. After a core reset the TX lanes show the content of the
 falling-edge flop for one high phase and then stay low, and idle flits carry
 sequence count 0 until the train flit. The register block drives the AXI
 ready outputs from flops, so a write takes at least 3 ``clk_cfg`` cycles. An
-address with bits [1:0] other than 0 gets SLVERR, and only ``wstrb[0]`` is
-used.
+address with bits [1:0] other than 0 gets SLVERR. A write with any byte
+enabled clears a counter, and ``CTRL``, ``ERR`` and ``IRQ_EN`` take a write
+only when ``wstrb[0]`` is 1.
 
 Decisions from the second review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
