@@ -30,17 +30,17 @@ for goals. You run them with::
     signoff run signoff/rvc.toml --only lock,design,bench --out build/bench
 
 The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
-``reset_rx``, ``race_free``, ``random`` with seed 1 and
-``reset_cfg_stopped`` are listed as an
-extra bench of the same top in ``signoff/rvc.block.toml``, which
-``signoff/rvc.toml`` includes. The coverage and mutant checks run them with
-the others, and every one of them must pass there with no mutant on, but the
-bench check and the gate-level simulation do not run them, and a release
-counts only the runs of ``design.json``. The choice of the twelve follows the
-mutants of release 2.0's RTL (see Coverage and mutants). You run one of them
-alone from the ``.cmd`` file of any run, with its ``+test=NAME`` in place of
-the one there. The training runs ``train_errors`` and ``train_stale`` are
-listed in the extra bench as well.
+``reset_rx``, ``race_free``, ``random`` with seed 1, ``reset_cfg_stopped``,
+``train_errors``, ``train_stale``, ``evict_hit_burst`` and
+``evict_hit_stream`` are listed as an extra bench of the same top in
+``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
+coverage and mutant checks run them with the others, but the bench check and
+the gate-level simulation do not run them, and a release counts only the
+runs of ``design.json``. The pytest suite therefore runs each of them and
+requires ``BENCH PASS``. The choice of the twelve follows the mutants of
+release 2.0's RTL (see Coverage and mutants). You run one of them alone from
+the ``.cmd`` file of any run, with its ``+test=NAME`` in place of the one
+there.
 
 Besides passing, four runs must meet goals of ``signoff/rvc.toml`` on the
 figures that they print:
@@ -708,8 +708,9 @@ The pytest suite
 ~~~~~~~~~~~~~~~~
 
 CI runs the pytest suite over ``tests``, which reports the two expected
-failures as ``XFAIL``. The suite builds the bench from ``design.json`` once
-per session, with two jobs and without C++ optimization. On commit d946660
+failures as ``XFAIL`` and runs every extra bench run. The suite builds the
+bench from ``design.json`` once per session, with two jobs and without C++
+optimization. On commit d946660
 that build took 28 s, and each run 1 to 6 s. ``tests/test_model.py`` checks
 the reference model with directed cases, among them that every accepted
 line is counted once, in ``INSTALLS`` or in ``DROPPED_EVICTIONS``, when the
