@@ -368,8 +368,8 @@ no install ready to commit waits on a full write buffer).
      - A local hit while the link is down and evictions come at full rate. Lines accepted while the link is down are dropped and freed at once, so the buffer never fills and ``evict_ready`` stays high, beat writes take the port in every cycle, and the answer reads of the hit wait for over 3,000 cycles, holding back every answer behind them. Release 1.0 and 1.1 behave the same.
      - medium
      - None in release 2.0. Leaving the beats of lines accepted while the link is down unwritten, and out of the address match, would free the port, but changes the match and the drop rules, and no listed run needs it.
-     - the review's scratch run ``r_answer_starve``
-     - Open, listed as a known limitation in the interface document.
+     - the review's scratch run ``r_answer_starve``; ``+test=evict_hit_burst``
+     - Open in release 2.0 (commit 089706e), fixed with row D5.
    * - R2.0-4
      - Landing the RTL as it stood broke the project's own checks: the patches of the release 1.1 ECO no longer applied, and the strict expected failures of ``full_rate_bank``, ``full_rate_take`` and ``link_drop_count`` now passed.
      - medium
@@ -458,3 +458,9 @@ that fails on the RTL of commit 089706e and passes on the fixed RTL.
      - ``rst_cfg_n`` is also synchronized in ``clk_core``. While both core reset stages hold the divider, a ``clk_core`` flop clears the two delay flops, and the clear ends one core cycle before ``clk_cfg`` restarts. ``cfg_irq`` and ``LINK_EN`` are gated by the register domain's reset.
      - ``+test=reset_cfg_stopped``, ``scripts/reset_xsim.sh`` (four release orders)
      - Both fail on commit 089706e and pass on the fixed RTL.
+   * - D5
+     - A hit from the eviction buffer under evictions at one beat a cycle. Its answer reads came last at the buffer's single port, and ``rvc_ret`` took no other answer while a hit was active. With the link up and the buffer empty, the hit came 63 cycles after its handshake (9 without contention) and the misses behind it up to 97. With a probe in every cycle and a take every 40 cycles, ``probe_ready`` was low in 387 of 1,200 cycles against 270 allowed (one per mirror update and one per second beat of a hit) at ``PROBE_DEPTH`` 48. With the link down, the hit waited until the evictions paused (R2.0-3).
+     - high
+     - ``rvc_ret`` queues such hits (four), reads both beats into two line registers and then loads both return slots in one cycle, so other answers pass the waiting hit. The buffer's port serves answer reads after staging reads and ahead of beat writes, which wait in a hold queue of three beats, and an answer read takes a beat's cycle after two cycles of waiting. The second beat of a line accepted while the link is down is not written, and such a line matches no probe. The interface gives the bound: 16 cycles, plus one for each answer beat in between and 5 for each queued hit ahead.
+     - ``+test=evict_hit_burst``, ``+test=evict_hit_stream``
+     - Both fail on commit 089706e and pass on the fixed RTL (hit 9 and 13 cycles, 55 refused probe cycles against 267 allowed).
