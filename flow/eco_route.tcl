@@ -121,16 +121,24 @@ dict for {name net} $touched {
 # keep the guides of the nets without a wire only
 # Every net of the route stage keeps its guides in the database. The router assigns tracks to every guided net,
 # also over its own wires, so the guides of the nets that keep their wires are cleared.
+# The cleared guides are kept, so that a net that a later round takes its wire off can be routed again.
 set cleared 0
 set unrouted 0
 set unguided 0
+set saved_guides [dict create]
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     if {[llength [$net getGuides]]} {
+      dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+      }]
       $net clearGuides
       incr cleared
     }
   } elseif {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
+    }]
     incr unrouted
     if {![llength [$net getGuides]]} {
       incr unguided
@@ -142,30 +150,83 @@ if {$unguided} {
   utl::error FLW 972 "eco_route.tcl: $unguided nets without a wire have no guides"
 }
 
-# route the nets without a wire
-# On run 6's ECO the router reached 2 violations by its 19th iteration and ended its 64 with 42, so the session
-# stops after 24 iterations. An ECO whose route does not end clean is rejected below.
-set_thread_count $::env(NUM_CORES)
-set drc_report $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
-file delete -force $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
-
-# Count the violations that the router left. The route stage's database has none, so an ECO route that leaves
-# any is rejected: the marker file tells make to take the route stage's database instead, and the log says so.
+# Return the router's violations in a report, as a list of {type nets} pairs
 # The router writes the report at the end even when it is empty; without it the count is unknown.
-set violations "unknown (no $drc_report)"
-if {[file exists $drc_report]} {
-  set violations 0
-  set handle [open $drc_report]
+proc rvc_route_violations {report} {
+  if {![file exists $report]} {
+    return unknown
+  }
+  set violations {}
+  set handle [open $report]
   foreach line [split [read $handle] "\n"] {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} {
-      incr violations
-    } elseif {$line ne "" && ![string match "srcs:*" $line] && ![string match "bbox = *" $line]} {
-      utl::error FLW 973 "eco_route.tcl: unread line in $drc_report: $line"
+      lappend violations [list [string trim [string range $line 15 end]] {}]
+    } elseif {[string match "srcs:*" $line]} {
+      set nets [lmap source [lrange [split $line] 1 end] {
+        expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
+      }]
+      lset violations end 1 $nets
+    } elseif {$line ne "" && ![string match "bbox = *" $line]} {
+      utl::error FLW 973 "eco_route.tcl: unread line in $report: $line"
     }
   }
   close $handle
+  return $violations
+}
+
+# route the nets without a wire
+# On run 6's ECO the router reached 2 violations by its 19th iteration and ended its 64 with 42, so each round
+# stops after 24 iterations. In run 21's ECO one end-of-line spacing on M4 between two nets stayed from an early
+# iteration to the last, so up to two more rounds take the wires off the nets that the violations name and
+# route them again from their guides, with every other wire kept. An ECO whose route does not end clean is
+# rejected below.
+set_thread_count $::env(NUM_CORES)
+set drc_report $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
+for {set round 1} {1} {incr round} {
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter 24 -verbose 1
+  set found [rvc_route_violations $drc_report]
+  if {$found eq "unknown"} {
+    set violations "unknown (no $drc_report)"
+    break
+  }
+  set violations [llength $found]
+  puts "eco_route.tcl: round $round left $violations router violations"
+  if {$violations == 0 || $round == 3} {
+    break
+  }
+
+  # clear the guides of every routed net, then take the named nets' wires off and give them guides again
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]]} {
+      $net clearGuides
+    }
+  }
+  set named [lsort -unique [concat {*}[lmap violation $found {lindex $violation 1}]]]
+  if {![llength $named]} {
+    puts "eco_route.tcl: the violations name no net, so no further round runs"
+    break
+  }
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 974 "eco_route.tcl: no net $name, which the router's report names"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![llength [$net getGuides]]} {
+      if {![dict exists $saved_guides $name]} {
+        utl::error FLW 975 "eco_route.tcl: net $name has no guides to route it again from"
+      }
+      foreach guide [dict get $saved_guides $name] {
+        lassign $guide layer via_layer box congested
+        odb::dbGuide_create $net $layer $via_layer $box $congested
+      }
+    }
+  }
+  puts "eco_route.tcl: round [expr {$round + 1}] routes [llength $named] nets again: [lrange $named 0 9]"
 }
 set rejected $::env(RESULTS_DIR)/5_2_eco_rejected.txt
 file delete -force $rejected
