@@ -176,3 +176,26 @@ spare cells, and the bench list and goals of release 2.0.
   run 19's build from the router's database with it (runs/run19.rst).
 * ``make ci`` in a clean clone of c6b14b3 with an empty HOME passed 11 of 11
   steps in 14 minutes 50 s at 3 threads, beside run 19's detailed routing.
+
+Release 2.0 fixes after its layout
+----------------------------------
+
+Commits after 089706e fix the five port defects of design review rows D1 to
+D5 in the RTL, each with a run that fails on commit 089706e: the extra bench
+runs ``train_errors``, ``train_stale``, ``reset_cfg_stopped``,
+``evict_hit_burst`` and ``evict_hit_stream``, the reset simulation in four
+release orders, and ``tests/test_rx_group_reset.py``. They also narrow the
+pending rows to the failing output items of slack, add
+``scripts/port_slack.tcl`` for every other output port, name the unread
+``cfg_wdata`` bits one by one, and correct the interface, plan and
+integration notes.
+
+* Run 21, one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a
+  clean checkout of 4cd6380, took 267 minutes and printed SIGNOFF FAIL on
+  slack (hold at FF after a rejected ECO route), clocks, electrical and
+  goals (runs/run21.rst).
+* ``make ci`` in a clean clone of 4cd6380 with an empty HOME passed 11 of 11
+  steps in 20 minutes 37 s at 3 threads, beside run 21.
+* Commit 1dc3985 lets the routed ECO route again the nets that its router's
+  violations name; it has not yet run to its end.
+

@@ -201,3 +201,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 21,979 (64.3% utilization)
      - run19.rst
+   * - 21 (one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean checkout of 4cd6380: release 2.0 with the port defects D1 to D5 fixed)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF FAIL (slack, clocks, electrical, goals)
+     - at SS in sign-off +2.0 on registers and -29.4 on the TX lanes (pending)
+     - -1,586 in sign-off at SS, TX lanes
+     - -15.5 in func at FF on ``probe_addr`` inputs (routed ECO rejected), +4.0 in shift (FF), -9.0 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations (the ECO's route, rejected, left 4)
+     - 22,624 (66.2% utilization)
+     - run21.rst

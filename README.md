@@ -8,129 +8,105 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run20_routed.png)
+![Routed rvc](runs/run21_routed.png)
 
-The picture is the final database of run 20, release 2.0 (die 155.683 x
-231.525 um), drawn by `make image` without the power grid. The macros are
-named, the standard cells are coloured by their top-level unit (cells that
-repair and the tree builder added are grey), the spare cell groups are black
-with an outline and their names, the `clk_core` nets that carry at least 600
+The picture is the final database of run 21 (die 155.683 x 231.525 um),
+drawn by `make image` without the power grid. The macros are named, the
+standard cells are coloured by their top-level unit (cells that repair and
+the tree builder added are grey), the spare cell groups are black with an
+outline and their names, the `clk_core` nets that carry at least 600
 registers are black, and the pin groups are marked on each edge.
 
 ## Status
 
-The head of this repository builds release 2.0, the block's second
-revision: RTL that stages eviction reads ahead of beat writes, gives a
-mirror update that holds its row a registered write slot, and counts an
-abandoned install in `DROPPED_EVICTIONS` (review rows E2 to E4, S7 and
-R3-1); hold repair with the kit's delay cells (`runs/hold_buffers.rst`); and
-18 groups of spare cells. It keeps the clocks, ports, macros, outline, TX
-lane cells, constraints and locked limits of release 1.0.
+The head of this repository builds release 2.0 with the fixes of design
+review rows D1 to D5: training that ends in a link error bit when its train
+flit or acknowledgment is corrupted or lost, stale answers of the earlier
+link that no longer pair with the train acknowledgment, RX FIFOs that keep
+their pointers through a core reset alone, a register domain that is in
+reset before `clk_cfg` restarts, and hits from the eviction buffer that hold
+back no other answer. Each fix has a run that fails on commit 089706e and
+passes at the head. Release 2.0 as first laid out stays at commit 089706e
+(run 20, figures in the table below).
 
-Release 2.0 is **not signed off**. Its figures below come from run 20 at
-commit 8c3df07 (`runs/run19.rst`), run in a clone of that commit:
+The head is **not signed off**. Its figures come from run 21, one
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
+commit 4cd6380 with an empty build folder (267 minutes, `runs/run21.rst`),
+which printed `SIGNOFF FAIL rvc (not signed off): 24 passed; failed: slack,
+clocks, electrical, goals`. `runs/signoff.csv` is from that run. Later
+commits change documents, `tb/pending` and `flow/eco_route.tcl`.
 
-- Run 19 was one `make signoff NUM_CORES=12` from a clean checkout of
-  commit c6b14b3 with an empty build folder (207 minutes). It printed
-  `SIGNOFF FAIL rvc (not signed off): 27 passed; failed: slack, record`:
-  besides the TX lane window, hold in `func` at FF missed by 5.0 ps on two
-  `probe_addr` inputs, because the routed ECO picked the port budgets'
-  reference pin before it read the routed parasitics; and `record` still
-  held release 1.0's figures.
-- Run 20 continued run 19's build from the router's database with that
-  fixed (commit 342e9ec) and the pending row of the TX lane window (commit
-  8c3df07), then ran sign-off with `--record`, which wrote
-  `runs/signoff.csv`, and the project's own scripts. It printed
-  `SIGNOFF OPEN rvc (not signed off): 27 passed; open: slack`, with lock
-  passing and slack open on the TX lane window alone; every register path
-  meets setup and hold in both modes, and `record` was not applicable
-  because that run wrote the file.
+These items fail or are open:
 
-No single `make signoff` from a clean checkout has yet built and judged the
-final flow; that run is still to do.
-
-These items are open:
-
-- **TX lane window**, pending (`rvc:slack:output_*` in `tb/pending`).
-  Sign-off's window at the TX pins is missed by every layout since run 9:
-  in run 20 late by 30.0 ps at SS, 19.3 ps at TT and 13.8 ps at FF, and
-  early by 9.7 ps at SS and 0.6 ps at TT. The locked 30 ps setup uncertainty of `tx_fclk*`
-  leaves a 32 ps window, and the lanes span about 66 ps at SS. Five
-  attempts at the cause are recorded in the run record TX lane window.
-- **Per-lane TX skew at SS**, release 2.0. `scripts/tx_skew.tcl` gives 36.7 ps at SS in runs 19 and 20, with 7
-  lanes of group 0 over, and 23.1 ps at FF,
-  against the specification's 35 ps (release 1.0: 34.9 ps). The clock
-  lane's flops hang at the end of the west leaf, 7.6 ps of wire from its
-  buffer at SS, against about 1 ps for the east half's lanes from theirs;
-  the leaves are built in the clock-tree stage, so a fix needs a new build.
-- **Eviction bursts into a buffer with free lines**, review rows E2 and
-  R2.0-5. `+test=burst_install` starts 48 and 55 installs in 300 cycles at
-  one line every 2 and 3 cycles against 60; paces 4 and 5 pass. The
-  buffer's single port can't serve every beat and both staging reads of
-  every line at those paces while the interface's `evict_ready` rule takes
-  every first beat, short of about 40 and 15 beats of flops. A strict
-  expected failure of the pytest suite.
-- **Mirror update in a busy bank**, review rows S5 and R2.0-6. When a probe
-  stream keeps to an update's bank and off its row, the update takes two
-  probe cycles against the specification's one, because the mirror macros
-  have no write mask; `busy_bank`, which the bench requires, allows exactly
-  two. `+test=busy_bank_one_slot`: 30 refused probe cycles for 15 updates,
-  a strict expected failure.
-- **A local hit while the link is down**, review row R2.0-3: under
-  evictions at one beat a cycle, its answer waits until the evictions
-  pause, as in releases 1.0 and 1.1. Listed in the interface document.
-- **Mutants**: 27 of 30 and 17 of 20 caught by all runs (26 of 30 and 15
-  of 20 by design.json's runs alone, above the bars); the survivors are
-  listed in the verification plan.
+- **Hold in `func`**, -15.5 ps at FF on 10 `probe_addr` inputs. The routed
+  ECO's route left one end-of-line spacing on M4 and was rejected, so the
+  ECO's 44 hold cells were lost. `flow/eco_route.tcl` now routes the nets
+  that such violations name again (commit 1dc3985); that change has not yet
+  run to its end.
+- **Clock-pin slew** at TT, 85.5 ps against 60 ps on 28 pins behind the new
+  clock gates of `rvc_ret`, and **data slew** at SS on 4 pins, 332 ps against
+  320 ps. Both need a change of the clock tree stage and a new layout.
+- **Power and cell area** above release 1.1's (57.6 mW, 13,379 um2), the
+  cost of the hold queue and line registers of row D5 (about 1,100 flops).
+- **Per-lane TX skew at SS**, 36.0 ps with 6 lanes over 35 ps; the clock
+  lane hangs at the far end of its leaf (`runs/run19.rst`).
+- **TX lane window**, pending in `tb/pending` on sign-off's output setup
+  items of `func` at SS, TT and FF and its output hold item at SS. Every
+  other output port passes `scripts/port_slack.tcl` in both modes at every
+  corner.
+- **Eviction bursts into a buffer with free lines** (E2, R2.0-5) and a
+  **mirror update in a busy bank** (S5, R2.0-6) stay strict expected
+  failures of the pytest suite.
 
 Releases 1.0 and 1.1 stay as run 18 built and judged them at commit
 6bd736e: `SIGNOFF OPEN` for both, on the TX lane window, and for 1.1 also on
 a `tool:` row of equiv (`runs/run18.rst`). To build them, check out that
 commit and run `make signoff` there; its lock check compares the files of
 that commit with the locked files of its time, and has not been run
-against today's.
+against today's. No ECO script or patch of an earlier release is used by the
+head.
 
 ## Targets and results
 
-Release 2.0's figures come from run 20 (the final database of the flow at
-commit 8c3df07), from `signoff run` unless another tool is named; release
-1.1's from run 18 at commit 6fb4768 (`runs/run18.rst`). Power, IR drop and
-any path through an SRAM rest on the kit's typical-only SRAM views, so they
-are estimates.
+The head's figures come from run 21 (commit 4cd6380), release 2.0's as first
+laid out from run 20 (commit 8c3df07, `runs/run19.rst`) and release 1.1's
+from run 18 at commit 6fb4768 (`runs/run18.rst`), from `signoff run` unless
+another tool is named. Power, IR drop and any path through an SRAM rest on
+the kit's typical-only SRAM views, so they are estimates.
 
-| Target | Limit | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
-|---|---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
-| TX lane window at the pins | the locked uncertainty's 32 ps window | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
-| TX lane skew, each lane | 35 ps at SS and FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
-| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | passes | passes | `signoff`, electrical |
-| Static IR drop | 3% on each rail | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
-| Cell area (own goal: at most release 1.1's) | 13,021 um2 | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
-| Power at TT on the workload (own goal) | 56.8 mW | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
-| Hold cells | | 7,377 (runs 19 and 20) | 18,457 | `scripts/hold_buffers.sh` |
-| Spare cells | about 1% of the cell area | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
-| SLVT share of cells | at most 32% | 8.6% | 8.1% | `scripts/vt_mix.py` |
-| Scan shift through every chain | passes | 8 chains of 1,805 or 1,806 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
-| No control output unknown after reset | passes | passes | passes | `scripts/reset_xsim.sh` |
-| `install_cycles_per_line`, `probe_lost_slots` | at most 5.0; 0 | 5; 0 | 5; 0 | `signoff`, bench |
-| `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | 4 and 5 | same |
-| Installs in 600 cycles, `full_rate_bank`, seven trials | 120 | 120 in all seven | 120 in all seven | `signoff`, bench and goals |
-| Installs and takes in 600 cycles, `full_rate_take`, eight offsets (E4) | 120 | 126 to 137 | 96 to 105 installs (expected failure) | same |
-| Lines uncounted after link drops, `link_drop_count` (E3) | 0 | 0 of 2,012 | 10 of 2,011 (expected failure) | same |
-| Refused probe cycles, `bank_stride`, full rate and link rate | at most release 1.0's 9 and 6 | 2 and 3 | 18 and 11 | same |
-| Installs in 300 cycles, `burst_install`, one line every 2, 3, 4 cycles (E2) | 60 | 48, 55, 60 (expected failure at 2 and 3) | 48, 54, 57 | `tests/test_bench_misses.py` |
-| Refused probe cycles per mirror update, `busy_bank_one_slot` (S5) | at most 1 | 2 (30 for 15 updates; expected failure) | same | same |
-| Coverage, lines and branches | 90% | 99.4% and 97.9% (99.1% and 97.0% by design.json's runs) | 99.3% and 97.8% | `signoff`, coverage |
-| Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
-| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | 24 of 24 | `signoff`, gatesim |
-| Final netlist against the RTL and the synthesized netlist | proved | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
-| Routing, DRC, LVS, macros, grid | pass | pass: 0 router and 0 deck violations | pass | `signoff` |
+| Target | Limit | Run 21, head (fixes D1 to D5) | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
+|---|---|---|---|---|---|
+| Setup, `func` and `shift`, registers and ports | no negative slack | +2.0 ps on registers at SS in `func`; `shift` +950 ps | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | **missed: -15.5 ps in `func` at FF** on 10 `probe_addr` inputs (routed ECO rejected); +4.0 ps in `shift` | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
+| TX lane window at the pins | the locked uncertainty's 32 ps window | -29.4 ps late and -9.0 ps early at SS, -13.8 ps late at FF (pending) | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | **36.0 ps at SS, 6 of 68 lanes over** (missed); 21.9 ps at FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 320.4 and 48.7 ps at SS, 219.4 and 46.1 ps at FF | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 267.0 ps at SS, 157.7 ps at FF | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
+| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | **missed: 85.5 ps at TT on 28 `rvc_ret` clock pins** | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **missed: 4 pins up to 332 ps at SS** (Liberty 320 ps) | passes | passes | `signoff`, electrical |
+| Static IR drop | 3% on each rail | 2.79% | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
+| Global-route overflow, router violations | none | 0 and 0 (the ECO's own route left 4 and was rejected) | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 65,548, buffers and ties aside (84,280 placed, 71,164 synthesized) | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
+| Cell area (own goal: at most release 1.1's) | 13,021 um2 | **13,379 um2** (missed), 66.2% utilization with the macros | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
+| Power at TT on the workload (own goal) | 56.8 mW | **57.6 mW** (missed; 29.8 mW in the macros) | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
+| Hold cells | | 7,377 (runs 19 and 20) | not counted | 18,457 | `scripts/hold_buffers.sh` |
+| Spare cells | about 1% of the cell area | 976 in 16 groups, 129.5 um2 | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
+| SLVT share of cells | at most 32% | 9.2% | 8.6% | 8.1% | `scripts/vt_mix.py` |
+| Scan shift through every chain | passes | 8 chains of 1,947 or 1,948 flops, passes | 8 chains of 1,805 or 1,806 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
+| No control output unknown after reset | passes | passes, four release orders | passes | passes | `scripts/reset_xsim.sh` |
+| `install_cycles_per_line`, `probe_lost_slots` | at most 5.0; 0 | 5; 0 | 5; 0 | 5; 0 | `signoff`, bench |
+| `probe_flit_latency`, `cancel_flit_latency` | at most 6 cycles | 4 and 5 | 4 and 5 | 4 and 5 | same |
+| Installs in 600 cycles, `full_rate_bank`, seven trials | 120 | 120 in all seven | 120 in all seven | 120 in all seven | `signoff`, bench and goals |
+| Installs and takes in 600 cycles, `full_rate_take`, eight offsets (E4) | 120 | 126 to 137 | 126 to 137 | 96 to 105 installs (expected failure) | same |
+| Lines uncounted after link drops, `link_drop_count` (E3) | 0 | 0 of 2,012 | 0 of 2,012 | 10 of 2,011 (expected failure) | same |
+| Refused probe cycles, `bank_stride`, full rate and link rate | at most release 1.0's 9 and 6 | 2 and 3 | 2 and 3 | 18 and 11 | same |
+| Installs in 300 cycles, `burst_install`, one line every 2, 3, 4 cycles (E2) | 60 | 48, 55, 60 (expected failure at 2 and 3) | 48, 55, 60 (expected failure at 2 and 3) | 48, 54, 57 | `tests/test_bench_misses.py` |
+| Refused probe cycles per mirror update, `busy_bank_one_slot` (S5) | at most 1 | 2 (expected failure) | 2 (30 for 15 updates; expected failure) | same | same |
+| Coverage, lines and branches | 90% | 99.4% and 98.0% | 99.4% and 97.9% (99.1% and 97.0% by design.json's runs) | 99.3% and 97.8% | `signoff`, coverage |
+| Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
+| Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | 24 of 24 | 24 of 24 | `signoff`, gatesim |
+| Final netlist against the RTL and the synthesized netlist | proved | 6 of 6 (equiv) and the RTL check pass | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
+| Routing, DRC, LVS, macros, grid | pass | pass | pass: 0 router and 0 deck violations | pass | `signoff` |
 
 ## Running
 
@@ -147,20 +123,18 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 | `make place` | synthesis, floorplan, grid, placement, scan stitching and the spare cells in `build/flow` |
 | `make route` | clock tree, shift hold repair, global and detailed routing, then the timing ECO on the router's database, kept only if it routes clean, and filler cells |
 | `make final` | the Vt-swap step on the routed database (no routing), the final report and GDS |
-| `make signoff` | release 2.0 to GDS, `signoff run signoff/rvc.toml`, and the project's own checks on the final database (lane skew, clock report, Vt mix, scan shift, reset simulation) |
+| `make signoff` | release 2.0 to GDS, `signoff run signoff/rvc.toml`, and the project's own checks on the final database (lane skew, output port slack outside the TX lanes, clock report, Vt mix, scan shift, reset simulation); `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make views` | after `make signoff`, the hand-off views in `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF for SS and for FF and both SDC files |
 | `make image` | the layout picture of the final database |
 | `scripts/hold_buffers.sh` | the hold buffer tables of a build (runs/hold_buffers.rst) |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed. Run 19's `make signoff`
-took 207 minutes from a clean checkout at 12 threads on the present
-machine: 2 hours 52 minutes to GDS, of which an hour of detailed routing
-and 55 minutes of the routed ECO (37 of them routing), and 35 minutes for sign-off and the own
-scripts. Run 18 built release 1.0 to GDS in 2 hours 3 minutes on an earlier
-machine. `make ci` in a clean clone of commit 8d10069 with an empty HOME
-passed 11 of 11 steps in 14 minutes 13 s at 3 threads beside a flow run; the
-other CI times are in the run record Release 1.0 history.
+`build/` holds every result and is never committed. Run 21's `make signoff`
+took 267 minutes from a clean checkout at 12 threads on the present machine,
+about 70 of them beside another routing job (runs/run21.rst); run 19's took
+207. `make ci` in a clean clone of commit 4cd6380 with an empty HOME passed
+11 of 11 steps in 20 minutes 37 s at 3 threads beside run 21; the other CI
+times are in the run record Release 1.0 history.
 
 ## Layout of the repository
 
@@ -168,11 +142,11 @@ other CI times are in the run record Release 1.0 history.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the four SRAM macro kinds |
-| `tb/` | the self-checking top-level testbench, locked, and `tb/pending`, the list of open sign-off items |
+| `tb/` | the self-checking top-level testbench and `tb/pending`, the list of open sign-off items |
 | `model/` | the Murphi models and the Python reference model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the flow settings and hooks: floorplan, pins, grid, scan, spare cells, clock tree finishing, hold repair, the routed ECO and the Vt-swap step |
-| `scripts/` | the project's own checks (lane skew, clock report, Vt mix, scan shift, reset simulation, supply, floorplan) and the hold buffer tables |
+| `scripts/` | the project's own checks (lane skew, output port slack, clock report, Vt mix, scan shift, reset simulation, supply, floorplan) and the hold buffer tables |
 | `signoff/` | the sign-off configuration (`rvc.toml`), the block settings that it includes and the locked limits |
 | `doc/` | the plan, the interface, verification, the lane budget, scan, integration notes and the review table |
 | `runs/` | the record of the flow runs and `signoff.csv` |
