@@ -11,18 +11,16 @@ every port and register is specified in the Paignton-RVC interface
 document, and this note covers what you need to place, clock, reset and
 supply the block.
 
-The block is not signed off. This note describes release 2.0, the block's
-second revision, which keeps the pins, their order, the outline, the
-macros and their places, the clocks, the resets and the constraints of
+The block is not signed off. This note describes the head of the
+repository: release 2.0, the block's second revision, with the fixes of
+design review rows D1 to D5. It keeps the pins, their order, the outline,
+the macros and their places, the clocks, the resets and the constraints of
 releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
-cells (runs/run19.rst). Run 19 built it with one ``make signoff`` from a
-clean checkout of commit c6b14b3; run 20 continued that build from the
-router's database with the routed ECO's constraints read after the
-parasitics, and judged it. Pin positions, clock arrivals, scan chains and
-spare groups below are of run 19, whose placement and clock tree run 20
-keeps; timing, power and IR drop are of run 20, unless another run is
-named. Releases 1.0 and 1.1 stay as run 18 built them at commit 6bd736e
-(runs/run18.rst).
+cells. Run 21 built it with one ``make signoff`` from a clean checkout of
+commit 4cd6380 (runs/run21.rst), and its figures are used below unless
+another run is named. Release 2.0 as first laid out is run 20's
+(runs/run19.rst), and releases 1.0 and 1.1 stay as run 18 built them at
+commit 6bd736e (runs/run18.rst).
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
 any path through an SRAM) are estimates.
 
@@ -493,49 +491,50 @@ group at a point of a 4 x 4 grid over the core (``core_<row><column>``,
 counted from the southwest corner). A grid point within 20 um of a unit
 group is left out, and a point that falls on a macro or its halo moves to
 the nearest free place. The figures below are the centres of the groups
-after legalization in run 19, from the ``spares.rpt`` that
-``flow/spares.tcl`` writes to the flow's reports folder; run 20 keeps them.
+after legalization in run 21, from the ``spares.rpt`` that
+``flow/spares.tcl`` writes to the flow's reports folder.
 
-.. list-table:: Spare groups in run 19
+.. list-table:: Spare groups in run 21
    :header-rows: 1
 
    * - Group
      - Centre (um)
      - Beside
    * - ``evict_stage``
-     - (10.3, 112.0)
-     - eviction staging registers, west of the eviction buffer (520 registers)
+     - (55.0, 134.5)
+     - eviction staging registers (520 registers)
    * - ``evict``
-     - (59.7, 126.1)
-     - eviction intake and the buffer's port logic (3,102 registers)
+     - (92.2, 129.9)
+     - eviction intake and the buffer's port logic (3,630 registers)
    * - ``lookup``
-     - (99.1, 94.7)
+     - (91.7, 98.4)
      - mirror update registers (314 registers)
    * - ``probe``
-     - (122.2, 115.4)
+     - (124.6, 90.3)
      - probe table entries and address match (3,786 registers)
    * - ``counters``
-     - (126.7, 21.8)
+     - (124.5, 19.3)
      - event counters of the register block (256 registers)
    * - ``core_11``, ``core_12``, ``core_13``
      - (10.5, 30.6), (38.9, 30.6), (87.3, 30.6)
      - west edge and the channels between the mirror banks
-   * - ``core_21``, ``core_22``, ``core_24``
-     - (10.5, 87.4), (58.9, 90.4), (134.7, 87.4)
-     - west edge, north of mirror bank 1, and the probe logic's southern part
-   * - ``core_31``, ``core_33``, ``core_34``
-     - (10.5, 144.2), (96.8, 144.2), (134.7, 144.2)
-     - between the two line buffers, east of the probe table, and the probe logic's northern part
+   * - ``core_21``, ``core_22``
+     - (10.5, 87.4), (58.9, 90.4)
+     - west edge and north of mirror bank 1
+   * - ``core_31``, ``core_34``
+     - (10.5, 144.2), (134.7, 144.2)
+     - between the two line buffers, and the probe logic's northern part
    * - ``core_41`` to ``core_44``
      - (21.0, 201.1), (58.9, 201.1), (96.8, 201.1), (134.7, 201.1)
      - RX capture and TX launch logic below the north edge
 
-The 18 groups hold 1,098 cells and 145.7 um2: 1.38% of the 10,528 um2 of
-standard cells at placement, and 1.14% of the 12,734 um2 of cells in the
-routed block. ``make image`` draws each group with an outline and its name.
-Sign-off's structure, equivalence, RTL and gate-level checks passed on runs
-19 and 20 with the groups in place and no ``[[allow]]`` entry, since their
-outputs drive nothing.
+The 16 groups hold 976 cells and 129.5 um2: 1.17% of the 11,060 um2 of
+standard cells at placement, and 0.97% of the 13,379 um2 of cells in the
+routed block. Grid points ``core_24`` and ``core_33`` fell within 20 um of a
+unit group in run 21 and were left out. ``make image`` draws each group with
+an outline and its name. Sign-off's structure, equivalence, RTL and
+gate-level checks passed on run 21 with the groups in place and no
+``[[allow]]`` entry, since their outputs drive nothing.
 
 Not checked
 -----------
@@ -543,9 +542,11 @@ Not checked
 * Sign-off's TX lane window stands in ``tb/pending``. The per-lane
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9, met it on
   every lane in runs 10 to 18, by 0.1 ps on the worst, and misses it by
-  1.7 ps on 7 lanes in release 2.0 (runs 19 and 20).
-* The register paths meet setup and hold with little to spare: +2.9 ps
-  at SS and +2.9 ps at FF in ``func`` in run 20. The Vt-swap step repairs
+  1.7 ps on 7 lanes in runs 19 and 20 and by 1.0 ps on 6 lanes in run 21.
+* The register paths meet setup with little to spare: +2.0 ps at SS in
+  ``func`` in run 21. Hold in ``func`` misses by 15.5 ps at FF on 10
+  ``probe_addr`` inputs in run 21, whose routed ECO was rejected (+2.9 ps in
+  run 20). The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.
@@ -555,5 +556,6 @@ Not checked
   analysed, because sign-off reports one workload.
 * No metal-only change has been made with the spare groups, so the way an
   ECO takes one into use is untried.
-* The per-port slack of the LLC, ``cfg_`` and RX ports is not broken out
-  in the sign-off reports, only the worst endpoints of each mode.
+* ``scripts/port_slack.tcl`` gives the worst setup and hold slack over the
+  output ports outside the TX lanes in each mode and corner. The input
+  ports are judged only by sign-off's worst endpoints of each mode.
