@@ -93,7 +93,9 @@ modes at SS, TT and FF (every output outside the TX lanes, setup at least
 +72.1 ps and hold at least +34.5 ps in func), the clock report (``clk_core``
 320.4 ps insertion and 48.7 ps skew at SS, ``clk_cfg`` 267.0 ps), the Vt mix
 (SLVT 9.2%), the scan shift through 8 chains and the reset simulation in
-four release orders.
+four release orders. After the run, ``make port-slack-case`` on the same
+database failed as it must, with ``ret_valid`` at -799.4 ps under
+``tests/cases/port_slack_late.sdc``.
 
 .. list-table::
    :header-rows: 1
