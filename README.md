@@ -133,8 +133,9 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 took 267 minutes from a clean checkout at 12 threads on the present machine,
 about 70 of them beside another routing job (runs/run21.rst); run 19's took
 207. `make ci` in a clean clone of commit 4cd6380 with an empty HOME passed
-11 of 11 steps in 20 minutes 37 s at 3 threads beside run 21; the other CI
-times are in the run record Release 1.0 history.
+11 of 11 steps in 20 minutes 37 s at 3 threads beside run 21, and of commit
+abe0bb4 in 19 minutes 11 s at 12 threads; the other CI times are in the run
+record Release 1.0 history.
 
 ## Layout of the repository
 
