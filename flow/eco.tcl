@@ -46,6 +46,7 @@ load_design $::env(ECO_INPUT) 5_eco_empty.sdc
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 read_sdc $::env(RESULTS_DIR)/$sdc
 set block [ord::get_db_block]
+set db [ord::get_db]
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
@@ -98,6 +99,85 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
+
+# Size up the drivers of long nets whose loads come near the slew limit at SS
+# repair_design judges these routed nets by their driver pin alone. In run 21 it left net _043614_, a NOR2x1
+# with 87 um of wire to three loads, at 313.5 ps on the driver and 332 ps at the loads at SS, over the
+# Liberty limit of 320 ps that sign-off applies. Here each net whose pins span more than 40 um is read at
+# its loads, and a load over 95% of the limit gives its driver the next larger drive of the same cell and Vt.
+if {$::env(CORNERS) eq "WC"} {
+  set slew_limit 320.0
+  set slew_reach [$block micronsToDbu 40.0]
+  set sized 0
+  set unsized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    set loads {}
+    set x_min 1e12
+    set x_max -1e12
+    set y_min 1e12
+    set y_max -1e12
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![[$driver getMaster] isCore] || [$driver isDoNotTouch] || [[$driver getMaster] isSequential] ||
+        $x_max - $x_min + $y_max - $y_min <= $slew_reach} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= 0.95 * $slew_limit} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(_ASAP7_75t_[A-Z]+)$} $master -> base drive fraction flavour]} {
+      lappend unsized "$master [$driver getName]"
+      continue
+    }
+    set now [expr {$drive + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
+    set best ""
+    set best_drive 0.0
+    foreach lib [$db getLibs] {
+      foreach candidate [$lib getMasters] {
+        set name [$candidate getName]
+        if {![regexp "^[string map {. \\.} $base]x(\[0-9\]+)${flavour}\$" $name -> other]} {
+          continue
+        }
+        if {$other > $now && ($best eq "" || $other < $best_drive)} {
+          set best $candidate
+          set best_drive $other
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend unsized "$master [$driver getName]"
+      continue
+    }
+    puts [format "eco.tcl: %s (%s) drives %s, %.1f ps at its loads, now %s" \
+      [$driver getName] $master [$net getName] $worst [$best getName]]
+    $driver swapMaster $best
+    incr sized
+  }
+  puts "eco.tcl: $tag, $sized drivers sized up for load slew, [llength $unsized] with no larger drive: $unsized"
+}
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }

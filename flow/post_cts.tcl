@@ -240,6 +240,119 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_cts.tcl: $side_buffers side buffers behind the TX lane flops"
 
+# Split the clock leaves that reach far from their buffer
+# The tree builder keeps its clusters within 50 um almost everywhere, but not on the 256 port registers of
+# rvc_ret's slot 0, which stand in one column along the west edge beside the ret_data pins. In run 21 one
+# leaf buffer at y = 168 um drove 30 of them from y = 92 to 223 um, and 28 of those pins had 85.5 ps of
+# clock slew at TT (limit 60). A leaf with a sink more than 50 um (Manhattan) from its buffer is clustered
+# again by location: its sinks in order of y, then x, each group at most 30 sinks within 30 um of its first.
+# The old buffer takes the largest group and moves to its centre, and each other group gets a buffer of the
+# same master at its centre, fed from the old buffer's input net, so that every sink keeps its depth in the
+# tree. The balancing below measures the arrivals afterwards. The TX lane leaves are built above and stay.
+proc rvc_pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_reach [$block micronsToDbu 50.0]
+set group_reach [$block micronsToDbu 30.0]
+set split_leaves 0
+set split_buffers 0
+set leaves {}
+foreach net [$block getNets] {
+  set driver [rvc_driver $net]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set leaf 0
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {!$leaf || ![llength $sinks]} {
+    continue
+  }
+  lassign [rvc_pin_centre [$driver findITerm Y]] dx dy
+  set far 0
+  foreach iterm $sinks {
+    lassign [rvc_pin_centre $iterm] x y
+    if {abs($x - $dx) + abs($y - $dy) > $split_reach} {
+      set far 1
+    }
+  }
+  if {$far} {
+    lappend leaves [list $net $driver $sinks]
+  }
+}
+foreach entry $leaves {
+  lassign $entry net driver sinks
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list $iterm {*}[rvc_pin_centre $iterm]]
+  }
+  set ordered [lsort -integer -index 2 [lsort -integer -index 1 $ordered]]
+  set groups {}
+  set group {}
+  foreach item $ordered {
+    lassign $item iterm x y
+    if {[llength $group]} {
+      lassign [lindex $group 0] first fx fy
+      if {[llength $group] >= 30 || abs($x - $fx) + abs($y - $fy) > $group_reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  lappend groups $group
+  set largest 0
+  for {set i 1} {$i < [llength $groups]} {incr i} {
+    if {[llength [lindex $groups $i]] > [llength [lindex $groups $largest]]} {
+      set largest $i
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    set group [lindex $groups $i]
+    set x_sum 0
+    set y_sum 0
+    foreach item $group {
+      incr x_sum [lindex $item 1]
+      incr y_sum [lindex $item 2]
+    }
+    set cx [expr {$x_sum / [llength $group]}]
+    set cy [expr {($y_sum / [llength $group]) / $row_height * $row_height}]
+    if {$i == $largest} {
+      rvc_place_cell $block $driver $cx $cy
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$i"]
+    rvc_place_cell $block $buffer $cx $cy
+    set leaf [odb::dbNet_create $block "[$net getName]_split_$i"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr split_buffers
+  }
+  incr split_leaves
+  puts "post_cts.tcl: leaf [$net getName] of [llength $sinks] sinks split into [llength $groups] groups"
+}
+puts "post_cts.tcl: $split_leaves clock leaves split, $split_buffers new leaf buffers"
+
 # Read the constraints again with the tree built, so that clocks propagate and the port budgets count from
 # the tree's mean arrival. The forwarded clocks' pre-tree latency goes first.
 unset_clock_latency -source [get_clocks tx_fclk*]
