@@ -197,5 +197,14 @@ integration notes.
 * ``make ci`` in a clean clone of 4cd6380 with an empty HOME passed 11 of 11
   steps in 20 minutes 37 s at 3 threads, beside run 21.
 * Commit 1dc3985 lets the routed ECO route again the nets that its router's
-  violations name; it has not yet run to its end.
+  violations name. Tried on run 21's ECO, its second round left the same 4
+  markers, so it does not cure that case (runs/run22.rst).
+* Commit 495ee0a splits far-reaching clock leaves in the tree stage and
+  sizes up drivers for load slew in the routed ECO. Run 22 took run 21's
+  placement and ran ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from
+  the clock tree on (199 minutes after the tree and global routing): SIGNOFF
+  FAIL on clocks (65.6 ps on one leaf routed more resistively) and goals,
+  with slack open on the TX lane window alone (runs/run22.rst).
+* ``make ci`` in a clean clone of 495ee0a with an empty HOME passed 11 of 11
+  steps in 17 minutes 17 s at 3 threads, beside run 22.
 

@@ -210,3 +210,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations (the ECO's route, rejected, left 4)
      - 22,624 (66.2% utilization)
      - run21.rst
+   * - 22 (run 21's placement, then ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from the clock tree on at commit 495ee0a: leaf split in the tree stage, load-slew sizing in the routed ECO)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF FAIL (clocks, goals; slack open on the TX lanes)
+     - at SS in sign-off +5.2 on registers and -29.1 on the TX lanes (pending)
+     - -1,591 in sign-off at SS, TX lanes
+     - +2.1 in func and +3.6 in shift (FF, registers), -8.8 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 22,622 (66.2% utilization)
+     - run22.rst

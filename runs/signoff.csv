@@ -36,7 +36,7 @@ rvc,bench_link_drop_count_installs,242
 rvc,bench_link_drop_count_unaccounted,0
 rvc,bench_probe_flit_latency,4
 rvc,bench_probe_lost_slots,0
-rvc,cell_area_um2,13379.2
+rvc,cell_area_um2,13377.3
 rvc,core_area_um2,34459.7
 rvc,die_area_um2,36044.5
 rvc,excepted_endpoints,1304
@@ -49,15 +49,15 @@ rvc,full_rate_take_lines_4,134
 rvc,full_rate_take_lines_5,134
 rvc,full_rate_take_lines_6,126
 rvc,full_rate_take_lines_7,126
-rvc,hold_slack_ns,-0.01549
+rvc,hold_slack_ns,-0.008845
 rvc,max_delays_ns,1
 rvc,multicycles,-1
 rvc,period_ns,1
-rvc,power_mw,57.6142
-rvc,setup_slack_ns,-0.029419
+rvc,power_mw,57.6066
+rvc,setup_slack_ns,-0.029071
 rvc,synth_cells,71164
 rvc,timed_endpoints,65941
-rvc,wire_length_um,619998
+rvc,wire_length_um,619516
 rvc_eco,bench_bank_stride_installs_0,120
 rvc_eco,bench_bank_stride_installs_1,119
 rvc_eco,bench_bank_stride_refused_probes_0,18
