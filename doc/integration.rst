@@ -16,9 +16,10 @@ repository: release 2.0, the block's second revision, with the fixes of
 design review rows D1 to D5. It keeps the pins, their order, the outline,
 the macros and their places, the clocks, the resets and the constraints of
 releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
-cells. Run 21 built it with one ``make signoff`` from a clean checkout of
-commit 4cd6380 (runs/run21.rst), and its figures are used below unless
-another run is named. Release 2.0 as first laid out is run 20's
+cells. Run 22 built it (runs/run22.rst): run 21's synthesis and placement
+of commit 4cd6380 (runs/run21.rst), then the clock tree, routing and
+sign-off at commit 495ee0a. Its figures are used below unless another run
+is named; the spare groups are placed as in run 21. Release 2.0 as first laid out is run 20's
 (runs/run19.rst), and releases 1.0 and 1.1 stay as run 18 built them at
 commit 6bd736e (runs/run18.rst).
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
@@ -530,7 +531,7 @@ after legalization in run 21, from the ``spares.rpt`` that
 
 The 16 groups hold 976 cells and 129.5 um2: 1.17% of the 11,060 um2 of
 standard cells at placement, and 0.97% of the 13,379 um2 of cells in the
-routed block. Grid points ``core_24`` and ``core_33`` fell within 20 um of a
+routed block of run 21 (13,377 um2 in run 22). Grid points ``core_24`` and ``core_33`` fell within 20 um of a
 unit group in run 21 and were left out. ``make image`` draws each group with
 an outline and its name. Sign-off's structure, equivalence, RTL and
 gate-level checks passed on run 21 with the groups in place and no
@@ -542,14 +543,19 @@ Not checked
 * Sign-off's TX lane window stands in ``tb/pending``. The per-lane
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9, met it on
   every lane in runs 10 to 18, by 0.1 ps on the worst, and misses it by
-  1.7 ps on 7 lanes in runs 19 and 20 and by 1.0 ps on 6 lanes in run 21.
-* The register paths meet setup with little to spare: +2.0 ps at SS in
-  ``func`` in run 21. Hold in ``func`` misses by 15.5 ps at FF on 10
-  ``probe_addr`` inputs in run 21, whose routed ECO was rejected (+2.9 ps in
-  run 20). The Vt-swap step repairs
+  1.7 ps on 7 lanes in runs 19 and 20, by 1.0 ps on 6 lanes in run 21 and
+  by 0.8 ps on 3 lanes in run 22.
+* The register paths meet setup with little to spare: +5.2 ps at SS in
+  ``func`` in run 22. Hold in ``func`` meets by 2.1 ps at FF on the
+  ``probe_addr`` inputs in run 22 (-15.5 ps in run 21, whose routed ECO was
+  rejected). The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.
+* Sign-off's clock-pin slew at TT misses its 60 ps on 10 registers of one
+  clock leaf of ``u_evict`` in run 22 (65.6 ps), whose routed wire has about
+  twice run 21's resistance. The Liberty views carry these registers'
+  timing as extracted.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

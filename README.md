@@ -8,9 +8,9 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run21_routed.png)
+![Routed rvc](runs/run22_routed.png)
 
-The picture is the final database of run 21 (die 155.683 x 231.525 um),
+The picture is the final database of run 22 (die 155.683 x 231.525 um),
 drawn by `make image` without the power grid. The macros are named, the
 standard cells are coloured by their top-level unit (cells that repair and
 the tree builder added are grey), the spare cell groups are black with an
@@ -29,26 +29,30 @@ back no other answer. Each fix has a run that fails on commit 089706e and
 passes at the head. Release 2.0 as first laid out stays at commit 089706e
 (run 20, figures in the table below).
 
-The head is **not signed off**. Its figures come from run 21, one
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from a clean checkout of
-commit 4cd6380 with an empty build folder (267 minutes, `runs/run21.rst`),
-which printed `SIGNOFF FAIL rvc (not signed off): 24 passed; failed: slack,
-clocks, electrical, goals`. `runs/signoff.csv` is from that run. Later
-commits change documents, `tb/pending` and `flow/eco_route.tcl`.
+The head is **not signed off**. Its figures come from run 22
+(`runs/run22.rst`): a clean clone of commit 495ee0a whose build folder took
+run 21's synthesis, floorplan and placement (commit 4cd6380; the inputs of
+those stages are the same files at both commits), then the clock tree stage
+and global routing, and `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
+from there (199 minutes). It printed `SIGNOFF FAIL rvc (not signed off): 25
+passed; failed: clocks, goals; open: slack`. `runs/signoff.csv` is from that
+run. Later commits change documents and `tb/pending`, which now lists the
+two goals as well; with it, the same results would read failed: clocks;
+open: slack, goals.
 
 These items fail or are open:
 
-- **Hold in `func`**, -15.5 ps at FF on 10 `probe_addr` inputs. The routed
-  ECO's route left one end-of-line spacing on M4 and was rejected, so the
-  ECO's 44 hold cells were lost. `flow/eco_route.tcl` now routes the nets
-  that such violations name again (commit 1dc3985); that change has not yet
-  run to its end.
-- **Clock-pin slew** at TT, 85.5 ps against 60 ps on 28 pins behind the new
-  clock gates of `rvc_ret`, and **data slew** at SS on 4 pins, 332 ps against
-  320 ps. Both need a change of the clock tree stage and a new layout.
-- **Power and cell area** above release 1.1's (57.6 mW, 13,379 um2), the
-  cost of the hold queue and line registers of row D5 (about 1,100 flops).
-- **Per-lane TX skew at SS**, 36.0 ps with 6 lanes over 35 ps; the clock
+- **Clock-pin slew** at TT, 65.6 ps against 60 ps on 10 pins of one leaf of
+  `u_evict`'s stage registers. The leaf is placed as in run 21, where it
+  passed, but the detailed router gave it about twice the resistance to its
+  far sinks, and no stage after routing measures clock slew. Run 21's 85.5 ps
+  on `rvc_ret`'s port registers is gone: the tree stage now splits leaves
+  that reach more than 50 um from their buffer.
+- **Power and cell area** above release 1.1's (57.6 mW, 13,377 um2), the
+  cost of the hold queue and line registers of row D5 (1,024 more data
+  flops, all scan flops). Both goals stay at release 1.1's figures and are
+  listed in `tb/pending` with that reason.
+- **Per-lane TX skew at SS**, 35.8 ps with 3 lanes over 35 ps; the clock
   lane hangs at the far end of its leaf (`runs/run19.rst`).
 - **TX lane window**, pending in `tb/pending` on sign-off's output setup
   items of `func` at SS, TT and FF and its output hold item at SS. Every
@@ -57,6 +61,12 @@ These items fail or are open:
 - **Eviction bursts into a buffer with free lines** (E2, R2.0-5) and a
   **mirror update in a busy bank** (S5, R2.0-6) stay strict expected
   failures of the pytest suite.
+- The routed ECO's retry rounds (commit 1dc3985) do not cure the case that
+  they were written for: on run 21's ECO the second round left the same 4
+  markers. Run 22's ECO routed clean in its first round.
+
+Hold now passes in both modes (+2.1 ps in `func` at FF), and so does
+Liberty's slew at SS (the routed ECO sizes drivers for load slew).
 
 Releases 1.0 and 1.1 stay as run 18 built and judged them at commit
 6bd736e: `SIGNOFF OPEN` for both, on the TX lane window, and for 1.1 also on
@@ -68,30 +78,30 @@ head.
 
 ## Targets and results
 
-The head's figures come from run 21 (commit 4cd6380), release 2.0's as first
+The head's figures come from run 22 (commit 495ee0a, on run 21's placement of commit 4cd6380), release 2.0's as first
 laid out from run 20 (commit 8c3df07, `runs/run19.rst`) and release 1.1's
 from run 18 at commit 6fb4768 (`runs/run18.rst`), from `signoff run` unless
 another tool is named. Power, IR drop and any path through an SRAM rest on
 the kit's typical-only SRAM views, so they are estimates.
 
-| Target | Limit | Run 21, head (fixes D1 to D5) | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
+| Target | Limit | Run 22, head (fixes D1 to D5) | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
 |---|---|---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | +2.0 ps on registers at SS in `func`; `shift` +950 ps | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | **missed: -15.5 ps in `func` at FF** on 10 `probe_addr` inputs (routed ECO rejected); +4.0 ps in `shift` | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
-| TX lane window at the pins | the locked uncertainty's 32 ps window | -29.4 ps late and -9.0 ps early at SS, -13.8 ps late at FF (pending) | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
-| TX lane skew, each lane | 35 ps at SS and FF | **36.0 ps at SS, 6 of 68 lanes over** (missed); 21.9 ps at FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 320.4 and 48.7 ps at SS, 219.4 and 46.1 ps at FF | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 267.0 ps at SS, 157.7 ps at FF | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
-| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | **missed: 85.5 ps at TT on 28 `rvc_ret` clock pins** | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **missed: 4 pins up to 332 ps at SS** (Liberty 320 ps) | passes | passes | `signoff`, electrical |
-| Static IR drop | 3% on each rail | 2.79% | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0 (the ECO's own route left 4 and was rejected) | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 65,548, buffers and ties aside (84,280 placed, 71,164 synthesized) | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
-| Cell area (own goal: at most release 1.1's) | 13,021 um2 | **13,379 um2** (missed), 66.2% utilization with the macros | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
-| Power at TT on the workload (own goal) | 56.8 mW | **57.6 mW** (missed; 29.8 mW in the macros) | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
-| Hold cells | | 7,377 (runs 19 and 20) | not counted | 18,457 | `scripts/hold_buffers.sh` |
-| Spare cells | about 1% of the cell area | 976 in 16 groups, 129.5 um2 | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
-| SLVT share of cells | at most 32% | 9.2% | 8.6% | 8.1% | `scripts/vt_mix.py` |
+| Setup, `func` and `shift`, registers and ports | no negative slack | +5.2 ps on registers at SS in `func`; `shift` +950.8 ps | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | met: +2.1 ps in `func` and +3.6 ps in `shift` at FF | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
+| TX lane window at the pins | the locked uncertainty's 32 ps window | -29.1 ps late and -8.8 ps early at SS, -13.6 ps late at FF (pending) | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | **35.8 ps at SS, 3 of 68 lanes over** (missed); 21.5 ps at FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 318.7 and 47.8 ps at SS, 218.5 and 49.1 ps at FF | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 267.0 ps at SS | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
+| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | **missed: 65.6 ps at TT on 10 pins of one `u_evict` leaf**; port registers within 21.7 ps of the mean at SS | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | passes: worst slew 279.1 ps at SS | passes | passes | `signoff`, electrical |
+| Static IR drop | 3% on each rail | 2.70% VDD, 2.79% VSS | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
+| Global-route overflow, router violations | none | 0 and 0, after the routed ECO as well | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 65,548, buffers and ties aside (84,263 placed, 71,164 synthesized) | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
+| Cell area (own goal: at most release 1.1's) | 13,021 um2 | **13,377 um2** (missed, pending), 66.2% utilization with the macros | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
+| Power at TT on the workload (own goal) | 56.8 mW | **57.6 mW** (missed, pending; 29.8 mW in the macros) | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
+| Hold cells | | not counted in run 22 (the tables need a build's pre-hold variants); 7,377 in runs 19 and 20 | not counted | 18,457 | `scripts/hold_buffers.sh` |
+| Spare cells | about 1% of the cell area | 976 in 16 groups, 129.5 um2 (run 21's placement) | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
+| SLVT share of cells | at most 32% | 8.9% | 8.6% | 8.1% | `scripts/vt_mix.py` |
 | Scan shift through every chain | passes | 8 chains of 1,947 or 1,948 flops, passes | 8 chains of 1,805 or 1,806 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
 | No control output unknown after reset | passes | passes, four release orders | passes | passes | `scripts/reset_xsim.sh` |
 | `install_cycles_per_line`, `probe_lost_slots` | at most 5.0; 0 | 5; 0 | 5; 0 | 5; 0 | `signoff`, bench |
@@ -106,7 +116,7 @@ the kit's typical-only SRAM views, so they are estimates.
 | Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | 24 of 24 | 24 of 24 | `signoff`, gatesim |
 | Final netlist against the RTL and the synthesized netlist | proved | 6 of 6 (equiv) and the RTL check pass | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
-| Routing, DRC, LVS, macros, grid | pass | pass | pass: 0 router and 0 deck violations | pass | `signoff` |
+| Routing, DRC, LVS, macros, grid | pass | pass: 0 router and 0 deck violations | pass: 0 router and 0 deck violations | pass | `signoff` |
 
 ## Running
 
@@ -132,10 +142,11 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 `build/` holds every result and is never committed. Run 21's `make signoff`
 took 267 minutes from a clean checkout at 12 threads on the present machine,
 about 70 of them beside another routing job (runs/run21.rst); run 19's took
-207. `make ci` in a clean clone of commit 4cd6380 with an empty HOME passed
-11 of 11 steps in 20 minutes 37 s at 3 threads beside run 21, and of commit
-abe0bb4 in 19 minutes 11 s at 12 threads; the other CI times are in the run
-record Release 1.0 history.
+207. Run 22, from the clock tree on, took 44 minutes at 7 threads to global
+routing and 199 minutes of `make signoff` at 12 threads (runs/run22.rst).
+`make ci` in a clean clone of commit 495ee0a with an empty HOME passed 11 of
+11 steps in 17 minutes 17 s at 3 threads beside run 22; the other CI times
+are in the run record Release 1.0 history.
 
 ## Layout of the repository
 
