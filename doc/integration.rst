@@ -60,8 +60,9 @@ Ports by edge
 Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver. The LLC slice
 ports are timed with a 5 fF load and every other port with 10 fF.
 
-The pin positions below were read from run 19's final DEF (releases 1.0 and
-1.1 have the same positions, but for the scan ports). Positions
+The pin positions below were read from run 22's final DEF. Releases 1.0
+and 1.1 and run 19 have the same positions, but for the scan ports, which
+follow the chain ends of each placement. Positions
 are the pin centres along the edge, in um from the die's southwest corner
 (x for the north and south edges, y for the west edge).
 
@@ -111,7 +112,7 @@ are the pin centres along the edge, in um from the die's southwest corner
    * - South: ``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[3]``, each below the first or last flop of its chain
      - M5
      - 8
-     - 5.436 to 82.764
+     - 5.004 to 90.540
      - none
    * - South: ``cfg_`` (AXI4-Lite, write then read channels)
      - M5
@@ -121,8 +122,8 @@ are the pin centres along the edge, in um from the die's southwest corner
    * - South: ``scan_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` of chains 4 to 7
      - M5
      - 10
-     - 142.812 to 149.724
-     - 0.432, and 3.456 before ``scan_out[7]``
+     - 142.812 to 150.156
+     - 0.432, and 3.888 before ``scan_out[7]``
    * - South: ``rst_core_n``, ``rst_cfg_n``, ``clk_cfg_out``, ``clk_core``
      - M5
      - 4
@@ -164,7 +165,7 @@ Clocks
      - 1.0 GHz
      - forwarded by the stacked die, asynchronous to ``clk_core`` and to each other
 
-.. list-table:: Clock insertion in run 20, from the pin, ps
+.. list-table:: Clock insertion in run 22, from the pin, ps
    :header-rows: 1
 
    * - Clock
@@ -176,28 +177,28 @@ Clocks
    * - ``clk_core``
      - ``clk_core``, south
      - 350, skew 80
-     - 330.4, skew 58.6
-     - 224.8, skew 53.0
-     - 285.2 and 191.6
+     - 318.7, skew 47.8
+     - 218.5, skew 49.1
+     - 289.4 and 194.6
    * - ``clk_cfg``
      - from ``clk_core``, through the divider
      - 420
-     - 264.7, skew 4.5
-     - 155.2, skew 4.6
-     - 256.9 and 149.9
+     - 267.0, skew 8.9
+     - 158.2, skew 8.9
+     - 257.6 and 151.4
    * - ``rx_fclk0``, ``rx_fclk1``
      - north, in their groups
      - none
-     - 156.5 and 160.3, skew 18.0 and 21.1
-     - 95.6 and 98.9, skew 11.9 and 14.9
-     - 138.9 and 85.4, 141.7 and 87.9
+     - 158.6 and 161.2, skew 17.7 and 19.3
+     - 96.9 and 100.4, skew 12.1 and 15.0
+     - 141.5 and 86.8, 142.8 and 88.1
 
-Insertion and skew come from ``scripts/clock_report.tcl`` on run 20's final
+Insertion and skew come from ``scripts/clock_report.tcl`` on run 22's final
 database, and the mean arrivals from sign-off's timing of it. The 350 ps cap on ``clk_core`` matches the
 neighbouring slices. Drive every slice's ``clk_core`` pin with the same
 arrival, and balance the chip tree against the insertion above at both
 corners, because the LLC ports between this block and its slice are timed
-from the mean arrival at the port registers (285.2 ps at SS). A difference
+from the mean arrival at the port registers (289.4 ps at SS). A difference
 in insertion between this block and its slice comes straight off the 400 ps
 budgets of those ports.
 
@@ -227,13 +228,13 @@ core reset keeps the register contents.
 Port budgets
 ------------
 
-.. list-table:: Budgets outside the block and run 20's figures
+.. list-table:: Budgets outside the block and run 22's figures
    :header-rows: 1
 
    * - Ports
      - Mode
      - Budget outside the block
-     - Run 20
+     - Run 22
    * - ``evict_``, ``probe_``, ``ret_``
      - ``func``
      - 400 ps input and output delay on ``clk_core``, from the mean arrival at the port registers
@@ -268,11 +269,12 @@ to 15, with the lane gate inputs swapped, every lane meets 35 ps: the worst is
 lanes over by at most 0.9 ps. **Release 2.0 misses it at SS**: runs 19 and
 20 give 36.7 ps, with 7 lanes of group 0 (``tx0_data[2]`` and ``[4]`` to
 ``[9]``) over by up to 1.7 ps on the falling edge's early side, and 23.1 ps
-at FF (cause in runs/run19.rst).
+at FF (cause in runs/run19.rst). Run 22 gives 35.8 ps at SS with 3 lanes
+of group 0 over by up to 0.8 ps, and 21.5 ps at FF.
 Sign-off's window check of the same lanes, with the 30 ps setup
-uncertainty of ``tx_fclk*``, misses in run 20 by 30.0 ps at SS and 13.8 ps
-at FF late, and by 9.7 ps at SS early (releases 1.0 and 1.1: 28.0, 13.4
-and 7.9 ps). Sign-off's window, which is narrower than
+uncertainty of ``tx_fclk*``, misses in run 22 by 29.1 ps at SS and 13.6 ps
+at FF late, and by 8.8 ps at SS early (run 20: 30.0, 13.8 and 9.7 ps;
+releases 1.0 and 1.1: 28.0, 13.4 and 7.9 ps). Sign-off's window, which is narrower than
 the specification's per-lane budget by the locked uncertainty, stays open.
 
 Every TX lane and clock pin is driven by an SLVT ``BUFx6f`` pin buffer
@@ -343,17 +345,17 @@ Scan
 ----
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-balanced and ordered by placement, of 1,805 or 1,806 flops each in run 19,
+balanced and ordered by placement, of 1,947 or 1,948 flops each in run 22 (1,805 or 1,806 in run 19),
 with lockup latches where a chain crosses between clock edges. For shift,
 hold ``scan_mode`` and ``scan_en`` at 1 and run ``clk_core`` at 100 MHz.
 Every chain then runs on the ``clk_core`` pin, the RX clocks are not needed,
 the resets are held inactive, and ``clk_cfg_out`` carries ``clk_core``.
 Change ``scan_in`` and the functional inputs from 1 ns after the clock edge.
-A chain load takes about 18.1 us. In functional use ``scan_mode`` and
+A chain load takes about 19.5 us. In functional use ``scan_mode`` and
 ``scan_en`` must be 0.
 
-``scripts/scan_shift_sim.py`` shifted every chain of run 20's final netlist
-with no bit wrong (714 s). The reset synchronizers and the RX FIFO write pointers
+``scripts/scan_shift_sim.py`` shifted every chain of run 22's final netlist
+with no bit wrong (1,261 s; 714 s on run 20's). The reset synchronizers and the RX FIFO write pointers
 are not on the chains. The block is timed in two modes, ``func`` and
 ``shift``, so capture at speed is not part of its sign-off.
 
@@ -364,8 +366,8 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For release 2.0, ``make views NUM_CORES=4`` wrote them from run 20's
-database in about 4 minutes, after sign-off. None of them is committed. The netlist holds
+For the head, ``make views NUM_CORES=4`` wrote them from run 22's
+database in under 8 minutes, after sign-off (run 20's in about 4). None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.
 
@@ -408,17 +410,18 @@ designed for 2%, which leaves 1% for the levels above, and the block is
 signed off at the full 3% on its own. If your chip budget for the levels
 above is larger than 1%, agree the split before the grid is frozen.
 
-Sign-off's power analysis of run 20 used the activity of the testbench's
-sustained workload run (7,201 ns) in ``func`` at TT: 56.0 mW, of which
-29.3 mW in the macros, 8.1 mW in the clock network and 1.3 mW leakage
-(release 1.0, run 15: 56.3 mW). This is an estimate, because the SRAM views are typical-only. Power
+Sign-off's power analysis of run 22 used the activity of the testbench's
+sustained workload run (7,161.5 ns) in ``func`` at TT: 57.6 mW, of which
+29.8 mW in the macros, 8.3 mW in the clock network and 1.3 mW leakage
+(release 2.0 as first laid out, run 20: 56.0 mW; release 1.0, run 15:
+56.3 mW). This is an estimate, because the SRAM views are typical-only. Power
 in ``shift`` was not analysed.
 
 The IR analysis feeds each rail at 1.6 um points on the M9 straps, on a
 staggered grid with 40 um between columns and 80 um between the points of
-one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 20, with the M8 and M9 straps over the
-centre macros and along the north edge, it gave 2.60% on VDD and 2.88%
-(20.2 mV) on VSS against the 3% limit (run 5, without the straps: 3.53% and
+one column (twelve a rail, the first VDD point at (9.3, 9.4) um). On run 22, with the M8 and M9 straps over the
+centre macros and along the north edge, it gave 2.70% on VDD and 2.79%
+(19.5 mV) on VSS against the 3% limit (run 20: 2.60% and 2.88%; run 5, without the straps: 3.53% and
 3.36%). The block therefore leaves the levels above about 0.2% of the 3%,
 not the 1% that its grid was designed to leave.
 
