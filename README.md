@@ -145,7 +145,9 @@ about 70 of them beside another routing job (runs/run21.rst); run 19's took
 207. Run 22, from the clock tree on, took 44 minutes at 7 threads to global
 routing and 199 minutes of `make signoff` at 12 threads (runs/run22.rst).
 `make ci` in a clean clone of commit 495ee0a with an empty HOME passed 11 of
-11 steps in 17 minutes 17 s at 3 threads beside run 22; the other CI times
+11 steps in 17 minutes 17 s at 3 threads beside run 22, and of commit
+adf937c (last change to `tb/pending`; later commits change documents) in
+18 minutes 21 s at 8 threads; the other CI times
 are in the run record Release 1.0 history.
 
 ## Layout of the repository
