@@ -73,7 +73,11 @@ What failed
   1.8 to 2.1 kOhm, against 0.7 to 0.9 kOhm in run 21. No stage before
   routing reads that (the placement estimate gave this run's register clock
   pins at most 47.5 ps at TT), and no stage after routing measures clock
-  slew. The leaf split did what it
+  slew. After the run, a trial on a copy of the routed ECO's database
+  took the wire off this net, gave it back its global-route guides and
+  routed it again (``flow/eco_route.tcl`` at 6 threads, 0 violations): the
+  far sinks then read 2.0 to 2.2 kOhm, so routing the net again from the
+  same guides does not cure it; its guides' layers would have to change. The leaf split did what it
   was for: no ``rvc_ret`` pin is over.
 * **Goals**: power 57.6 mW against release 1.1's 56.8 mW, and cell area
   13,377 um2 against 13,021 um2, the cost of row D5's hold queue and line
