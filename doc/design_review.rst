@@ -503,3 +503,36 @@ that fails on the RTL of commit 6db2316 and passes on the fixed RTL.
      - The queue of ``rvc_ret`` holds a hit for every line of the eviction buffer (32). A taken line stays in the buffer until its hit has read it, so lines taken once never fill the queue. Such a hit's own wait for the port has no cycle bound under an unbroken eviction stream, as the interface states.
      - ``+test=evict_hit_rate``
      - Fails on commit 6db2316, passes on the fixed RTL (242 and 255 refused against 318 and 301 allowed).
+
+Rows D10 to D12 are cases that the fixes of rows D7 to D9 leave at commit
+3095f5d, each seen at the ports and fixed in the RTL of the next layout. Each
+has a run that fails on the RTL of commit 3095f5d and passes on the fixed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 18 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D10
+     - The link up after a hit return, then ``rst_rx0_n`` or ``rst_rx1_n`` for 6 cycles, with the stacked die sending an answer of an abandoned probe every 14 cycles, the first just after the release. The drop flag ended when ``rx_reset_core`` fell, while the first answer's other half still crossed its FIFO, and the kept control bits of both groups still matched the hit's last flit, so the resynchronization ended at once. The half was counted alone and the acknowledgment's check set ``ALIGN``. Two different flits with equal control bits could end it in the same way after a core reset.
+     - high
+     - A drop clears the kept control bits, and the resynchronization ends only when the halves kept since the drop form one flit (equal control bits and a CRC that holds) or at a check after 16 empty cycles.
+     - ``+test=train_reset_stream``
+     - Fails on commit 3095f5d (``ALIGN`` after an RX group 0 reset with the first answer 5 to 7 cycles after the assertion), passes on the fixed RTL.
+   * - D11
+     - The answer to a train flit sent before a core reset, an RX reset or a ``LINK_EN`` toggle arrived in the next training. The count of owed train flits was cleared by the reset or the drop and stopped at 3, so the answer brought the link up before the die had answered the latest train flit, and that answer then set ``PROTOCOL`` on the up link.
+     - high
+     - The count is removed. The die answers a train flit within 1,024 cycles (stated under The stacked die), and a train flit is sent only when the previous one has been answered in training or is 2,048 cycles old, and 2,048 cycles after a core reset. Only a check with a half taken since this training's train flit is judged.
+     - ``+test=train_owed``
+     - Fails on commit 3095f5d (link up 259 cycles after the second train flit after a core reset, before its answer), passes on the fixed RTL.
+   * - D12
+     - A train flit that the die received in half was never answered, and the count kept it owed, so the next trainings ignored their own answers as well. Training waited for ever with ``ERR`` at 0.
+     - high
+     - A train flit without its answer 2,048 cycles after it sets ``ERR.TIMEOUT``. A training ended before then sends its train flit once the lost one is 2,048 cycles old.
+     - ``+test=train_lost_flit``
+     - Fails on commit 3095f5d (no ``ERR`` bit 4,418 cycles into the run), passes on the fixed RTL.

@@ -492,7 +492,8 @@ probe compares the line address with the ways in its mask, and answers with a
 hit, which invalidates that way, or a miss. It answers each probe exactly
 once: a return, or a cancel acknowledgment if the cancel arrived before it
 served the probe. A cancel for a probe already served is ignored. It answers
-every probe within 1,024 cycles of its probe flit. A TX flit that fails its
+every probe within 1,024 cycles of its probe flit, and every train flit that
+it receives whole within 1,024 cycles of the train flit. A TX flit that fails its
 CRC check is answered with an error report. A train flit
 empties the arrays and is answered with a train acknowledgment. After its
 train acknowledgment the die sends no flit of an earlier packet, because a
@@ -509,6 +510,17 @@ groups are out of reset.
 Training clears the mirror (256 cycles), frees every entry, and sends one
 train flit. The link is up when the clear has ended and a train
 acknowledgment has arrived. Probes are refused while the mirror is cleared.
+
+Train flits carry nothing that tells them apart, so a train flit is sent only
+when no earlier one can still be answered. That is the case once the answer
+to the previous train flit has arrived in training, or 2,048 cycles after the
+previous train flit. A core reset loses that history, so the first train flit
+after ``rst_core_n`` is released waits 2,048 cycles as well. Until the train
+flit may go, ``STATUS`` shows training, the mirror clear runs, and the link
+stays down. After power-up the link therefore comes up a little over 2,048
+cycles after the release of ``rst_core_n`` at the earliest (2,104 cycles in
+the testbench's runs, with a quick answer from the die). A train flit that has
+had no answer 2,048 cycles after it was sent sets ``TIMEOUT``.
 
 The link goes down when ``CTRL.LINK_EN`` is 0 or a link error bit is set.
 Every outstanding probe is then answered miss, unless its answer has already
@@ -545,7 +557,7 @@ error bits are:
      - an eviction beat with the wrong ``evict_last``
    * - 7
      - ``TIMEOUT``
-     - a link probe left without its answer, 2,048 to 3,072 cycles after it was taken
+     - a link probe left without its answer, 2,048 to 3,072 cycles after it was taken, or a train flit left without its answer for 2,048 cycles in training
 
 ``EVICT_FRAMING`` does not take the link down.
 
@@ -560,25 +572,19 @@ Answers of the earlier link that the die sent before the train flit reached
 it come ahead of that answer, and are never paired with it, whatever their
 type and count.
 
-A training that ends before its answer has arrived, because ``LINK_EN`` is
-cleared or an error bit is set, leaves its train flit owed. Its answer can
-then arrive while the link is down or in the next training, ahead of the
-answer to the new train flit and at any distance from it. The block counts
-the train flits owed, up to 3. Each train flit adds one, and each train
-acknowledgment or error report that arrives while the link is not up takes
-one away. Only an acknowledgment that leaves none owed brings the link up, so
-the link comes up once, on the answer to the latest train flit.
+Only halves taken after this training's train flit was sent are judged, so
+an answer to an earlier train flit, which arrives before the new train flit
+is sent, is never taken for the answer to it.
 
 An RX reset, an RX FIFO overflow and the flits that the RX FIFOs drop in and
-after a core reset remove the halves of one group only. The halves that then
-arrive are not counted until the last halves of the two groups carry the
-same control bits again, and a check before that point is not judged, so the
-partners of removed halves set no error bit. Each of these events, and a
-check that sets an error bit, also clears the count of owed train flits,
-because it may have removed an answer. A core reset clears the count as
-well, so the answer to a train flit sent before a core reset can still
-bring up the training after it. The die's answer to the new train flit then
-arrives on the up link and sets ``PROTOCOL``.
+after a core reset remove the halves of one group only, and the partners of
+the removed halves can reach the core after the drop has ended. After such a
+drop the halves are not counted, and a check is not judged, until the last
+halves that both groups delivered since the drop form one flit (their control
+bits agree and their CRC holds), or until both groups have been empty for 16
+cycles. The partners of removed halves therefore set no error bit. If the
+acknowledgment itself is corrupted or loses a half before that point, the
+training ends in ``TIMEOUT``.
 
 The checked flit gives one of these results:
 
@@ -587,10 +593,8 @@ The checked flit gives one of these results:
 
    * - Checked flit
      - Result
-   * - a train acknowledgment that leaves no train flit owed
+   * - a train acknowledgment
      - the acknowledgment has arrived, and the link is up once the mirror clear has ended
-   * - a train acknowledgment while a train flit is still owed (the answer to an earlier train flit)
-     - ignored, training goes on
    * - an error report (the train flit failed the stacked die's CRC check)
      - ``TX_CRC``
    * - a flit whose CRC fails
@@ -602,8 +606,9 @@ The checked flit gives one of these results:
 
 Each of these error bits takes the link down. You see it in ``ERR``, and
 ``cfg_irq`` if it is enabled, within 32 cycles of the last flit half at the
-RX pins, so a corrupted or lost train flit or acknowledgment never leaves
-training waiting. An answer of the earlier link is checked only when both
+RX pins. A train flit whose answer never comes or is never judged sets
+``TIMEOUT`` as above, so a corrupted or lost train flit or acknowledgment
+never leaves training waiting. An answer of the earlier link is checked only when both
 groups then stay empty for 16 cycles before the die's answer comes, and it is
 then judged by the same table. A stale error report checked in this way also
 sets ``TX_CRC``, because it cannot be told from an answer to the train flit.
@@ -625,8 +630,10 @@ the pins. If more flits follow the lost half, they pair wrongly and set
 
 On TX, a train flit that fails the stacked die's CRC check is answered with
 an error report and no acknowledgment, which sets ``TX_CRC`` through the
-check of Link states. The stacked die cannot answer a probe whose flit it
-did not receive whole. Every probe table entry that waits for a link answer has an age,
+check of Link states. The stacked die cannot answer a probe or a train flit
+that it did not receive whole. Such a train flit sets ``TIMEOUT`` 2,048
+cycles after it was sent, or, if ``LINK_EN`` is cleared and set before then,
+the next train flit is sent 2,048 cycles after it. Every probe table entry that waits for a link answer has an age,
 which is cleared when the entry is allocated and counts a tick every 1,024
 cycles. An entry that has waited for three ticks sets ``TIMEOUT``. A probe
 still unanswered 3,072 cycles after it was taken has therefore timed out,
@@ -784,7 +791,7 @@ notes allow.
    * - Reset
      - Alone, in mid-traffic
    * - ``rst_core_n``
-     - Every probe, eviction and answer in the block is lost without an answer. A line whose first beat was taken is lost. Offer it again from its first beat after the release; ``evict_valid`` may fall while the core domain is in reset. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. The RX FIFOs are not reset. They drop, one a cycle, the flits that the stacked die sends in the reset, and these set no error bit. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set.
+     - Every probe, eviction and answer in the block is lost without an answer. A line whose first beat was taken is lost. Offer it again from its first beat after the release; ``evict_valid`` may fall while the core domain is in reset. ``evict_ready``, ``probe_ready`` and ``ret_valid`` are low. The link goes down and ``clk_cfg`` stops low at a ``clk_core`` edge, so the registers keep their contents. The counters clear. The RX FIFOs are not reset. They drop, one a cycle, the flits that the stacked die sends in the reset, and these set no error bit. After the release the link trains again if ``CTRL.LINK_EN`` is 1 and no error bit is set, and its train flit is sent 2,048 cycles after the release.
    * - ``rst_cfg_n``
      - The registers clear, so ``LINK_EN`` drops and the link goes down, with the answers of the link-down rule. The ``cfg_`` ready and valid outputs and ``cfg_irq`` are low. A response waiting at the assertion is dropped.
    * - ``rst_rx0_n``, ``rst_rx1_n``

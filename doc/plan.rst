@@ -361,6 +361,18 @@ sequence count restarts at 0. Probe requests are refused while the mirror is
 cleared. The link is up when the clear has ended and a train acknowledgment
 has arrived.
 
+A train flit carries nothing that tells it from an earlier one, and the
+stacked die answers a train flit that it received whole within 1,024 cycles.
+``rvc_link`` therefore sends a train flit only when no earlier one is owed:
+an 12-bit age counts from each train flit to 2,048 and stops there, and a
+flag marks the last train flit as owed until its acknowledgment or error
+report arrives in training or the age reaches 2,048. A core reset sets the
+flag and clears the age, because the history is lost, so the first train
+flit after it waits 2,048 cycles. Training itself, with the mirror clear,
+starts at once. A training whose train flit reaches age 2,048 without an
+acknowledgment sets ``ERR.TIMEOUT``, which ends the wait for a train flit
+that the die received in half and cannot answer.
+
 RX flits are ignored while the link is down. While the link is not up, each
 RX group is drained as its halves arrive, and the last half of each group is
 kept in its half of the first stage register of ``rvc_rx_link``, with the
@@ -379,23 +391,25 @@ bits set ``ERR.ALIGN``, and any other packet is ignored. The bit reaches
 only zero payload bits of every single-flit packet, so only the position of
 a half, not its content, can tell the acknowledgment from a stale answer.
 
+Only a check with a half taken since this training's train flit was sent is
+judged, so the answer to an earlier train flit, which has arrived before that,
+never ends the training.
+
 An RX reset, an RX FIFO overflow and the read side's drain after a core
-reset (the ``discard`` of ``rvc_rx_group``) drop halves of one group only.
-After such a drop the difference is held at 0 until the first cycle in which
-the last halves of both groups carry the same control bits, and a check
-before that cycle is not judged. A training that ends before its answer
-arrives leaves its train flit owed, and that answer then comes ahead of the
-answer to the next train flit. A 2-bit count of owed train flits goes up with
-each train flit and down with each acknowledgment or error report in group
-1's halves while the link is not up (the type lies in group 1), and a train
-acknowledgment ends training only when the count is 0 after it. A core
-reset, a drop and a failed training check clear the count, because each can
-remove an answer.
+reset (the ``discard`` of ``rvc_rx_group``) drop halves of one group only,
+and the partners of the dropped halves can still cross the other group's
+FIFO after the drop. The drop clears the kept control bits and sets a
+resynchronization flag, which holds the difference at 0 and stops checks
+from being judged. The flag clears in the first cycle in which the halves
+kept since the drop form one flit, with equal control bits and a CRC that
+holds, or at a check after 16 empty cycles, when no partner can still be on
+its way. A training whose acknowledgment is cut before that point ends in
+``ERR.TIMEOUT``.
 
 The link goes down when ``CTRL.LINK_EN`` is 0 or a link error bit is set: an
 RX CRC error, an error report from the stacked die, group misalignment, RX
 FIFO overflow, an RX reset, an RX packet that no state expects, or a link
-probe time-out. Misalignment includes a flit half that one RX group holds
+probe or train flit time-out. Misalignment includes a flit half that one RX group holds
 for 16 cycles while the other group has none, which is how a half lost on
 RX shows when no traffic follows it, and a training check whose groups
 delivered different numbers of halves. The time-out comes from a 2-bit age per

@@ -32,7 +32,8 @@ for goals. You run them with::
 The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
 ``reset_rx``, ``race_free``, ``random`` with seed 1, ``reset_cfg_stopped``,
 ``train_errors``, ``train_stale``, ``train_settle``, ``train_reset_drop``,
-``train_aborted``, ``evict_hit_burst``, ``evict_hit_stream`` and
+``train_aborted``, ``train_reset_stream``, ``train_owed``,
+``train_lost_flit``, ``evict_hit_burst``, ``evict_hit_stream`` and
 ``evict_hit_rate`` are listed as an extra bench of the same top in
 ``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
 coverage and mutant checks run them with the others, but the bench check and
@@ -265,11 +266,36 @@ Runs
      - Extra bench. The die answers every train flit in order with its own
        delay. ``LINK_EN`` is cleared 40 cycles into a training whose
        acknowledgment is late and set again. The first acknowledgment
-       arrives 2 cycles after the second train flit, 1 cycle before the
-       second acknowledgment, or while the link is down between the two
-       trainings, and the second comes 300 cycles after its train flit. The
-       link must not be up before the second acknowledgment has arrived,
-       and must then be up with ``ERR`` at 0.
+       arrives 1,024 cycles after its train flit, the latest that the die
+       may answer, or while the link is down between the two trainings. The
+       second train flit must not leave before 2,048 cycles after the first,
+       and its answer comes 3 or 300 cycles after it. The link must not be
+       up before the second acknowledgment has arrived, and must then be up
+       with ``ERR`` at 0.
+   * - ``train_reset_stream``
+     - Extra bench. After a hit return, RX group 0 or 1 is reset for 6
+       cycles at three pairs of RX group edges, while the die sends an
+       answer of an abandoned probe every 14 cycles, the first 5, 6 or 7
+       cycles after the assertion, until the train flit reaches it, and the
+       acknowledgment 2 cycles later. After ``RX_RESET`` is cleared, the
+       link must come up with ``ERR`` at 0, and installed lines must hit.
+   * - ``train_owed``
+     - Extra bench. 40 cycles after a train flit whose answer the die holds
+       back, the core is reset, RX group 0 or 1 is reset (and ``RX_RESET``
+       cleared), or ``LINK_EN`` is toggled four times 40 cycles apart. The
+       die answers the first train flit 1,024 cycles after it, or 2 cycles
+       after the next train flit if that comes sooner, and the latest one
+       300 cycles after it (400 cycles after each train flit for the
+       toggles). No ``STATUS`` read may show the link up before the die has
+       answered the latest train flit, ``ERR`` must stay 0, and the link
+       must still be up with ``ERR`` at 0 1,200 cycles later.
+   * - ``train_lost_flit``
+     - Extra bench. The die receives only one half of the train flit and
+       sends no answer, at two pairs of RX group edges. ``ERR`` must show
+       ``TIMEOUT`` alone, no sooner than 2,048 cycles after the train flit,
+       with the link down, and the link must come up after the clear. In a
+       second case ``LINK_EN`` is toggled 1,000 cycles after the lost train
+       flit, and the link must come up with ``ERR`` at 0.
    * - ``evict_hit_rate``
      - Extra bench. With the link up and ``ret_ready`` high, evictions come
        at one beat a cycle and a probe is offered in every cycle. For 1,200

@@ -34,6 +34,11 @@ module rvc_link
   // few cycles later, so it must not be read as clear before then.
   localparam int ERROR_HOLD_CYCLES = 8;
 
+  // The stacked die answers a train flit within 1,024 cycles. A train flit
+  // without its answer after twice that time was lost, and its answer can no
+  // longer arrive.
+  localparam int TRAIN_ANSWER_CYCLES = 2048;
+
   typedef enum logic [1:0] {
     LINK_DOWN,
     LINK_TRAIN,
@@ -50,6 +55,12 @@ module rvc_link
   logic clear_started;
   logic clear_done;
   logic ack_seen;
+  logic train_start;
+  logic train_sent;
+  logic train_owed;
+  logic [$clog2(TRAIN_ANSWER_CYCLES):0] train_age;
+  logic train_expired;
+  logic train_timeout;
 
   // Collect events
 
@@ -74,7 +85,7 @@ module rvc_link
     event_now[ERR_RX_RESET] = |(rx_reset_core & ~rx_reset_seen);
     event_now[ERR_PROTOCOL] = err_protocol_rx | err_protocol_core;
     event_now[ERR_EVICT_FRAMING] = err_evict_framing;
-    event_now[ERR_TIMEOUT] = err_timeout;
+    event_now[ERR_TIMEOUT] = err_timeout | train_timeout;
   end
 
   assign link_error = |(event_now & ERR_LINK_MASK);
@@ -151,11 +162,11 @@ module rvc_link
   // held clear elsewhere.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      train_send <= 1'b0;
+      train_start <= 1'b0;
       clear_started <= 1'b0;
       ack_seen <= 1'b0;
     end else begin
-      train_send <= (state == LINK_DOWN) && (state_next == LINK_TRAIN);
+      train_start <= (state == LINK_DOWN) && (state_next == LINK_TRAIN);
       if (state != LINK_TRAIN) begin
         clear_started <= 1'b0;
         ack_seen <= 1'b0;
@@ -170,8 +181,49 @@ module rvc_link
     end
   end
 
-  // one pulse starts the clear, frees the entries and requests the train flit
-  assign mirror_clear_start = train_send;
-  assign entries_flush = train_send;
+  // one pulse starts the clear and frees the entries
+  assign mirror_clear_start = train_start;
+  assign entries_flush = train_start;
+
+  // Train flit
+
+  // Train flits carry nothing that tells them apart, so a train flit goes out
+  // only once no earlier one can still be answered: its answer has arrived,
+  // or TRAIN_ANSWER_CYCLES have passed since it was sent. After a core reset
+  // an earlier train flit may be owed, so the first one waits as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_age <= '0;
+    end else if (train_send) begin
+      train_age <= '0;
+    end else if (!train_expired) begin
+      train_age <= train_age + 1'b1;
+    end
+  end
+
+  assign train_expired = train_age == ($bits(train_age))'(TRAIN_ANSWER_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_owed <= 1'b1;
+    end else if (train_send) begin
+      train_owed <= 1'b1;
+    end else if (train_expired || (state == LINK_TRAIN && pkt_valid && (pkt_type == RX_TRAIN_ACK || pkt_type == RX_ERROR))) begin
+      train_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_send <= 1'b0;
+      train_sent <= 1'b0;
+    end else begin
+      train_send <= (state_next == LINK_TRAIN) & ~train_sent & ~train_send & ~train_owed;
+      train_sent <= (state_next == LINK_TRAIN) & (train_sent | train_send);
+    end
+  end
+
+  // a train flit left without its answer is lost
+  assign train_timeout = (state == LINK_TRAIN) & train_sent & ~ack_seen & train_expired;
 
 endmodule

@@ -70,13 +70,11 @@ module rvc_rx_link
   logic half_taken;
   logic [4:0] empty_count;
   logic [3:0] pop_balance;
+  logic [CRC_W-1:0] flit_crc;
   logic settled;
-  logic [3:0] next_ctl0;
-  logic [3:0] next_ctl1;
   logic resync;
-  logic answer_half;
-  logic [1:0] answers_owed;
-  logic train_check_failed;
+  logic halves_paired;
+  logic train_out;
 
   // Stage 1, flit popped
 
@@ -103,9 +101,10 @@ module rvc_rx_link
   end
 
   // Mark both halves empty after a check, so that a group that delivers
-  // nothing before the next check shows as a lost half.
+  // nothing before the next check shows as a lost half, and after dropped
+  // words, so that only halves taken since then can pair.
   always_ff @(posedge clk) begin
-    if (!rst_n || settled) begin
+    if (!rst_n || settled || (words_dropped && !link_up)) begin
       flit_ctl0 <= '0;
       flit_ctl1 <= '0;
     end else begin
@@ -130,27 +129,40 @@ module rvc_rx_link
 
   assign settled = half_taken & (empty_count == 5'(UNPAIRED_CYCLES)) & ~(|word_valid);
 
+  // Only a check with a half taken since the train flit was sent is judged
   always_ff @(posedge clk) begin
     if (!rst_n || link_up || settled) begin
       half_taken <= 1'b0;
+    end else if (train_send) begin
+      half_taken <= |word_pop;
     end else if (|word_pop) begin
       half_taken <= 1'b1;
     end
   end
 
-  // Restart the half count where both groups stand at the same flit again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_training) begin
+      train_out <= 1'b0;
+    end else if (train_send) begin
+      train_out <= 1'b1;
+    end
+  end
+
+  // Restart the half count once both groups stand at the same flit again.
   // A reset, an overflow or the read side's drain after a core reset drops
-  // the halves of one group, and the partners of those halves are neither
-  // counted nor checked.
-  assign next_ctl0 = word_pop[0] ? word_ctl0 : flit_ctl0;
-  assign next_ctl1 = word_pop[1] ? word_ctl1 : flit_ctl1;
+  // the halves of one group, and the partners of those halves can still
+  // cross the other group's FIFO after the drop has ended. The last halves
+  // taken since the drop stand at one flit when their control bits agree
+  // and their CRC holds, or once both groups have been empty for
+  // UNPAIRED_CYCLES.
+  assign halves_paired = flit_ctl0[0] & (flit_ctl0 == flit_ctl1) & (flit_crc == flit[FLIT_BITS-1 -: CRC_W]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resync <= 1'b0;
     end else if (words_dropped) begin
       resync <= 1'b1;
-    end else if (settled || (next_ctl0 == next_ctl1 && next_ctl0[0])) begin
+    end else if (settled || halves_paired) begin
       resync <= 1'b0;
     end
   end
@@ -159,29 +171,12 @@ module rvc_rx_link
   // difference means a half was lost, even when a later word of the same
   // group hides it.
   always_ff @(posedge clk) begin
-    if (!rst_n || link_up || settled || resync) begin
+    if (!rst_n || link_up || settled || (resync && !halves_paired)) begin
       pop_balance <= '0;
     end else if (word_pop == 2'b01) begin
       pop_balance <= pop_balance + 4'd1;
     end else if (word_pop == 2'b10) begin
       pop_balance <= pop_balance - 4'd1;
-    end
-  end
-
-  // Count the train flits still owed an answer. The answer to an aborted
-  // training can arrive in a later one, so only the answer that leaves
-  // none owed brings the link up. The type lies in group 1's half. Dropped
-  // words and a check that fails may hide an answer, so they clear the
-  // count.
-  assign answer_half = ~link_up & word_pop[1] & word_ctl1[1] & (word_data1[47:45] == RX_TRAIN_ACK || word_data1[47:45] == RX_ERROR);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || link_up || words_dropped || train_check_failed) begin
-      answers_owed <= '0;
-    end else if (train_send && !answer_half && answers_owed != 2'd3) begin
-      answers_owed <= answers_owed + 2'd1;
-    end else if (!train_send && answer_half && answers_owed != 2'd0) begin
-      answers_owed <= answers_owed - 2'd1;
     end
   end
 
@@ -194,10 +189,8 @@ module rvc_rx_link
   logic checked_start;
   logic checked_align_error;
   logic checked_crc_error;
-  logic checked_last_answer;
   logic groups_agree;
 
-  logic [CRC_W-1:0] flit_crc;
 
   // halves popped in different numbers never form a flit
   assign groups_agree = (flit_ctl0 == flit_ctl1) & (pop_balance == '0);
@@ -226,20 +219,13 @@ module rvc_rx_link
     end
   end
 
-  // A check before the halves agree again sees halves that a reset or an
+  // A check before the halves pair again sees halves that a reset or an
   // overflow cut apart, so it is not judged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checked_train <= 1'b0;
     end else begin
-      checked_train <= settled & link_training & ~resync;
-    end
-  end
-
-  // note whether the checked answer leaves no train flit owed
-  always_ff @(posedge clk) begin
-    if (settled) begin
-      checked_last_answer <= (answers_owed == 2'd0) & ~train_send;
+      checked_train <= settled & train_out & ~resync;
     end
   end
 
@@ -281,11 +267,9 @@ module rvc_rx_link
   assign hit_end = continuation & (hit_continuations == LAST_CONTINUATION);
   assign protocol_error = accept & ~single & ~hit_start & ~continuation;
 
-  // Only the stacked die's answer to the latest train flit, or an error
-  // report, is passed on in training. Any other packet there is a stale
-  // answer of the earlier link or of an aborted training.
-  assign train_check_failed = checked_train & (checked_align_error | checked_crc_error);
-  assign train_answer = checked_train & ~checked_align_error & ~checked_crc_error & checked_start & ((checked_type == RX_TRAIN_ACK && checked_last_answer) || checked_type == RX_ERROR);
+  // Only a train acknowledgment or an error report is passed on in training.
+  // Any other packet there is a stale answer of the earlier link.
+  assign train_answer = checked_train & ~checked_align_error & ~checked_crc_error & checked_start & (checked_type == RX_TRAIN_ACK || checked_type == RX_ERROR);
 
   // After the first error nothing more is passed on until the link has gone
   // down, which that error causes.

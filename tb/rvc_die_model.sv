@@ -58,9 +58,15 @@ module rvc_die_model (
   int stale_delay = 0;
   longint stale_due = -1;
 
-  // Answers of abandoned probes, one flit a cycle until the next train flit
+  // Answers of abandoned probes, one flit every abandoned_period cycles from
+  // abandoned_next on, until the next train flit
   bit abandoned_stream = 0;
   int abandoned_tag = 0;
+  int abandoned_period = 1;
+  longint abandoned_next = 0;
+
+  // lose one group's half of the next train flit
+  bit lose_tx_train = 0;
 
   // Send no new RX flit while set. Unlike rx_quiet, the flits already on
   // their way still go out on both groups.
@@ -352,9 +358,10 @@ module rvc_die_model (
     end else if (hit_q.size() > 0) begin
       hit_next = 0;
       emit_hit_flit();
-    end else if (abandoned_stream) begin
+    end else if (abandoned_stream && cyc >= abandoned_next) begin
       emit(single_payload(RX_MISS, abandoned_tag), 1'b1, -1, 1'b0);
       abandoned_tag = (abandoned_tag + 1) % probe_depth;
+      abandoned_next = cyc + abandoned_period;
     end
   endfunction
 
@@ -720,6 +727,16 @@ module rvc_die_model (
       ref_disturb("half of a TX probe flit lost");
       die_down = 1;
       probe_flit_edge_of[f[102:61]] = cyc;
+      return;
+    end
+    // The die holds half of the train flit, so it sends no answer and takes no
+    // flit until the next train flit. The block has started its training all the same.
+    if (lose_tx_train && start && f[111:110] == TX_TRAIN) begin
+      lose_tx_train = 0;
+      info("stacked die: one half of the train flit lost");
+      ref_disturb("half of a TX train flit lost");
+      ref_train();
+      die_down = 1;
       return;
     end
     if (start) begin

@@ -428,7 +428,6 @@ module rvc_tb;
   // link bring-up after a LINK_EN write or an ERR clear
   task automatic wait_link_up(input longint request_edge, input bit probe_during_clear);
     logic [31:0] st;
-    int polls;
     line_t a;
     longint accepted;
     if (probe_during_clear) begin
@@ -439,12 +438,12 @@ module rvc_tb;
     read_status(st);
     if (st[0] !== 1'b0 || st[1] !== 1'b1 || st[2] !== 1'b1)
       fail($sformatf("STATUS %h early in training, expected training and mirror clear", st));
-    polls = 0;
+    // the train flit can wait TRAIN_HOLD_CYCLES for an earlier one, and the die answers within 1,024 cycles
     forever begin
       read_status(st);
       if (st[0]) break;
-      polls++;
-      if (polls > 150) fail($sformatf("link not up after training, STATUS %h", st));
+      if (cyc > request_edge + TRAIN_HOLD_CYCLES + 1024 + 200)
+        fail($sformatf("link not up %0d cycles after training began, STATUS %h", cyc - request_edge, st));
     end
     if (st[1] || st[2]) fail($sformatf("STATUS %h shows training with the link up", st));
     if (probe_during_clear) begin
@@ -3025,7 +3024,7 @@ module rvc_tb;
     info($sformatf("RX group 0 at %0.3f and group 1 at %0.3f cycles after clk_core", phase0, phase1));
   endtask
 
-  // Training must bring the link up with no error bit within 3,000 cycles.
+  // Training must bring the link up with no error bit once the train flit may leave and the die has answered it.
   task automatic wait_trained(input string what);
     logic [31:0] err;
     logic [31:0] st;
@@ -3036,7 +3035,7 @@ module rvc_tb;
       read_status(st);
       if (err !== 32'h0) fail($sformatf("%s: ERR %h and STATUS %h after training began, expected no error bit", what, err, st));
       if (st[0]) break;
-      if (cyc - start_edge > 3000)
+      if (cyc - start_edge > TRAIN_HOLD_CYCLES + 1024 + 300)
         fail($sformatf("%s: STATUS %h still not up %0d cycles after training began, ERR %h", what, st, cyc - start_edge, err));
     end
     if (st[1] || st[2]) fail($sformatf("%s: STATUS %h shows training with the link up", what, st));
@@ -3050,7 +3049,7 @@ module rvc_tb;
     while (train_count < count) begin
       next_cycle();
       waited++;
-      if (waited > 600) fail($sformatf("train flit %0d not seen by the stacked die", count));
+      if (waited > TRAIN_HOLD_CYCLES + 600) fail($sformatf("train flit %0d not seen by the stacked die", count));
     end
   endtask
 
@@ -3204,6 +3203,7 @@ module rvc_tb;
     logic [31:0] st;
     logic [31:0] err;
     int trains;
+    longint first_edge;
     longint second_edge;
     longint answer_edge;
     link_off_at(phase0, phase1);
@@ -3214,28 +3214,26 @@ module rvc_tb;
     trains = train_count;
     wr(REG_CTRL, 32'h1);
     wait_train_flit(trains + 1);
+    first_edge = train_edge;
     wait_until_edge(train_edge + 40);
     ref_disturb("LINK_EN cleared in training");
     wr(REG_CTRL, 32'h0);
     wait_link_down("LINK_EN was cleared in training");
+    // The die answers a train flit within 1,024 cycles, at the latest in variants 0 and 1, and the second
+    // train flit waits until no earlier answer can come.
     if (variant == 2) u_die.set_train_ack_due(0, cyc);
+    else u_die.set_train_ack_due(0, first_edge + 1024);
     wr(REG_CTRL, 32'h1);
     wait_train_flit(trains + 2);
     second_edge = train_edge;
 
-    // place the acknowledgments, the die's answer to the second train flit last
-    if (variant == 0) begin
-      u_die.set_train_ack_due(0, second_edge + 2);
-      answer_edge = second_edge + 300;
-      u_die.set_train_ack_due(1, answer_edge);
-    end else if (variant == 1) begin
-      u_die.set_train_ack_due(0, second_edge + 2);
-      answer_edge = second_edge + 3;
-      u_die.set_train_ack_due(1, answer_edge);
-    end else begin
-      answer_edge = second_edge + 300;
-      u_die.set_train_ack_due(0, answer_edge);
-    end
+    // place the answer to the second train flit
+    if (second_edge < first_edge + TRAIN_HOLD_CYCLES)
+      fail($sformatf("aborted training, variant %0d: second train flit %0d cycles after the first", variant,
+                     second_edge - first_edge));
+    if (u_die.train_ack_queue.size() != 1) fail("bench: the answer to the first train flit was not sent in time");
+    answer_edge = second_edge + (variant == 1 ? 3 : 300);
+    u_die.set_train_ack_due(0, answer_edge);
     info($sformatf("aborted training, variant %0d: answer to the second train flit due %0d cycles after it", variant,
                    answer_edge - second_edge));
 
@@ -3258,6 +3256,199 @@ module rvc_tb;
     if (u_die.train_ack_queue.size() != 0) fail("bench: a train acknowledgment still waits in the stacked die");
     u_die.train_ack_each = 0;
     u_die.train_ack_delay = 0;
+  endtask
+
+  // An RX reset after a hit return, with answers of abandoned probes every 14 cycles from the given cycle of the
+  // reset on. The partners of the halves that the reset removes still cross the other group's FIFO.
+  task automatic reset_stream_case(input int which, input real phase0, input real phase1, input int first);
+    line_t ls[$];
+    logic [31:0] err;
+    string what;
+    int served;
+    what = $sformatf("RX group %0d reset, answers every 14 cycles from cycle %0d", which, first);
+    link_off_at(phase0, phase1);
+    u_slice.hold = 0;
+    enable_link();
+    wait_quiet(2000, "before the reset");
+
+    // end the link's traffic with a hit return
+    install_fresh(1, ls);
+    served = counts.hit_returns;
+    probe_now(ls[0]);
+    while (counts.hit_returns == served) next_cycle();
+    wait_quiet(2000, "after the hit return");
+    u_slice.hold = 1;
+    cycles(4);
+    info(what);
+    u_die.train_ack_delay = 2;
+    #(0.33 * period_ns);
+    if (which == 0) rst_rx0_n = 1'b0;
+    else rst_rx1_n = 1'b0;
+    ref_disturb("RX group reset");
+    u_die.abandoned_stream = 1;
+    u_die.abandoned_period = 14;
+    u_die.abandoned_next = cyc + first;
+    cycles(6);
+    #(0.45 * period_ns);
+    if (which == 0) rst_rx0_n = 1'b1;
+    else rst_rx1_n = 1'b1;
+    read_err(err, 200, what);
+    if (err !== 32'h10) fail($sformatf("ERR %h after an %s, expected RX_RESET alone", err, what));
+    settle_slice(600, what);
+    cycles(20);
+    wr(REG_ERR, err);
+    wait_trained($sformatf("training after an %s", what));
+    u_die.abandoned_period = 1;
+    u_die.abandoned_next = 0;
+    u_die.train_ack_delay = 0;
+    check_traffic($sformatf("training after an %s", what));
+  endtask
+
+  task automatic test_train_reset_stream();
+    int first_lo;
+    int first_hi;
+    wr(REG_IRQ_EN, 32'hFF);
+    if (!$value$plusargs("first_lo=%d", first_lo)) first_lo = 5;
+    if (!$value$plusargs("first_hi=%d", first_hi)) first_hi = 7;
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int which = 0; which < 2; which++) begin
+        for (int first = first_lo; first <= first_hi; first++) reset_stream_case(which, retrain_phases[phase][0], retrain_phases[phase][1], first);
+      end
+    end
+  endtask
+
+  // a reset of one domain or LINK_EN toggles while the die still owes the answer to a train flit
+  task automatic owed_case(input int kind, input real phase0, input real phase1);
+    logic [31:0] st;
+    logic [31:0] err;
+    int trains;
+    longint first_edge;
+    longint last_edge;
+    longint answer_edge;
+    string what;
+    what = (kind == 0) ? "core reset" : (kind == 3) ? "four LINK_EN toggles" : $sformatf("RX group %0d reset", kind - 1);
+    link_off_at(phase0, phase1);
+    u_die.train_ack_each = 1;
+    u_die.train_ack_delay = (kind == 3) ? 400 : 100000;
+    trains = train_count;
+    wr(REG_CTRL, 32'h1);
+    wait_train_flit(trains + 1);
+    first_edge = train_edge;
+    wait_until_edge(first_edge + 40);
+    if (kind == 0) begin
+      u_axi.monitor_on = 0;
+      #(0.27 * period_ns);
+      rst_core_n = 1'b0;
+      core_active = 1'b0;
+      ref_disturb("core reset");
+      cycles(6);
+      #(0.61 * period_ns);
+      rst_core_n = 1'b1;
+      counts_snapshot();
+      cycles(1);
+      core_active = 1'b1;
+      cycles(18);
+      u_axi.monitor_on = 1;
+    end else if (kind < 3) begin
+      #(0.33 * period_ns);
+      if (kind == 1) rst_rx0_n = 1'b0;
+      else rst_rx1_n = 1'b0;
+      ref_disturb("RX group reset");
+      cycles(6);
+      #(0.45 * period_ns);
+      if (kind == 1) rst_rx0_n = 1'b1;
+      else rst_rx1_n = 1'b1;
+      read_err(err, 200, what);
+      if (err !== 32'h10) fail($sformatf("ERR %h after an %s in training, expected RX_RESET alone", err, what));
+      wr(REG_ERR, err);
+    end else begin
+      for (int toggle = 0; toggle < 4; toggle++) begin
+        if (toggle > 0) cycles(40);
+        ref_disturb("LINK_EN cleared in training");
+        wr(REG_CTRL, 32'h0);
+        wait_link_down("LINK_EN was cleared in training");
+        wr(REG_CTRL, 32'h1);
+      end
+    end
+
+    // the die answers the first train flit as late as it may
+    if (kind < 3) u_die.set_train_ack_due(0, first_edge + 1024);
+    info($sformatf("%s %0d cycles after the train flit, its answer owed", what, 40));
+
+    // no STATUS read may show the link up or an error bit before the die has answered the latest train flit
+    forever begin
+      rd(REG_ERR, err);
+      read_status(st);
+      if (err !== 32'h0) fail($sformatf("%s: ERR %h and STATUS %h with an answer owed", what, err, st));
+      if (st[0]) break;
+      // once the next train flit is out, answer the first 2 cycles after it if still owed, and the latest 300 after it
+      if (train_count > trains + 1 && kind < 3 && u_die.train_ack_queue.size() > 0 &&
+          u_die.train_ack_queue[u_die.train_ack_queue.size() - 1].due > cyc + 300) begin
+        last_edge = train_edge;
+        if (u_die.train_ack_queue.size() > 1) u_die.set_train_ack_due(0, last_edge + 2);
+        u_die.set_train_ack_due(u_die.train_ack_queue.size() - 1, last_edge + 300);
+      end
+      if (cyc > first_edge + 3 * TRAIN_HOLD_CYCLES) fail($sformatf("%s: link not up, STATUS %h", what, st));
+    end
+    last_edge = train_edge;
+    answer_edge = last_edge + ((kind == 3) ? 400 : 300);
+    if (cyc <= answer_edge || train_count < trains + 2)
+      fail($sformatf("%s: link up %0d cycles after train flit %0d, before the die answered it", what, cyc - last_edge,
+                     train_count - trains));
+    ref_link_up();
+
+    // every answer the die still owes must leave the link up with no error bit
+    cycles(1200);
+    rd(REG_ERR, err);
+    read_status(st);
+    if (err !== 32'h0 || !st[0])
+      fail($sformatf("%s: ERR %h and STATUS %h after every train flit was answered", what, err, st));
+    if (u_die.train_ack_queue.size() != 0) fail("bench: a train acknowledgment still waits in the stacked die");
+    u_die.train_ack_each = 0;
+    u_die.train_ack_delay = 0;
+    check_traffic(what);
+  endtask
+
+  task automatic test_train_owed();
+    wr(REG_IRQ_EN, 32'hFF);
+    for (int kind = 0; kind < 4; kind++) owed_case(kind, retrain_phases[kind % 3][0], retrain_phases[kind % 3][1]);
+  endtask
+
+  // a train flit that the die receives only in half is never answered
+  task automatic lost_train_case(input bit toggle, input real phase0, input real phase1);
+    logic [31:0] err;
+    logic [31:0] st;
+    longint lost_edge;
+    link_off_at(phase0, phase1);
+    u_die.lose_tx_train = 1;
+    wr(REG_CTRL, 32'h1);
+    while (u_die.lose_tx_train) next_cycle();
+    lost_edge = cyc;
+    if (toggle) begin
+      cycles(1000);
+      ref_disturb("LINK_EN cleared in training");
+      wr(REG_CTRL, 32'h0);
+      wait_link_down("LINK_EN was cleared in training");
+      wr(REG_CTRL, 32'h1);
+      wait_trained("training after a lost train flit and a LINK_EN toggle");
+    end else begin
+      read_err(err, TRAIN_HOLD_CYCLES + 400, "a train flit lost at the die");
+      if (err !== 32'h80) fail($sformatf("ERR %h after a lost train flit, expected TIMEOUT alone", err));
+      if (cyc < lost_edge + TRAIN_HOLD_CYCLES) fail($sformatf("TIMEOUT %0d cycles after the lost train flit", cyc - lost_edge));
+      read_status(st);
+      if (st[0] || st[1]) fail($sformatf("STATUS %h after TIMEOUT in training, expected the link down", st));
+      wr(REG_ERR, err);
+      wait_trained("training after a lost train flit and TIMEOUT");
+    end
+    check_traffic("training after a lost train flit");
+  endtask
+
+  task automatic test_train_lost_flit();
+    wr(REG_IRQ_EN, 32'hFF);
+    for (int phase = 0; phase < 2; phase++) begin
+      lost_train_case(0, retrain_phases[phase][0], retrain_phases[phase][1]);
+      lost_train_case(1, retrain_phases[phase][0], retrain_phases[phase][1]);
+    end
   endtask
 
   task automatic test_train_aborted();
@@ -3320,6 +3511,9 @@ module rvc_tb;
       "train_settle": test_train_settle();
       "train_reset_drop": test_train_reset_drop();
       "train_aborted": test_train_aborted();
+      "train_reset_stream": test_train_reset_stream();
+      "train_owed": test_train_owed();
+      "train_lost_flit": test_train_lost_flit();
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_test(4000);

@@ -13,6 +13,7 @@ package rvc_tb_pkg;
   localparam int SETS = 2048;
   localparam int WAYS = 16;
   localparam int CLEAR_CYCLES = 256;
+  localparam int TRAIN_HOLD_CYCLES = 2048;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
