@@ -100,84 +100,137 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -verbose
 
-# Size up the drivers of long nets whose loads come near the slew limit at SS
-# repair_design judges these routed nets by their driver pin alone. In run 21 it left net _043614_, a NOR2x1
-# with 87 um of wire to three loads, at 313.5 ps on the driver and 332 ps at the loads at SS, over the
-# Liberty limit of 320 ps that sign-off applies. Here each net whose pins span more than 40 um is read at
-# its loads, and a load over 95% of the limit gives its driver the next larger drive of the same cell and Vt.
-if {$::env(CORNERS) eq "WC"} {
-  set slew_limit 320.0
-  set slew_reach [$block micronsToDbu 40.0]
-  set sized 0
-  set unsized {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver NULL
-    set loads {}
-    set x_min 1e12
-    set x_max -1e12
-    set y_min 1e12
-    set y_max -1e12
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set x_min [expr {min($x_min, $x)}]
-      set x_max [expr {max($x_max, $x)}]
-      set y_min [expr {min($y_min, $y)}]
-      set y_max [expr {max($y_max, $y)}]
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "NULL" || ![[$driver getMaster] isCore] || [$driver isDoNotTouch] || [[$driver getMaster] isSequential] ||
-        $x_max - $x_min + $y_max - $y_min <= $slew_reach} {
-      continue
-    }
-    set worst 0.0
-    foreach iterm $loads {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
+# mend the nets whose loads come near the slew limit at this corner
+# repair_design judges these routed nets by their driver pin alone, but on a long or heavily loaded net most
+# of the slew at the loads comes from the wire. Every net is read at its loads, at FF as at SS, because both
+# libraries set 320 ps and FF reads higher on such nets: its pin capacitance is about a fifth larger and the
+# wire is the same. A load over 95% of the limit gives the driver the next larger drive of the same cell,
+# suffix and Vt. Where no larger drive exists, or the loads still read over 95% after sizing, the driver
+# keeps its cell and the farther half of the loads moves to a new BUFx12f, placed at the mean position of
+# the driver and those loads. A larger driver barely helps there, because the wire sets the slew.
+proc rvc_worst_load_slew {loads} {
+  set worst 0.0
+  foreach iterm $loads {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL"} {
       set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {$worst <= 0.95 * $slew_limit} {
-      continue
+  }
+  return $worst
+}
+
+# family and drive of a cell name (BUFx12f, NAND2xp5, NAND2x1p5)
+proc rvc_cell_drive {name} {
+  if {![regexp {^([^x]+)x([0-9]*)(?:p([0-9]+))?([a-z]*)(_ASAP7_75t_[A-Z]+)$} $name -> base whole fraction suffix flavour]} {
+    return {}
+  }
+  return [list [list $base $suffix $flavour] [scan "0$whole.${fraction}0" %f]]
+}
+
+set slew_limit 320.0
+set slew_near [expr {0.95 * $slew_limit}]
+set sized 0
+set split 0
+set left {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
     }
-    set master [[$driver getMaster] getName]
-    if {![regexp {^(.+)x([0-9]+)(p[0-9]+)?(_ASAP7_75t_[A-Z]+)$} $master -> base drive fraction flavour]} {
-      lappend unsized "$master [$driver getName]"
-      continue
-    }
-    set now [expr {$drive + ($fraction eq "" ? 0.0 : "0.[string range $fraction 1 end]")}]
-    set best ""
-    set best_drive 0.0
-    foreach lib [$db getLibs] {
-      foreach candidate [$lib getMasters] {
-        set name [$candidate getName]
-        if {![regexp "^[string map {. \\.} $base]x(\[0-9\]+)${flavour}\$" $name -> other]} {
-          continue
-        }
-        if {$other > $now && ($best eq "" || $other < $best_drive)} {
-          set best $candidate
-          set best_drive $other
+  }
+  if {$driver eq "NULL" || ![[$driver getMaster] isCore] || [$driver isDoNotTouch] || [[$driver getMaster] isSequential]} {
+    continue
+  }
+  set worst [rvc_worst_load_slew $loads]
+  if {$worst <= $slew_near} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  set parsed [rvc_cell_drive $master]
+  if {$parsed eq ""} {
+    lappend left "$master [$driver getName]"
+    continue
+  }
+  lassign $parsed family drive
+
+  # size up within the family
+  set best ""
+  set best_drive 0.0
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set other [rvc_cell_drive $name]
+      if {$other eq "" || [lindex $other 0] ne $family || [lindex $other 1] <= $drive || [get_lib_cells -quiet $name] eq ""} {
+        continue
+      }
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
         }
       }
+      if {$usable && ($best eq "" || [lindex $other 1] < $best_drive)} {
+        set best $candidate
+        set best_drive [lindex $other 1]
+      }
     }
-    if {$best eq ""} {
-      lappend unsized "$master [$driver getName]"
+  }
+  set sized_note ""
+  if {$best ne ""} {
+    set original [$driver getMaster]
+    $driver swapMaster $best
+    set sized_worst [rvc_worst_load_slew $loads]
+    if {$sized_worst <= $slew_near} {
+      puts [format "eco.tcl: %s (%s) drives %s, %.1f ps at its loads, now %s" \
+        [$driver getName] $master [$net getName] $worst [$best getName]]
+      incr sized
       continue
     }
-    puts [format "eco.tcl: %s (%s) drives %s, %.1f ps at its loads, now %s" \
-      [$driver getName] $master [$net getName] $worst [$best getName]]
-    $driver swapMaster $best
-    incr sized
+    set sized_note [format " (%.1f ps as %s)" $sized_worst [$best getName]]
+    $driver swapMaster $original
   }
-  puts "eco.tcl: $tag, $sized drivers sized up for load slew, [llength $unsized] with no larger drive: $unsized"
+
+  # move the farther half of the loads to a new buffer
+  set buffer_cell BUFx12f[lindex $family 2]
+  if {[get_lib_cells -quiet $buffer_cell] eq ""} {
+    lappend left "$master [$driver getName]"
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set by_distance {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $by_distance] 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+  set x_sum $driver_x
+  set y_sum $driver_y
+  set pins {}
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  set count [expr {[llength $far] + 1}]
+  set location [list [$block dbuToMicrons [expr {$x_sum / $count}]] [$block dbuToMicrons [expr {$y_sum / $count}]]]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location -buffer_name load_split]
+  puts [format "eco.tcl: %s (%s) drives %s, %.1f ps at its loads%s, %d of %d loads now on %s (%s) at %.2f %.2f" \
+    [$driver getName] $master [$net getName] $worst $sized_note [llength $far] [llength $loads] \
+    [get_full_name $buffer] $buffer_cell {*}$location]
+  incr split
 }
+puts "eco.tcl: $tag, $sized drivers sized up and $split nets split for load slew, [llength $left] left: $left"
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 }
