@@ -50,6 +50,9 @@ UNPAIRED_CYCLES = 16
 TIMEOUT_CYCLES_MIN = 2048
 TIMEOUT_CYCLES_MAX = 3072
 
+# the stacked die answers a train flit within 1,024 cycles
+TRAIN_ANSWER_CYCLES = 2048
+
 # register map
 REG_ID = 0x000
 REG_PARAM = 0x004
@@ -323,7 +326,8 @@ class RvcModel:
 
     The model has no clock. Each call is one transaction, and the caller
     decides the order in which they meet, for example whether a local hit
-    reaches the arbiter before or after the arbiter grants the probe.
+    reaches the arbiter before or after the arbiter grants the probe. Only
+    wait() lets cycles pass, for the time-outs and the train flit hold.
     """
 
     def __init__(self, probe_depth=64):
@@ -346,10 +350,14 @@ class RvcModel:
         self.entries = {}
         self.cancels = []
         self.requests = []
-        self.train_pending = False
+        self.train_sent = False
         self.rx_open = None
         for name in self.counters:
             self.counters[name] = 0
+
+        # Hold the first train flit, because one sent before the reset may
+        # still be answered and train flits carry nothing that tells them apart.
+        self.train_hold = TRAIN_ANSWER_CYCLES
 
     def reset_core(self):
         self.answers.clear()
@@ -440,7 +448,7 @@ class RvcModel:
         self.evictions.clear()
         self.cancels.clear()
         self.requests.clear()
-        self.train_pending = False
+        self.train_sent = False
         self.rx_open = None
 
     def _try_train(self):
@@ -453,7 +461,11 @@ class RvcModel:
         self.mirror.clear()
         self.pointer.clear()
         self.entries.clear()
-        self.train_pending = True
+        self.train_sent = False
+
+    def _judged(self):
+        """Whether an RX flit is checked now: on the up link, or after this training's train flit."""
+        return self.link == "up" or (self.link == "training" and self.train_sent)
 
     # evictions
 
@@ -600,9 +612,14 @@ class RvcModel:
     # TX slot arbiter
 
     def tx_next(self):
-        """Grant one TX flit: cancel, then probe, then install. Returns (flit, start) or None."""
-        if self.link == "training" and self.train_pending:
-            self.train_pending = False
+        """Grant one TX flit: cancel, then probe, then install. Returns (flit, start) or None.
+
+        In training the one train flit waits until no earlier train flit can
+        still be answered (train_hold at 0).
+        """
+        if self.link == "training" and not self.train_sent and self.train_hold == 0:
+            self.train_sent = True
+            self.train_hold = TRAIN_ANSWER_CYCLES
             return tx_train(), True
         if self.link != "up":
             return None
@@ -635,16 +652,21 @@ class RvcModel:
 
     def rx(self, flit, start):
         """Take one RX flit with its packet-start bit."""
+        if not self._judged():
+            return
         payload = flit_payload(flit)
         if payload is None:
-            if self.link != "down":
-                self._set_error(ERR_RX_CRC)
+            self._set_error(ERR_RX_CRC)
             return
         kind = payload >> 109
-        if self.link != "up":
-            if self.link == "training" and start and kind == RX_TRAIN_ACK:
+
+        # answer to this training's train flit
+        if self.link == "training":
+            if start and kind == RX_TRAIN_ACK:
+                self.train_hold = 0
                 self.link = "up"
-            elif self.link == "training" and start and kind == RX_ERROR:
+            elif start and kind == RX_ERROR:
+                self.train_hold = 0
                 self._set_error(ERR_TX_CRC)
             return
 
@@ -686,7 +708,7 @@ class RvcModel:
 
     def rx_unpaired_half(self, cycles):
         """One lane group has held a word for this many cycles that the other has not paired."""
-        if self.link != "down" and cycles >= UNPAIRED_CYCLES:
+        if self._judged() and cycles >= UNPAIRED_CYCLES:
             self._set_error(ERR_ALIGN)
 
     def wait(self, cycles):
@@ -695,8 +717,14 @@ class RvcModel:
         A link probe left unanswered for TIMEOUT_CYCLES_MAX has timed out,
         and one answered within TIMEOUT_CYCLES_MIN never does. The RTL's
         coarse age puts the time-out anywhere between them, and the model
-        takes the latest.
+        takes the latest. A train flit left unanswered for
+        TRAIN_ANSWER_CYCLES in the training that sent it times out, and the
+        hold on the next train flit ends at the same time.
         """
+        self.train_hold = max(0, self.train_hold - cycles)
+        if self.link == "training" and self.train_sent and self.train_hold == 0:
+            self._set_error(ERR_TIMEOUT)
+            return
         if self.link != "up":
             return
         for entry in self.entries.values():

@@ -22,6 +22,7 @@ def trained_block():
     block = m.RvcModel()
     die = m.StackedDie()
     block.write(m.REG_CTRL, 1)
+    block.wait(m.TRAIN_ANSWER_CYCLES)
     block.run_link(die)
     assert block.link == "up"
     return block, die
@@ -422,8 +423,11 @@ def test_unpaired_half_is_an_alignment_error():
 
 
 def training_block():
+    """A block in training whose train flit has been sent."""
     block = m.RvcModel()
     block.write(m.REG_CTRL, 1)
+    block.wait(m.TRAIN_ANSWER_CYCLES)
+    assert block.tx_next() == (m.tx_train(), True)
     assert block.link == "training"
     return block
 
@@ -453,6 +457,118 @@ def test_stale_answers_in_training_are_ignored():
     assert block.link == "training"
     block.rx(m.rx_single(m.RX_TRAIN_ACK), True)
     assert block.link == "up"
+
+
+def test_train_flit_waits_after_a_core_reset():
+    # power-up is a core reset as well
+    block = m.RvcModel()
+    die = m.StackedDie()
+    block.write(m.REG_CTRL, 1)
+    for _ in range(2):
+        assert block.link == "training"
+        assert block.tx_next() is None
+        block.wait(m.TRAIN_ANSWER_CYCLES - 1)
+        assert block.tx_next() is None
+        block.wait(1)
+        block.run_link(die)
+        assert block.link == "up"
+        block.reset_core()
+    assert block.err == 0
+
+
+def test_answers_from_before_a_core_reset_are_not_judged():
+    # the die answers a train flit sent before the reset in the next training
+    block, die = trained_block()
+    block.write(m.REG_CTRL, 0)
+    block.write(m.REG_CTRL, 1)
+    owed = block.tx_next()
+    block.wait(40)
+    block.reset_core()
+    for reply in die.receive(*owed):
+        block.rx(*reply)
+    block.rx(m.rx_single(m.RX_ERROR), True)
+    block.rx(m.rx_single(m.RX_MISS, 3) ^ (1 << 9), True)
+    block.rx_unpaired_half(m.UNPAIRED_CYCLES)
+    assert block.link == "training"
+    assert block.err == 0
+    block.wait(m.TRAIN_ANSWER_CYCLES)
+    block.run_link(die)
+    assert block.link == "up"
+    assert block.err == 0
+
+
+def test_train_flit_goes_at_once_after_an_answered_training():
+    # the answer arrived in training, so no earlier train flit is owed
+    block, die = trained_block()
+    block.wait(1000)
+    block.write(m.REG_CTRL, 0)
+    block.write(m.REG_CTRL, 1)
+    assert block.tx_next() == (m.tx_train(), True)
+
+    # the die drops it, and the time-out counts from this train flit
+    block.wait(m.TRAIN_ANSWER_CYCLES - 1)
+    assert block.link == "training"
+    assert block.err == 0
+    block.wait(1)
+    assert block.err == 1 << m.ERR_TIMEOUT
+    assert block.link == "down"
+
+
+def test_train_flit_waits_after_an_aborted_training():
+    block, die = trained_block()
+    block.write(m.REG_CTRL, 0)
+    block.write(m.REG_CTRL, 1)
+    owed = block.tx_next()
+    block.wait(40)
+    block.write(m.REG_CTRL, 0)
+    block.write(m.REG_CTRL, 1)
+
+    # A late answer to the aborted training is not judged, so it neither
+    # brings the link up nor ends the hold.
+    for reply in die.receive(*owed):
+        block.rx(*reply)
+    assert block.link == "training"
+    assert block.tx_next() is None
+    block.wait(m.TRAIN_ANSWER_CYCLES - 40 - 1)
+    assert block.tx_next() is None
+    block.wait(1)
+    assert block.tx_next() == (m.tx_train(), True)
+    for reply in die.receive(m.tx_train(), True):
+        block.rx(*reply)
+    assert block.link == "up"
+    assert block.err == 0
+
+
+def test_unanswered_train_flit_times_out():
+    block = training_block()
+    block.wait(m.TRAIN_ANSWER_CYCLES - 1)
+    assert block.link == "training"
+    assert block.err == 0
+    block.wait(1)
+    assert block.err == 1 << m.ERR_TIMEOUT
+    assert block.link == "down"
+
+    # the lost train flit can no longer be answered, so the next one goes at once
+    block.write(m.REG_ERR, 1 << m.ERR_TIMEOUT)
+    assert block.link == "training"
+    block.run_link(m.StackedDie())
+    assert block.link == "up"
+    assert block.err == 0
+
+
+def test_lost_train_flit_of_an_aborted_training():
+    # it holds the next train flit, but times out only in its own training
+    block = training_block()
+    block.wait(1000)
+    block.write(m.REG_CTRL, 0)
+    block.write(m.REG_CTRL, 1)
+    assert block.tx_next() is None
+    block.wait(m.TRAIN_ANSWER_CYCLES - 1000)
+    assert block.err == 0
+    assert block.tx_next() == (m.tx_train(), True)
+    block.wait(m.TRAIN_ANSWER_CYCLES - 1)
+    assert block.err == 0
+    assert block.link == "training"
 
 
 def test_eviction_framing_does_not_hold_training():
