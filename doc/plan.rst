@@ -364,7 +364,7 @@ has arrived.
 A train flit carries nothing that tells it from an earlier one, and the
 stacked die answers a train flit that it received whole within 1,024 cycles.
 ``rvc_link`` therefore sends a train flit only when no earlier one is owed:
-an 12-bit age counts from each train flit to 2,048 and stops there, and a
+a 12-bit age counts from each train flit to 2,048 and stops there, and a
 flag marks the last train flit as owed until its acknowledgment or error
 report arrives in training or the age reaches 2,048. A core reset sets the
 flag and clears the age, because the history is lost, so the first train
