@@ -2303,6 +2303,81 @@ module rvc_tb;
                      summary));
   endtask
 
+  // The stream of evict_hit_rate with a take every 6 cycles, run for 1,600 cycles and
+  // measured from cycle 400 to 1,599, when the probe table has long been full. In that
+  // stretch probe_ready may be low in one cycle per mirror update and one per hit answered
+  // from the eviction buffer.
+  task automatic test_evict_hit_window();
+    int updates;
+    int takes;
+    int drops;
+    int worst;
+    longint start;
+    line_t taken[$];
+    int latencies[$];
+    u_die.latency = 12;
+    u_slice.ret_ready_pct = 100;
+    for (int i = 0; i < 1100; i++) u_slice.add_owned(fresh_owned());
+    u_slice.evict_stream = 1;
+    u_slice.stream = STREAM_RANDOM;
+    cycles(80);
+
+    info("phase: probes in every cycle, evictions at full rate, a take every 6 cycles for 1,600 cycles");
+    takes = 0;
+    drops = 0;
+    start = 0;
+    u_slice.log_answers = 1;
+    for (int i = 0; i < 1600; i++) begin
+      // open the measured stretch at cycle 400
+      if (i == 400) begin
+        u_slice.lost_slots = 0;
+        u_slice.slot_cycles = 0;
+        u_slice.measure_slots = 1;
+        drops = counts.local_drops;
+        start = cyc;
+        info("measuring from cycle 400 of the stream");
+      end
+      next_cycle();
+      if (i % 6 == 0) begin
+        line_t queue[$];
+        waiting_lines(queue);
+        if (queue.size() >= 3) begin
+          u_slice.req_probe_first(queue[queue.size() - 1]);
+          taken.push_back(queue[queue.size() - 1]);
+          takes++;
+        end
+      end
+    end
+    u_slice.measure_slots = 0;
+    drops = counts.local_drops - drops;
+    cycles(4);
+    updates = 0;
+    foreach (install_start_edges[i])
+      if (install_start_edges[i] >= start + 3 && install_start_edges[i] < start + 1203) updates++;
+
+    // stop the stream and drain
+    u_slice.stream = STREAM_OFF;
+    u_slice.evict_stream = 0;
+    u_slice.owned_q.delete();
+    wait_quiet(4000, "after the take stream");
+    u_slice.log_answers = 0;
+    logged_hit_latencies(taken, latencies);
+    clear_logged_answers();
+    worst = 0;
+    foreach (latencies[i]) if (latencies[i] > worst) worst = latencies[i];
+    info($sformatf("cycles 400 to 1599: %0d of %0d probe cycles refused, %0d mirror updates, %0d hits answered from the eviction buffer; %0d takes in all, slowest hit %0d cycles",
+                   u_slice.lost_slots, u_slice.slot_cycles, updates, drops, takes, worst));
+    $display("FIGURE evict_hit_window_refused %0d", u_slice.lost_slots);
+    $display("FIGURE evict_hit_window_allowance %0d", updates + drops);
+    $display("FIGURE evict_hit_window_slowest %0d", worst);
+    check_counters(1, "after the take stream");
+    if (u_slice.slot_cycles < 1180) fail($sformatf("probe stream offered in only %0d of 1200 cycles", u_slice.slot_cycles));
+    if (drops < 120) fail($sformatf("only %0d hits answered from the eviction buffer in cycles 400 to 1599", drops));
+    if (u_slice.lost_slots > updates + drops)
+      fail($sformatf("probe_ready low in %0d cycles from cycle 400 to 1599 of a take every 6 cycles, above one per mirror update and one per hit from the eviction buffer (%0d and %0d)",
+                     u_slice.lost_slots, updates, drops));
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -3502,6 +3577,7 @@ module rvc_tb;
       "evict_hit_burst": test_evict_hit_burst();
       "evict_hit_stream": test_evict_hit_stream();
       "evict_hit_rate": test_evict_hit_rate();
+      "evict_hit_window": test_evict_hit_window();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
