@@ -90,10 +90,21 @@ module rvc_ret
   assign held = 2'(slot0_valid) + 2'(slot1_valid);
 
   // ---------------------------------------------------------------------
-  // Accept: a miss needs one free slot, a hit from the return buffer needs
-  // both and an idle buffer, and a hit from the eviction buffer a place in
-  // its own queue. The slots stay shut while a line from the eviction
-  // buffer waits to go out, so that its two beats get them.
+  // Accept: a miss needs one free slot or the spare, a hit from the return
+  // buffer needs both slots and an idle buffer, and a hit from the eviction
+  // buffer a place in its own queue. The slots stay shut while a line from
+  // the eviction buffer waits to go out, so that its two beats get them.
+
+  // A miss that cannot enter the slots waits in the spare. It keeps the
+  // answers moving while the beats of a hit hold the slots, and it fills the
+  // slot that a hit from the eviction buffer leaves empty in the cycle its
+  // command enters the queue.
+  logic spare_valid;
+  logic [ID_W-1:0] spare_id;
+  logic slots_open;
+  logic spare_move;
+  logic miss_direct;
+  logic miss_spare;
 
   logic hit_active;
   logic [4:0] hit_line;
@@ -106,19 +117,42 @@ module rvc_ret
   logic accept_hit;
   logic accept_evict;
 
+  assign slots_open = ~hit_active & ~line_waiting & (held != 2'd2);
+
   always_comb begin
     if (answer_hit && answer_evict) begin
       answer_ready = ~queue_full;
     end else if (answer_hit) begin
       answer_ready = ~hit_active & ~line_waiting & (held == 2'd0) & ~write_pending;
     end else begin
-      answer_ready = ~hit_active & ~line_waiting & (held != 2'd2);
+      answer_ready = slots_open | ~spare_valid;
     end
   end
 
   assign accept_miss = answer_valid & answer_ready & ~answer_hit;
   assign accept_hit = answer_valid & answer_ready & answer_hit & ~answer_evict;
   assign accept_evict = answer_valid & answer_ready & answer_hit & answer_evict;
+
+  // Move the spare ahead of a new miss. It stays put in the cycle a hit
+  // from the return buffer is accepted, because both slots must then stay
+  // free for the hit's beats.
+  assign spare_move = spare_valid & slots_open & ~accept_hit;
+  assign miss_direct = accept_miss & slots_open & ~spare_valid;
+  assign miss_spare = accept_miss & ~miss_direct;
+
+  always_ff @(posedge clk) begin
+    if (!state_rst_n) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= miss_spare | (spare_valid & ~spare_move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_spare) begin
+      spare_id <= answer_id;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // Return buffer: the second beat of a hit, then writes, then first beats
@@ -382,11 +416,20 @@ module rvc_ret
   logic slot0_from_slot1;
   logic slot1_load;
 
-  assign in_valid = accept_miss | arrive_valid;
-  assign in_id = accept_miss ? answer_id : hit_id;
-  assign in_hit = ~accept_miss;
-  assign in_last = accept_miss | arrive_beat;
-  assign in_data = accept_miss ? '0 : buffer_rdata;
+  assign in_valid = miss_direct | spare_move | arrive_valid;
+  assign in_hit = arrive_valid;
+  assign in_last = ~arrive_valid | arrive_beat;
+  assign in_data = arrive_valid ? buffer_rdata : '0;
+
+  always_comb begin
+    if (spare_move) begin
+      in_id = spare_id;
+    end else if (miss_direct) begin
+      in_id = answer_id;
+    end else begin
+      in_id = hit_id;
+    end
+  end
 
   assign slot0_from_slot1 = pop & slot1_valid;
   assign slot0_load = inject | slot0_from_slot1 | (in_valid & (~slot0_valid | pop));
@@ -478,7 +521,8 @@ module rvc_ret
   always_ff @(posedge clk) begin
     if (state_rst_n && in_valid) begin
       assert (!(slot0_valid && slot1_valid && !pop));
-      assert (!(accept_miss && arrive_valid));
+      assert (!((miss_direct || spare_move) && arrive_valid));
+      assert (!(miss_direct && spare_move));
       assert (!inject);
     end
     if (state_rst_n && accept_evict) begin
