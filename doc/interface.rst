@@ -320,16 +320,26 @@ A hit from the eviction buffer holds back no other answer, at any rate of
 such hits. It waits in a queue of its own while its line is read on the
 buffer's single port, and other answers pass it. When both beats have been
 read, no new answer joins the return port until they have gone out
-together. So such a hit costs the answers behind it only the two cycles of
-its own beats, and with ``ret_ready`` high it costs at most one probe
-cycle, the one of its second beat. A checker can therefore allow
-``probe_ready`` to be low, beside the cycles that mirror updates take, in
-one cycle per hit from the eviction buffer. The queue has a place for each
-of the 32 lines of the eviction buffer, and a taken line keeps its place in
-the buffer until its hit has read it. The queue fills only when more than
-32 hits wait, which needs a line that two probes, accepted in consecutive
-cycles, have both taken. Answers behind a hit that finds it full wait until
-a place frees.
+together. A miss that comes while the beats of a hit hold the port waits in
+a spare place for one miss, and it goes out ahead of later misses. The
+spare also fills the cycle of the return port that a hit from the eviction
+buffer leaves empty when it joins its queue. So such a hit costs the
+answers behind it only the two cycles of its own beats, and with
+``ret_ready`` high it costs one probe cycle.
+
+A checker can therefore allow ``probe_ready`` to be low, beside the cycles
+that mirror updates take, in one cycle per hit from the eviction buffer
+that goes out in the stretch it counts. This holds over any stretch that
+starts and ends with about as many such hits waiting, as a steady stream
+of takes gives. Over a stretch in which the queue drains, a hit that goes
+out beyond those that joined the queue costs a second probe cycle, because
+both of its beats then take port cycles that misses would otherwise use.
+
+The queue has a place for each of the 32 lines of the eviction buffer, and
+a taken line keeps its place in the buffer until its hit has read it. The
+queue fills only when more than 32 hits wait, which needs a line that two
+probes, accepted in consecutive cycles, have both taken. Answers behind a
+hit that finds it full wait until a place frees.
 
 The reads of such a hit come after install staging and go ahead of
 eviction beat writes. With ``ret_ready`` high, its first ``ret_valid``

@@ -990,7 +990,9 @@ measures installs and refused probes under a probe in every cycle on a 4 KB
 stride, and ``busy_bank`` the refused probes of mirror updates in a bank that
 probes read in every cycle. ``full_rate_bank`` and ``full_rate_take`` measure
 installs at full rate into a busy bank, without and with takes, and
-``burst_install`` the installs of bursts into an empty buffer.
+``burst_install`` the installs of bursts into an empty buffer. The extra
+runs ``evict_hit_stream``, ``evict_hit_rate`` and ``evict_hit_window``
+measure refused probes beside frequent hits from the eviction buffer.
 
 Implementation and sign-off
 ---------------------------
@@ -1185,8 +1187,13 @@ Answers leave the probe table in round-robin order of their entries. A hit
 from the eviction buffer leaves its entry at once and waits in the return
 unit (``rvc_ret``) in a queue with a place for each of the 32 buffer lines.
 The queue reads its line into two beat registers and then loads both return
-slots in one cycle, while misses and hits from the return buffer pass it. The first ``ret_valid`` of an answer
-comes in these cycles of the probe, without contention:
+slots in one cycle, while misses and hits from the return buffer pass it.
+A miss that finds the slots shut, by such a line or by a hit from the
+return buffer, waits in a spare register of one request id and enters the
+slots ahead of the next miss. The spare also takes the slot cycle that a hit
+leaves empty when it joins the queue, so with ``ret_ready`` high such a hit
+costs one probe cycle once the probe table is full. The first ``ret_valid``
+of an answer comes in these cycles of the probe, without contention:
 
 .. list-table::
    :header-rows: 1

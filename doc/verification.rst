@@ -33,8 +33,8 @@ The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
 ``reset_rx``, ``race_free``, ``random`` with seed 1, ``reset_cfg_stopped``,
 ``train_errors``, ``train_stale``, ``train_settle``, ``train_reset_drop``,
 ``train_aborted``, ``train_reset_stream``, ``train_owed``,
-``train_lost_flit``, ``evict_hit_burst``, ``evict_hit_stream`` and
-``evict_hit_rate`` are listed as an extra bench of the same top in
+``train_lost_flit``, ``evict_hit_burst``, ``evict_hit_stream``,
+``evict_hit_rate`` and ``evict_hit_window`` are listed as an extra bench of the same top in
 ``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
 coverage and mutant checks run them with the others, but the bench check and
 the gate-level simulation do not run them, and a release counts only the
@@ -303,6 +303,12 @@ Runs
        newest line that waits in the eviction buffer. ``probe_ready`` may be
        low in no more cycles than one per mirror update and one per hit
        answered from the buffer.
+   * - ``evict_hit_window``
+     - Extra bench. The stream of ``evict_hit_rate`` with every 6th probe
+       taking back a line, run for 1,600 cycles. From cycle 400 to 1,599,
+       when the probe table has long been full, ``probe_ready`` may be low
+       in no more cycles than one per mirror update and one per hit
+       answered from the buffer in those cycles.
    * - ``busy_bank_one_slot``
      - Not a sign-off run (see Known misses). The stream and groups of
        ``busy_bank``, held to the specification's bound instead: each group
