@@ -1188,8 +1188,8 @@ from the eviction buffer leaves its entry at once and waits in the return
 unit (``rvc_ret``) in a queue with a place for each of the 32 buffer lines.
 The queue reads its line into two beat registers and then loads both return
 slots in one cycle, while misses and hits from the return buffer pass it.
-A miss that finds the slots shut, by such a line or by a hit from the
-return buffer, waits in a spare register of one request id and enters the
+A miss that cannot enter the slots, because they are full or held for the
+beats of a hit, waits in a spare register of one request id and enters the
 slots ahead of the next miss. The spare also takes the slot cycle that a hit
 leaves empty when it joins the queue, so with ``ret_ready`` high such a hit
 costs one probe cycle once the probe table is full. The first ``ret_valid``

@@ -34,11 +34,11 @@ The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
 ``train_errors``, ``train_stale``, ``train_settle``, ``train_reset_drop``,
 ``train_aborted``, ``train_reset_stream``, ``train_owed``,
 ``train_lost_flit``, ``evict_hit_burst``, ``evict_hit_stream``,
-``evict_hit_rate`` and ``evict_hit_window`` are listed as an extra bench of the same top in
-``signoff/rvc.block.toml``, which ``signoff/rvc.toml`` includes. The
-coverage and mutant checks run them with the others, but the bench check and
-the gate-level simulation do not run them, and a release counts only the
-runs of ``design.json``. The pytest suite therefore runs each of them and
+``evict_hit_rate`` and ``evict_hit_window`` are listed as an extra bench of
+the same top in ``signoff/rvc.block.toml``, which ``signoff/rvc.toml``
+includes. The coverage and mutant checks run them with the others, but the
+bench check and the gate-level simulation do not run them, and a release
+counts only the runs of ``design.json``. The pytest suite therefore runs each of them and
 requires ``BENCH PASS``. The choice of the twelve follows the mutants of
 release 2.0's RTL (see Coverage and mutants). You run one of them alone from
 the ``.cmd`` file of any run, with its ``+test=NAME`` in place of the one
