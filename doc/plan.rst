@@ -1192,8 +1192,11 @@ A miss that cannot enter the slots, because they are full or held for the
 beats of a hit, waits in a spare register of one request id and enters the
 slots ahead of the next miss. The spare also takes the slot cycle that a hit
 leaves empty when it joins the queue, so with ``ret_ready`` high such a hit
-costs one probe cycle once the probe table is full. The first ``ret_valid``
-of an answer comes in these cycles of the probe, without contention:
+costs one probe cycle once the probe table is full. A hit from the return
+buffer needs one free slot, and its second beat is read only when the slots
+can take it in the next cycle, so no other answer comes between its beats.
+The first ``ret_valid`` of an answer comes in these cycles of the probe,
+without contention:
 
 .. list-table::
    :header-rows: 1
