@@ -504,7 +504,7 @@ that fails on the RTL of commit 6db2316 and passes on the fixed RTL.
      - ``+test=evict_hit_rate``
      - Fails on commit 6db2316, passes on the fixed RTL (242 and 255 refused against 318 and 301 allowed).
 
-Rows D10 to D12 are cases that the fixes of rows D7 to D9 leave at commit
+Rows D10 to D13 are cases that the fixes of rows D7 to D9 leave at commit
 3095f5d, each seen at the ports and fixed in the RTL of the next layout. Each
 has a run that fails on the RTL of commit 3095f5d and passes on the fixed RTL.
 
@@ -536,3 +536,9 @@ has a run that fails on the RTL of commit 3095f5d and passes on the fixed RTL.
      - A train flit without its answer 2,048 cycles after it sets ``ERR.TIMEOUT``. A training ended before then sends its train flit once the lost one is 2,048 cycles old.
      - ``+test=train_lost_flit``
      - Fails on commit 3095f5d (no ``ERR`` bit 4,418 cycles into the run), passes on the fixed RTL.
+   * - D13
+     - With the link up and ``ret_ready`` high, evictions at one beat a cycle, a probe in every cycle, and every 6th probe taking back the newest line that waits in the eviction buffer. From cycle 400 to 1,599 of the stream, with the probe table full, ``probe_ready`` was low in 296 cycles against 292 allowed (135 mirror updates and 157 hits from the eviction buffer) at ``PROBE_DEPTH`` 48. A hit that joined the queue of ``rvc_ret`` used that cycle's answer command and gave the return slots no beat, so the port went idle, and its two beats later held both slots and blocked misses. A hit from the return buffer waited for both slots to empty.
+     - medium
+     - ``rvc_ret`` keeps a spare register for one miss, which fills the slot left empty in the cycle a hit joins its queue and takes misses while a hit holds the slots. A hit from the return buffer needs one free slot, and its second beat is read when the slots can take it in the next cycle.
+     - ``+test=evict_hit_window``
+     - Fails on commit 3095f5d (296 refused against 292 allowed, and 292 against 289 with ``+seed=3``; 275 against 291 with ``+seed=2`` passes), passes on the fixed RTL (165 against 291).
