@@ -523,7 +523,7 @@ has a run that fails on the RTL of commit 3095f5d and passes on the fixed RTL.
      - high
      - A drop clears the kept control bits, and the resynchronization ends only when the halves kept since the drop form one flit (equal control bits and a CRC that holds) or at a check after 16 empty cycles.
      - ``+test=train_reset_stream``
-     - Fails on commit 3095f5d (``ALIGN`` after an RX group 0 reset with the first answer 5 to 7 cycles after the assertion), passes on the fixed RTL.
+     - Fails on commit 3095f5d (``ALIGN`` after an RX group 0 reset with the first answer 6 to 8 cycles after the assertion), passes on the fixed RTL.
    * - D11
      - The answer to a train flit sent before a core reset, an RX reset or a ``LINK_EN`` toggle arrived in the next training. The count of owed train flits was cleared by the reset or the drop and stopped at 3, so the answer brought the link up before the die had answered the latest train flit, and that answer then set ``PROTOCOL`` on the up link.
      - high

@@ -275,7 +275,7 @@ Runs
    * - ``train_reset_stream``
      - Extra bench. After a hit return, RX group 0 or 1 is reset for 6
        cycles at three pairs of RX group edges, while the die sends an
-       answer of an abandoned probe every 14 cycles, the first 5, 6 or 7
+       answer of an abandoned probe every 14 cycles, the first 6, 7 or 8
        cycles after the assertion, until the train flit reaches it, and the
        acknowledgment 2 cycles later. After ``RX_RESET`` is cleared, the
        link must come up with ``ERR`` at 0, and installed lines must hit.

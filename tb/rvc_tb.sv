@@ -3173,6 +3173,35 @@ module rvc_tb;
   // goes on answering the abandoned probes until the train flit, and acknowledges it 2 cycles later.
   // A nonzero silent holds back new answers for that many cycles from the reset on, so that the
   // first halves after the silence meet the end of the reset at a chosen cycle.
+  // assert rst_core_n for 6 cycles between clock edges, with the bus monitor off across it
+  task automatic core_reset_pulse();
+    u_axi.monitor_on = 0;
+    #(0.27 * period_ns);
+    rst_core_n = 1'b0;
+    core_active = 1'b0;
+    ref_disturb("core reset");
+    cycles(6);
+    #(0.61 * period_ns);
+    rst_core_n = 1'b1;
+    counts_snapshot();
+    cycles(1);
+    core_active = 1'b1;
+    cycles(18);
+    u_axi.monitor_on = 1;
+  endtask
+
+  // assert the reset of RX group 0 or 1 for 6 cycles between clock edges
+  task automatic rx_reset_pulse(input int which);
+    #(0.33 * period_ns);
+    if (which == 0) rst_rx0_n = 1'b0;
+    else rst_rx1_n = 1'b0;
+    ref_disturb("RX group reset");
+    cycles(6);
+    #(0.45 * period_ns);
+    if (which == 0) rst_rx0_n = 1'b1;
+    else rst_rx1_n = 1'b1;
+  endtask
+
   task automatic reset_drop_case(input int which, input real phase0, input real phase1, input int silent);
     line_t ls[$];
     logic [31:0] err;
@@ -3208,33 +3237,13 @@ module rvc_tb;
         end
       join_none
     end
+    u_die.abandoned_stream = 1;
     if (which == 2) begin
-      u_axi.monitor_on = 0;
-      #(0.27 * period_ns);
-      rst_core_n = 1'b0;
-      core_active = 1'b0;
-      ref_disturb("core reset");
-      u_die.abandoned_stream = 1;
       u_slice.hold = 1;
-      cycles(6);
-      #(0.61 * period_ns);
-      rst_core_n = 1'b1;
-      counts_snapshot();
-      cycles(1);
-      core_active = 1'b1;
-      cycles(18);
-      u_axi.monitor_on = 1;
+      core_reset_pulse();
       wait_trained($sformatf("training after a %s", what));
     end else begin
-      #(0.33 * period_ns);
-      if (which == 0) rst_rx0_n = 1'b0;
-      else rst_rx1_n = 1'b0;
-      ref_disturb("RX group reset");
-      u_die.abandoned_stream = 1;
-      cycles(6);
-      #(0.45 * period_ns);
-      if (which == 0) rst_rx0_n = 1'b1;
-      else rst_rx1_n = 1'b1;
+      rx_reset_pulse(which);
       read_err(err, 200, what);
       if (err !== 32'h10) fail($sformatf("ERR %h after an %s, expected RX_RESET alone", err, what));
       u_slice.hold = 1;
@@ -3272,8 +3281,9 @@ module rvc_tb;
   endtask
 
   // A train acknowledgment of an aborted training must not bring up the next one. The first
-  // acknowledgment comes 2 cycles after the second train flit (variant 0), 1 cycle ahead of the
-  // second (variant 1), or while the link is down between the trainings (variant 2).
+  // acknowledgment comes 1,024 cycles after its train flit, the latest that the die may answer, with the
+  // second 300 cycles (variant 0) or 3 cycles (variant 1) after its train flit, or while the link is down
+  // between the trainings (variant 2).
   task automatic aborted_case(input int variant, input real phase0, input real phase1);
     logic [31:0] st;
     logic [31:0] err;
@@ -3356,17 +3366,10 @@ module rvc_tb;
     cycles(4);
     info(what);
     u_die.train_ack_delay = 2;
-    #(0.33 * period_ns);
-    if (which == 0) rst_rx0_n = 1'b0;
-    else rst_rx1_n = 1'b0;
-    ref_disturb("RX group reset");
     u_die.abandoned_stream = 1;
     u_die.abandoned_period = 14;
     u_die.abandoned_next = cyc + first;
-    cycles(6);
-    #(0.45 * period_ns);
-    if (which == 0) rst_rx0_n = 1'b1;
-    else rst_rx1_n = 1'b1;
+    rx_reset_pulse(which);
     read_err(err, 200, what);
     if (err !== 32'h10) fail($sformatf("ERR %h after an %s, expected RX_RESET alone", err, what));
     settle_slice(600, what);
@@ -3383,8 +3386,8 @@ module rvc_tb;
     int first_lo;
     int first_hi;
     wr(REG_IRQ_EN, 32'hFF);
-    if (!$value$plusargs("first_lo=%d", first_lo)) first_lo = 5;
-    if (!$value$plusargs("first_hi=%d", first_hi)) first_hi = 7;
+    if (!$value$plusargs("first_lo=%d", first_lo)) first_lo = 6;
+    if (!$value$plusargs("first_hi=%d", first_hi)) first_hi = 8;
     for (int phase = 0; phase < 3; phase++) begin
       for (int which = 0; which < 2; which++) begin
         for (int first = first_lo; first <= first_hi; first++) reset_stream_case(which, retrain_phases[phase][0], retrain_phases[phase][1], first);
@@ -3411,28 +3414,9 @@ module rvc_tb;
     first_edge = train_edge;
     wait_until_edge(first_edge + 40);
     if (kind == 0) begin
-      u_axi.monitor_on = 0;
-      #(0.27 * period_ns);
-      rst_core_n = 1'b0;
-      core_active = 1'b0;
-      ref_disturb("core reset");
-      cycles(6);
-      #(0.61 * period_ns);
-      rst_core_n = 1'b1;
-      counts_snapshot();
-      cycles(1);
-      core_active = 1'b1;
-      cycles(18);
-      u_axi.monitor_on = 1;
+      core_reset_pulse();
     end else if (kind < 3) begin
-      #(0.33 * period_ns);
-      if (kind == 1) rst_rx0_n = 1'b0;
-      else rst_rx1_n = 1'b0;
-      ref_disturb("RX group reset");
-      cycles(6);
-      #(0.45 * period_ns);
-      if (kind == 1) rst_rx0_n = 1'b1;
-      else rst_rx1_n = 1'b1;
+      rx_reset_pulse(kind - 1);
       read_err(err, 200, what);
       if (err !== 32'h10) fail($sformatf("ERR %h after an %s in training, expected RX_RESET alone", err, what));
       wr(REG_ERR, err);
