@@ -54,6 +54,9 @@ module rvc_rx_group
   logic write_live;
   logic [POINTER_W-1:0] write_binary;
   logic [POINTER_W-1:0] write_gray;
+  logic [POINTER_W-2:0] write_gray_low;
+  logic [POINTER_W-1:0] write_next;
+  logic [POINTER_W-1:0] write_next_gray;
   logic [POINTER_W-1:0] read_gray_rx;
   logic write_full;
   logic write_empty;
@@ -62,6 +65,9 @@ module rvc_rx_group
   logic [ENTRY_W-1:0] memory [DEPTH];
   logic [POINTER_W-1:0] read_binary;
   logic [POINTER_W-1:0] read_gray;
+  logic [POINTER_W-2:0] read_gray_low;
+  logic [POINTER_W-1:0] read_next;
+  logic [POINTER_W-1:0] read_next_gray;
 
   // The write pointer and its live bit clear asynchronously because
   // clk_rx can be absent while its reset is asserted. The live bit rises at
@@ -71,15 +77,23 @@ module rvc_rx_group
     if (!rx_rst_n) begin
       write_live <= 1'b0;
       write_binary <= '0;
-      write_gray <= '0;
+      write_gray_low <= '0;
     end else begin
       write_live <= 1'b1;
       if (write_enable) begin
-        write_binary <= write_binary + 4'd1;
-        write_gray <= (write_binary + 4'd1) ^ ((write_binary + 4'd1) >> 1);
+        write_binary <= write_next;
+        write_gray_low <= write_next_gray[POINTER_W-2:0];
       end
     end
   end
+
+  // The top Gray bit equals the top binary bit, so it is read from the
+  // binary pointer rather than kept in a flop of its own. Synthesis would
+  // merge such a copy, and the RTL-to-netlist comparison then loses the
+  // pairing of every register that reads it.
+  assign write_next = write_binary + 4'd1;
+  assign write_next_gray = write_next ^ (write_next >> 1);
+  assign write_gray = {write_binary[POINTER_W-1], write_gray_low};
 
   rvc_sync #(
     .WIDTH(POINTER_W)
@@ -167,12 +181,17 @@ module rvc_rx_group
   always_ff @(posedge clk) begin
     if (write_reset_seen) begin
       read_binary <= gray_to_binary(write_gray_core);
-      read_gray <= write_gray_core;
+      read_gray_low <= write_gray_core[POINTER_W-2:0];
     end else if (word_pop || discard) begin
-      read_binary <= read_binary + 4'd1;
-      read_gray <= (read_binary + 4'd1) ^ ((read_binary + 4'd1) >> 1);
+      read_binary <= read_next;
+      read_gray_low <= read_next_gray[POINTER_W-2:0];
     end
   end
+
+  assign read_next = read_binary + 4'd1;
+  assign read_next_gray = read_next ^ (read_next >> 1);
+  // top Gray bit from the binary pointer, as on the write side
+  assign read_gray = {read_binary[POINTER_W-1], read_gray_low};
 
   assign head = memory[read_binary[2:0]];
   assign word_valid = read_ready & ~fifo_empty;
