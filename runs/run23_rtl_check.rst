@@ -161,8 +161,10 @@ Not checked
 -----------
 
 Only the rtl level was run, with sign-off 1.6d on run 23's database. The
-rewritten RTL was not run on the testbench and is not part of the
-repository. Seed 2 (``--seed 2``) was run only on commit 964a2d0 and on
+Gray rewrite entered the repository at commit 82ee760, where the quick
+bench (all 32 runs at Verilator -O0), ``tests/test_rx_group_reset.py`` and
+``scripts/reset_xsim.sh`` passed; the other copies named above were left as
+they are. Seed 2 (``--seed 2``) was run only on commit 964a2d0 and on
 the Gray rewrite. The
 comparison's own code was read to explain the pairing, and no other check
 was written.
