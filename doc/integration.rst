@@ -322,7 +322,9 @@ At power-up, use this order:
    reset a few ``clk_cfg`` cycles later.
 #. Write ``CTRL.LINK_EN`` = 1 once the stacked die is ready. The link is up
    when ``STATUS[0]`` is 1, after the 256-cycle mirror clear and the train
-   acknowledgment.
+   acknowledgment. The train flit leaves no sooner than 2,048 core cycles
+   after ``rst_core_n`` is released, so the link comes up a little over
+   2,048 cycles after the release at the earliest.
 
 Any other order is safe. ``rst_cfg_n`` may be released while ``clk_cfg`` is
 stopped, because its synchronizer was cleared at assertion and the register
