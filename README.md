@@ -8,9 +8,9 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run23_routed.png)
+![Routed rvc](runs/run24_routed.png)
 
-The picture is the final database of run 23 (die 155.683 x 231.525 um),
+The picture is the final database of run 24 (die 155.683 x 231.525 um),
 drawn by `make image` without the power grid. The macros are named, the
 standard cells are coloured by their top-level unit (cells that repair and
 the tree builder added are grey), the spare cell groups are black with an
@@ -20,26 +20,27 @@ registers are black, and the pin groups are marked on each edge.
 ## Status
 
 The head of this repository builds release 2.0 with the fixes of design
-review rows D1 to D9: training that ends in a link error bit when its train
+review rows D1 to D13: training that ends in a link error bit when its train
 flit or acknowledgment is corrupted or lost, and that is checked only in a
 cycle without a word; stale answers of the earlier link that never pair
 with the train acknowledgment; halves dropped by a reset that count as no
-lost half; a link that comes up only on the answer to the latest train
-flit; RX FIFOs that keep their pointers through a core reset alone; a
-register domain that is in reset before `clk_cfg` restarts; and hits from
-the eviction buffer that hold back no other answer at any take rate. Each
-fix has a run that fails on the commit before it (089706e for D1 to D5,
-6db2316 for D6 to D9) and passes at the head. Release 2.0 as first laid out
-stays at commit 089706e (run 20, figures in the table below).
+lost half, with the half count restarted only where both groups deliver one
+whole flit again; a train flit that leaves only when no earlier one can
+still be answered, and one without its answer that sets `TIMEOUT`; RX FIFOs
+that keep their pointers through a core reset alone; a register domain that
+is in reset before `clk_cfg` restarts; and hits from the eviction buffer
+that hold back no other answer and cost one probe cycle each at any take
+rate. Each fix has a run that fails on the commit before it (089706e for D1
+to D5, 6db2316 for D6 to D9, 3095f5d for D10 to D13) and passes at the head.
+Release 2.0 as first laid out stays at commit 089706e (run 20, figures in
+the table below).
 
-The head is **not signed off**. Its figures come from run 23
-(`runs/run23.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a
-clean clone of commit 964a2d0 with an empty build folder (259 minutes). It
-printed `SIGNOFF FAIL rvc (not signed off): 24 passed; failed: rtl,
-electrical; open: slack, goals`. `runs/signoff.csv` is from that run. Later
-commits change documents and `tb/pending`, which now also lists the rtl and
-FF slew items with their figures; with it, the same results would read open
-on rtl, electrical, slack and goals.
+The head is **not signed off**. Its figures come from run 24
+(`runs/run24.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a
+clean clone of commit 0371d98 with an empty build folder (VERDICT_MINUTES
+minutes), moved forward during routing to commit aad8438, whose later
+commits change only `tb/pending` and documents. It printed `VERDICT_LINE`.
+`runs/signoff.csv` is from that run.
 
 These items fail or are open:
 
