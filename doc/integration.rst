@@ -13,14 +13,15 @@ supply the block.
 
 The block is not signed off. This note describes the head of the
 repository: release 2.0, the block's second revision, with the fixes of
-design review rows D1 to D9. It keeps the pins, their order, the outline,
+design review rows D1 to D13. It keeps the pins, their order, the outline,
 the macros and their places, the clocks, the resets and the constraints of
 releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
-cells. Run 23 built it from the RTL at commit 964a2d0 (runs/run23.rst). The
-pin positions, the scan chains, the views and the items of Not checked
-below are run 23's. The clock insertion, TX lane, power and IR
-figures are those of run 22 (runs/run22.rst), which built the RTL before
-rows D6 to D9, and each names its run; run 23's are in its record. Release
+cells. Run 24 built it from the RTL at commit 0371d98 (runs/run24.rst), and
+the items of Not checked below are run 24's. The pin positions, the scan
+chains and the views are run 23's (runs/run23.rst), which built the RTL
+before rows D10 to D13 with the same pins, and the clock insertion, TX
+lane, power and IR figures are those of run 22 (runs/run22.rst). Each
+figure names its run, and run 24's are in its record. Release
 2.0 as first laid out is run 20's (runs/run19.rst), and releases 1.0 and
 1.1 stay as run 18 built them at commit 6bd736e (runs/run18.rst).
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
@@ -550,20 +551,19 @@ Not checked
   report missed 35 ps at SS by 0.9 ps on 6 lanes in run 9, met it on
   every lane in runs 10 to 18, by 0.1 ps on the worst, and misses it by
   1.7 ps on 7 lanes in runs 19 and 20, by 1.0 ps on 6 lanes in run 21,
-  by 0.8 ps on 3 lanes in run 22 and by 1.2 ps on 3 lanes in run 23.
-* The register paths meet setup with little to spare: +2.6 ps at SS in
-  ``func`` in run 23. Hold in ``func`` meets by 3.3 ps at FF on the
-  ``probe_addr`` inputs in run 23. The Vt-swap step repairs
+  by 0.8 ps on 3 lanes in run 22, by 1.2 ps on 3 lanes in run 23 and by
+  1.1 ps on 7 lanes in run 24.
+* The register paths meet setup with little to spare: +2.4 ps at SS in
+  ``func`` in run 24. Hold in ``func`` meets by 2.4 ps at FF on the
+  ``probe_addr`` inputs in run 24, and hold in ``shift`` misses by 1.4 ps at
+  FF on one RX group 1 write pointer bit into its synchronizer
+  (``tb/pending``). The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.
-* Liberty's 320 ps slew limit is missed at FF by up to 9.7 ps on 17 loads
-  of one repair-buffered net in run 23, which pass at SS and TT. The views
-  carry these pins' timing as extracted.
-* Sign-off's comparison of the final netlist with the RTL fails in run 23
-  on 1,856 registers and the inputs of mirror bank 3, which it reports as
-  unmatched or differing, while the final netlist equals the synthesized
-  one and passes the gate-level simulation (runs/run23.rst).
+* Liberty's 320 ps slew limit is missed in run 24 on the tie-low net of
+  spare group ``core_21``, by up to 2.2 ps at SS, 25.5 ps at TT and 62.2 ps
+  at FF. The pins are constant inputs of unused spare cells.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not

@@ -228,3 +228,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 23,251 (67% utilization)
      - run23.rst
+   * - 24 (one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean checkout of 0371d98: the fixes of rows D10 to D13 and the Gray pointer form)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF FAIL (slack, goals; electrical open)
+     - at SS in sign-off +2.4 on registers and -27.7 on the TX lanes (pending)
+     - -1,593 in sign-off at SS, TX lanes
+     - +2.4 in func and -1.4 in shift (FF, registers), -9.1 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 23,085 (13,840 in cells, 9,245 in macros; 67.5% utilization)
+     - run24.rst

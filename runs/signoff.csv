@@ -1,10 +1,10 @@
 name,figure,value
 rvc,bench_bank_stride_installs_0,120
 rvc,bench_bank_stride_installs_1,119
-rvc,bench_bank_stride_refused_probes_0,2
-rvc,bench_bank_stride_refused_probes_1,3
+rvc,bench_bank_stride_refused_probes_0,4
+rvc,bench_bank_stride_refused_probes_1,2
 rvc,bench_cancel_flit_latency,5
-rvc,bench_cycles,7145
+rvc,bench_cycles,8135
 rvc,bench_full_rate_bank_installs,120
 rvc,bench_full_rate_bank_periodic_row_probe_installs,120
 rvc,bench_full_rate_bank_row_probe_installs_0,120
@@ -36,10 +36,10 @@ rvc,bench_link_drop_count_installs,242
 rvc,bench_link_drop_count_unaccounted,0
 rvc,bench_probe_flit_latency,4
 rvc,bench_probe_lost_slots,0
-rvc,cell_area_um2,13828.8
+rvc,cell_area_um2,13839.7
 rvc,core_area_um2,34459.7
 rvc,die_area_um2,36044.5
-rvc,excepted_endpoints,1146
+rvc,excepted_endpoints,1204
 rvc,exceptions,16
 rvc,full_rate_take_lines_0,137
 rvc,full_rate_take_lines_1,137
@@ -49,15 +49,15 @@ rvc,full_rate_take_lines_4,134
 rvc,full_rate_take_lines_5,134
 rvc,full_rate_take_lines_6,126
 rvc,full_rate_take_lines_7,126
-rvc,hold_slack_ns,-0.009243
+rvc,hold_slack_ns,-0.009108
 rvc,max_delays_ns,1
 rvc,multicycles,-1
 rvc,period_ns,1
-rvc,power_mw,58.3356
-rvc,setup_slack_ns,-0.02766
-rvc,synth_cells,73523
-rvc,timed_endpoints,67457
-rvc,wire_length_um,638574
+rvc,power_mw,55.8549
+rvc,setup_slack_ns,-0.02767
+rvc,synth_cells,74298
+rvc,timed_endpoints,67545
+rvc,wire_length_um,655364
 rvc_eco,bench_bank_stride_installs_0,120
 rvc_eco,bench_bank_stride_installs_1,119
 rvc_eco,bench_bank_stride_refused_probes_0,18
