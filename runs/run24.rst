@@ -158,6 +158,12 @@ The power figure comes from the workload run, whose bring-up now waits
 2,048 cycles for its train flit, so its activity differs from run 23's. The
 cause of the drop was not analysed.
 
+After the run, ``signoff run signoff/rvc.toml --only electrical,slack -j 12``
+on the same database with the pending list of commit 533aea4, which lists
+the hold miss and drops the power row, read both levels open::
+
+    SIGNOFF PARTIAL rvc (not signed off): 0 passed; open: slack, electrical
+
 Not run: ``make views`` on this database, and the hold buffer tables of
 runs/hold_buffers.rst, which need the pre-hold variants of a build.
 The load-slew step splits a net in each later session again, because

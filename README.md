@@ -42,7 +42,9 @@ minutes), moved forward during routing to commit aad8438, whose later
 commits change only `tb/pending` and documents. It printed `SIGNOFF FAIL rvc (not
 signed off): 25 passed; failed: slack, goals; open: electrical`. The goals
 failure is a stale pending row of power, which met its goal and is now
-removed from `tb/pending`.
+removed from `tb/pending`. With the head's `tb/pending`, which also lists
+the hold miss below, `signoff run --only electrical,slack` on the same
+database read both levels open (`SIGNOFF PARTIAL`, 05:09).
 `runs/signoff.csv` is from that run.
 
 These items fail or are open:
