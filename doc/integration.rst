@@ -17,8 +17,9 @@ design review rows D1 to D13. It keeps the pins, their order, the outline,
 the macros and their places, the clocks, the resets and the constraints of
 releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
 cells. Run 24 built it from the RTL at commit 0371d98 (runs/run24.rst), and
-the items of Not checked below are run 24's. The pin positions, the scan
-chains and the views are run 23's (runs/run23.rst), which built the RTL
+the items of Not checked below and the views are run 24's. The pin
+positions and the scan
+chains are run 23's (runs/run23.rst), which built the RTL
 before rows D10 to D13 with the same pins, and the clock insertion, TX
 lane, power and IR figures are those of run 22 (runs/run22.rst). Each
 figure names its run, and run 24's are in its record. Release
@@ -370,7 +371,7 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For the head, ``make views NUM_CORES=4`` wrote them from run 23's
+For the head, ``make views NUM_CORES=4`` wrote them from run 24's
 database in under 8 minutes, after sign-off (run 20's in about 4). None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.

@@ -164,7 +164,8 @@ the hold miss and drops the power row, read both levels open::
 
     SIGNOFF PARTIAL rvc (not signed off): 0 passed; open: slack, electrical
 
-Not run: ``make views`` on this database, and the hold buffer tables of
+``make views NUM_CORES=4`` wrote the hand-off views from this database in
+7 minutes 54 s after the run. Not run: the hold buffer tables of
 runs/hold_buffers.rst, which need the pre-hold variants of a build.
 The load-slew step splits a net in each later session again, because
 every session reads the route stage's parasitics, so ``_045438_`` got two
