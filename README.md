@@ -163,8 +163,9 @@ took 305 minutes from a clean checkout at 12 threads on the present machine,
 beside a CI run at 3 threads and two sign-off levels run alone (runs/run24.rst);
 run 23's took 259. `make ci` in a clean clone of commit 0371d98 (the commit
 that run 24 built) with an empty HOME passed 11 of 11 steps in 23 minutes
-34 s at 3 threads beside run 24; CI of the landed head is given below it.
-The other CI times are in the run records.
+34 s at 3 threads beside run 24, and of commit 533aea4 (the last change to
+code, tests and `tb/pending`; later commits change documents) in 22
+minutes 31 s at 3 threads. The other CI times are in the run records.
 
 ## Layout of the repository
 
