@@ -442,7 +442,7 @@ and routing its output, so that the base layers stay as they are.
 ``flow/spares.tcl`` adds the groups after scan stitching, in the hook that
 follows global placement, so that no spare flop joins a scan chain.
 Detailed placement then legalizes them with the rest of the design. Each
-group holds the cells below, 61 in all and 8.09 um2, all LVT.
+group holds the cells below, 70 in all and 8.48 um2, all LVT.
 
 .. list-table::
    :header-rows: 1
@@ -481,12 +481,13 @@ group holds the cells below, 61 in all and 8.09 um2, all LVT.
      - 10
      - ``spare_<group>_dff_<n>``
    * - ``TIELOx1``
-     - 1
-     - ``spare_<group>_tielo_0``, driving the net ``spare_<group>_low``
+     - 10
+     - ``spare_<group>_tielo_<kind>``, driving the net ``spare_<group>_low_<kind>``
 
 The kit has no two-input multiplexer, so an ``AO22`` with a spare inverter on
 the select does that job. Every input of a group, the flops' clock and data
-included, is on its tie-low net, and every output is open. The gates, the
+included, is on the tie-low net of its kind (``inv`` to ``dff``), whose tie
+cell is placed just ahead of the kind's cells, and every output is open. The gates, the
 tie cells and the tie nets are dont-touch, so that repair neither sizes nor
 removes them. The flops are not, because the tree builder stops on a
 dont-touch register (ODB-0370). An ECO script must therefore clear the mark

@@ -1193,8 +1193,10 @@ beats of a hit, waits in a spare register of one request id and enters the
 slots ahead of the next miss. The spare also takes the slot cycle that a hit
 leaves empty when it joins the queue, so with ``ret_ready`` high such a hit
 costs one probe cycle once the probe table is full. A hit from the return
-buffer needs one free slot, and its second beat is read only when the slots
-can take it in the next cycle, so no other answer comes between its beats.
+buffer waits for both slots to empty, and its second beat is read in the
+cycle after its first. Both beats are then read before the probe table can
+give its return-buffer line to another probe, and no other answer comes
+between them.
 The first ``ret_valid`` of an answer comes in these cycles of the probe,
 without contention:
 

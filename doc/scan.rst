@@ -394,7 +394,10 @@ Known limits
   at FF on 129 scan inputs there. ``flow/shift_hold.tcl`` then repairs hold
   in shift on what captures in shift: the scan inputs and the data inputs
   of the flops without scan, such as the RX read pointer synchronizers
-  (``flow/shift_pins.tcl``). It and the routed ECO leave ``scan_en`` free,
+  (``flow/shift_pins.tcl``). It also repairs the data inputs of every
+  synchronizer stage, because the RX clocks run from ``clk_core`` in shift,
+  so sign-off checks hold into a first stage there that no functional
+  session times. It and the routed ECO leave ``scan_en`` free,
   because OpenSTA passes no clock edge through a clock gate whose ``SE`` is
   held at 1, so that with ``scan_en`` held every register behind a gate is
   untimed in shift. Run 6's shift hold miss at sign-off (-14.0 ps at FF,

@@ -168,7 +168,8 @@ for {set row 0} {$row < 4} {incr row} {
 }
 
 # Put one group's cells on every other row of its box, each cell followed by twice its width of space. Every
-# input goes to the group's tie-low cell, and outputs stay open.
+# input goes to a tie-low cell placed ahead of its kind's cells, and outputs stay open. One tie cell for the
+# whole group drove about 130 pins and broke the slew limit (run 24, spare group core_21).
 proc spare_group {group x y} {
   upvar #0 spare_kinds kinds
   set block [ord::get_db_block]
@@ -179,12 +180,12 @@ proc spare_group {group x y} {
   set x0 [expr {$x - $width / 2}]
   set y0 [expr {($y - $height / 2) / $row_height * $row_height}]
 
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "spare_${group}_tielo_0"]
-  set low [odb::dbNet_create $block "spare_${group}_low"]
-  [$tie findITerm L] connect $low
-
-  set cells [list $tie]
+  set cells {}
   foreach {kind name count} $kinds {
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] "spare_${group}_tielo_${kind}"]
+    set low [odb::dbNet_create $block "spare_${group}_low_${kind}"]
+    [$tie findITerm L] connect $low
+    lappend cells $tie
     for {set n 0} {$n < $count} {incr n} {
       set inst [odb::dbInst_create $block [$db findMaster $name] "spare_${group}_${kind}_$n"]
       foreach iterm [$inst getITerms] {
@@ -221,7 +222,7 @@ set total_area 0
 set report_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "."}]
 set report [open $report_dir/spares.rpt w]
 puts $report "# spare cell groups, written by flow/spares.tcl"
-puts $report "# A group holds [join [lmap {kind name count} $::spare_kinds {format "%d %s" $count $kind}] {, }] and one tie-low cell."
+puts $report "# A group holds [join [lmap {kind name count} $::spare_kinds {format "%d %s" $count $kind}] {, }] and a tie-low cell for each kind."
 puts $report [format "%-18s %-8s %-8s %-6s %-8s %s" group x_um y_um cells area_um2 place]
 foreach entry $groups {
   lassign $entry group x y reason
@@ -263,7 +264,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_low [$net getName]]} {
+  if {[string match spare_*_low_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

@@ -91,9 +91,12 @@ module rvc_ret
 
   // ---------------------------------------------------------------------
   // Accept: a miss needs one free slot or the spare, a hit from the return
-  // buffer one free slot and an idle buffer, and a hit from the eviction
+  // buffer needs both slots and an idle buffer, and a hit from the eviction
   // buffer a place in its own queue. The slots stay shut while a line from
   // the eviction buffer waits to go out, so that its two beats get them.
+  // The probe table frees a hit's return-buffer line when its answer is
+  // accepted, so the second beat must be read in the next cycle, before a
+  // later probe can take the line and have it written again.
 
   // A miss that cannot enter the slots waits in the spare. It keeps the
   // answers moving while the beats of a hit hold the slots, and it fills the
@@ -123,7 +126,7 @@ module rvc_ret
     if (answer_hit && answer_evict) begin
       answer_ready = ~queue_full;
     end else if (answer_hit) begin
-      answer_ready = ~hit_active & ~line_waiting & (held != 2'd2) & ~write_pending;
+      answer_ready = ~hit_active & ~line_waiting & (held == 2'd0) & ~write_pending;
     end else begin
       answer_ready = slots_open | ~spare_valid;
     end
@@ -134,8 +137,8 @@ module rvc_ret
   assign accept_evict = answer_valid & answer_ready & answer_hit & answer_evict;
 
   // Move the spare ahead of a new miss. It stays put in the cycle a hit
-  // from the return buffer is accepted, because the slots must then keep
-  // room for the hit's first beat.
+  // from the return buffer is accepted, because both slots must then stay
+  // free for the hit's beats.
   assign spare_move = spare_valid & slots_open & ~accept_hit;
   assign miss_direct = accept_miss & slots_open & ~spare_valid;
   assign miss_spare = accept_miss & ~miss_direct;
@@ -157,8 +160,6 @@ module rvc_ret
   // ---------------------------------------------------------------------
   // Return buffer: the second beat of a hit, then writes, then first beats
 
-  logic arrive_valid;
-  logic arrive_beat;
   logic buffer_second;
   logic buffer_write;
   logic buffer_first;
@@ -166,11 +167,7 @@ module rvc_ret
   logic [5:0] buffer_addr;
   logic [BEAT_BITS-1:0] buffer_rdata;
 
-  // Read the second beat only when the slots can take it a cycle later
-  logic second_room;
-
-  assign second_room = (held == 2'd0) | ((held == 2'd1) & ~arrive_valid);
-  assign buffer_second = hit_active & ~hit_second & second_room;
+  assign buffer_second = hit_active & ~hit_second;
   assign buffer_write = write_pending & ~buffer_second;
   assign buffer_first = accept_hit;
   assign buffer_ce = buffer_second | buffer_write | buffer_first;
@@ -215,6 +212,9 @@ module rvc_ret
 
   // ---------------------------------------------------------------------
   // Hit from the return buffer in progress
+
+  logic arrive_valid;
+  logic arrive_beat;
 
   always_ff @(posedge clk) begin
     if (!state_rst_n) begin
