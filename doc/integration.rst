@@ -442,7 +442,7 @@ and routing its output, so that the base layers stay as they are.
 ``flow/spares.tcl`` adds the groups after scan stitching, in the hook that
 follows global placement, so that no spare flop joins a scan chain.
 Detailed placement then legalizes them with the rest of the design. Each
-group holds the cells below, 70 in all and 8.48 um2, all LVT.
+group holds the cells below, 70 in all and 8.49 um2, all LVT.
 
 .. list-table::
    :header-rows: 1
