@@ -34,9 +34,9 @@ The runs ``lost_rx_half``, ``race_grant``, ``reset_cfg``, ``link_errors``,
 ``train_errors``, ``train_stale``, ``train_settle``, ``train_reset_drop``,
 ``train_aborted``, ``train_reset_stream``, ``train_owed``,
 ``train_lost_flit``, ``evict_hit_burst``, ``evict_hit_stream``,
-``evict_hit_rate`` and ``evict_hit_window`` are listed as an extra bench of
-the same top in ``signoff/rvc.block.toml``, which ``signoff/rvc.toml``
-includes. The coverage and mutant checks run them with the others, but the
+``evict_hit_rate``, ``evict_hit_window`` and ``ret_stall_hit`` are listed as
+an extra bench of the same top in ``signoff/rvc.block.toml``, which
+``signoff/rvc.toml`` includes. The coverage and mutant checks run them with the others, but the
 bench check and the gate-level simulation do not run them, and a release
 counts only the runs of ``design.json``. The pytest suite therefore runs each of them and
 requires ``BENCH PASS``. The choice of the twelve follows the mutants of
@@ -309,6 +309,22 @@ Runs
        when the probe table has long been full, ``probe_ready`` may be low
        in no more cycles than one per mirror update and one per hit
        answered from the buffer in those cycles.
+   * - ``ret_stall_hit``
+     - Extra bench. After 40 lines have been installed, ``ret_ready`` is
+       held low. A probe of a line that was never evicted is answered miss
+       by the mirror and waits for the port. 40 cycles later probes of 33
+       installed lines are offered one a cycle, and ``ret_ready`` stays low
+       until 640 cycles after the first of them, while the stacked die's
+       hits come in. Every
+       probe must then get its answer, and each hit must carry bytes 0 to
+       63 of its own line. Six phases of mixed traffic follow, each with
+       random die latency, eviction and probe rates. ``ret_ready`` is low
+       for stalls of 1 to 60 cycles, or 150 to 700 cycles in three of ten,
+       with answers at a random rate between them. Every beat of every hit
+       is checked, and the phases must give at least 300 hits from the
+       return buffer and 150 misses. The run prints the hits checked in
+       each part (``ret_stall_hit_case_hits`` and
+       ``ret_stall_hit_mixed_hits``) and the longest stall.
    * - ``busy_bank_one_slot``
      - Not a sign-off run (see Known misses). The stream and groups of
        ``busy_bank``, held to the specification's bound instead: each group

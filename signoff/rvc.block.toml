@@ -128,8 +128,8 @@ reason = "every writable register field lies in bits 7 to 0 (CTRL, IRQ_EN and th
 # and stale answers, and hits from the eviction buffer under full-rate evictions and at high take rates), the
 # runs of the training check's fixes (a half taken at a check, halves dropped by a reset, the answer to an
 # aborted training, a reset cutting a slow stream of answers, answers owed across resets and toggles, and a train
-# flit lost at the die), and the refused probes of a steady take stream once the probe table is full. The pytest
-# suite judges their verdicts.
+# flit lost at the die), the refused probes of a steady take stream once the probe table is full, and hits from
+# the return buffer under long ret_ready stalls. The pytest suite judges their verdicts.
 [[extra_bench]]
 top = "rvc_tb"
 files = ["tb/rvc_tb_pkg.sv", "tb/rvc_axi_master.sv", "tb/rvc_die_model.sv", "tb/rvc_slice_model.sv", "tb/rvc_tb.sv"]
@@ -137,7 +137,8 @@ timescale = "1ns/1ps"
 plusargs = ["+test=lost_rx_half", "+test=race_grant", "+test=reset_cfg", "+test=link_errors", "+test=reset_rx", "+test=race_free",
   "+test=random +seed=1", "+test=reset_cfg_stopped", "+test=train_errors", "+test=train_stale", "+test=evict_hit_burst",
   "+test=evict_hit_stream", "+test=evict_hit_rate", "+test=train_settle", "+test=train_reset_drop", "+test=train_aborted",
-  "+test=train_reset_stream", "+test=train_owed", "+test=train_lost_flit", "+test=evict_hit_window"]
+  "+test=train_reset_stream", "+test=train_owed", "+test=train_lost_flit", "+test=evict_hit_window",
+  "+test=ret_stall_hit"]
 
 # SRAM macros of the kit, with the project's simulation models
 [[macro]]

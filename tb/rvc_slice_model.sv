@@ -373,6 +373,15 @@ module rvc_slice_model (
     return 0;
   endfunction
 
+  // name the line whose half a wrong beat carries, if the bench knows one
+  function automatic string half_owner(bit second, line_t own);
+    foreach (lines[a]) begin
+      if (a != own && lines[a].data[256*second+:256] === ret_data)
+        return $sformatf(", and match bytes %0d to %0d of line %h", 32 * second, 32 * second + 31, a);
+    end
+    return "";
+  endfunction
+
   function automatic void take_answer_beat();
     if (second_due) begin
       probe_rec_t p;
@@ -380,7 +389,8 @@ module rvc_slice_model (
       if (ret_id !== p.id || ret_hit !== 1'b1 || ret_last !== 1'b1)
         fail($sformatf("second beat of the hit for id %0d came as id %0d hit %b last %b", p.id, ret_id, ret_hit, ret_last));
       if (ret_data !== p.data[511:256])
-        fail($sformatf("hit for line %h: bytes 32 to 63 differ from the latest eviction", p.addr));
+        fail($sformatf("hit for line %h with id %0d: bytes 32 to 63 differ from the latest eviction%s", p.addr, p.id,
+                       half_owner(1, p.addr)));
       second_due = 0;
       finish_answer(second_serial, 1);
       return;
@@ -402,7 +412,8 @@ module rvc_slice_model (
         if (ret_last) fail($sformatf("hit for id %0d in one beat", ret_id));
         if (p.outcome == EXP_MISS) fail($sformatf("hit for line %h, which the block cannot hold", p.addr));
         if (ret_data !== p.data[255:0])
-          fail($sformatf("hit for line %h: bytes 0 to 31 differ from the latest eviction", p.addr));
+          fail($sformatf("hit for line %h with id %0d: bytes 0 to 31 differ from the latest eviction%s", p.addr, ret_id,
+                         half_owner(0, p.addr)));
         second_due = 1;
         second_serial = serial;
       end else begin

@@ -2378,6 +2378,115 @@ module rvc_tb;
                      u_slice.lost_slots, updates, drops));
   endtask
 
+  // A hit from the return buffer beside a miss that waits in a return slot, with ret_ready
+  // held low while later link probes take return-buffer lines and their hits arrive. Then
+  // mixed traffic under random return-port stalls, some of them hundreds of cycles long. The
+  // slice model checks both beats of every hit against its line.
+  task automatic test_ret_stall_hit();
+    line_t ls[$];
+    line_t filtered;
+    counts_t start;
+    int taken;
+    int case_hits;
+    int case_link_hits;
+    int mixed_hits;
+    int mixed_link_hits;
+    int mixed_misses;
+    int stalls;
+    int long_stalls;
+    int longest;
+    u_die.latency = 8;
+    u_die.latency_jitter = 0;
+    u_slice.ret_ready_pct = 100;
+
+    info("phase: 40 lines installed, a filtered miss and 33 link hits behind ret_ready held low");
+    install_fresh(40, ls);
+    start = counts;
+    u_slice.ret_ready_pct = 0;
+    filtered = fresh_filtered();
+    probe_now(filtered);
+    while (counts.probes == start.probes) next_cycle();
+    cycles(40);
+
+    // offer the probes one a cycle, as the port takes them
+    for (int i = 0; i < 33; i++) probe_now(ls[i]);
+    cycles(40);
+    info("holding ret_ready low for 600 more cycles");
+    cycles(600);
+    taken = counts.probes - start.probes - 1;
+    info($sformatf("%0d of the 33 probes of installed lines taken with ret_ready low", taken));
+    u_slice.ret_ready_pct = 100;
+    wait_quiet(3000, "after the return port stall");
+
+    // check the answers of the case
+    if (u_die.probes_of.exists(filtered))
+      fail($sformatf("probe of line %h went on the link, although the mirror filters it", filtered));
+    if (lines[filtered].state != ST_SLICE || !last_hit.exists(filtered) || last_hit[filtered])
+      fail($sformatf("line %h, never evicted, was not answered miss", filtered));
+    for (int i = 0; i < 33; i++) expect_hit(ls[i], "link hit behind the return port stall");
+    case_hits = counts.hit_answers - start.hit_answers;
+    case_link_hits = (counts.hit_returns - counts.hit_returns_cancelled) - (start.hit_returns - start.hit_returns_cancelled);
+    info($sformatf("%0d hits checked beat by beat, %0d of them from the return buffer", case_hits, case_link_hits));
+    $display("FIGURE ret_stall_hit_case_taken %0d", taken);
+    $display("FIGURE ret_stall_hit_case_hits %0d", case_hits);
+    $display("FIGURE ret_stall_hit_case_link_hits %0d", case_link_hits);
+    check_counters(1, "after the return port stall");
+
+    info("phase: mixed traffic under random ret_ready stalls, six settings of 2,500 cycles");
+    start = counts;
+    stalls = 0;
+    long_stalls = 0;
+    longest = 0;
+    for (int phase = 0; phase < 6; phase++) begin
+      longint phase_end;
+      u_die.latency = 4 + rnd_below(27);
+      u_die.latency_jitter = rnd_below(21);
+      u_die.interleave_pct = rnd_below(61);
+      u_slice.evict_pct = 30 + rnd_below(21);
+      u_slice.probe_pct = 40 + rnd_below(41);
+      u_slice.dup_pct = rnd_below(6);
+      info($sformatf("mixed phase %0d: die latency %0d+%0d, interleave %0d%%, evict %0d%%, probe %0d%%, duplicates %0d%%",
+                     phase, u_die.latency, u_die.latency_jitter, u_die.interleave_pct, u_slice.evict_pct,
+                     u_slice.probe_pct, u_slice.dup_pct));
+      u_slice.clear_pool();
+      make_pool(160 + rnd_below(129), 24 + rnd_below(41), 80);
+      u_slice.random_traffic = 1;
+      phase_end = cyc + 2500;
+      while (cyc < phase_end) begin
+        int stall;
+
+        // stall the return port, now and then for hundreds of cycles
+        stall = chance(30) ? 150 + rnd_below(551) : 1 + rnd_below(60);
+        stalls++;
+        if (stall >= 150) long_stalls++;
+        if (stall > longest) longest = stall;
+        u_slice.ret_ready_pct = 0;
+        cycles(stall);
+
+        // let the answers run at a random rate
+        u_slice.ret_ready_pct = 40 + rnd_below(61);
+        cycles(10 + rnd_below(191));
+      end
+      u_slice.random_traffic = 0;
+      u_slice.ret_ready_pct = 100;
+      wait_quiet(4000, "after a mixed phase");
+    end
+    mixed_hits = counts.hit_answers - start.hit_answers;
+    mixed_link_hits = (counts.hit_returns - counts.hit_returns_cancelled) - (start.hit_returns - start.hit_returns_cancelled);
+    mixed_misses = counts.miss_answers - start.miss_answers;
+    info($sformatf("%0d stalls, %0d of 150 cycles or more, the longest %0d cycles: %0d hits checked beat by beat, %0d of them from the return buffer, and %0d misses",
+                   stalls, long_stalls, longest, mixed_hits, mixed_link_hits, mixed_misses));
+    $display("FIGURE ret_stall_hit_mixed_hits %0d", mixed_hits);
+    $display("FIGURE ret_stall_hit_mixed_link_hits %0d", mixed_link_hits);
+    $display("FIGURE ret_stall_hit_mixed_misses %0d", mixed_misses);
+    $display("FIGURE ret_stall_hit_mixed_stalls %0d", stalls);
+    $display("FIGURE ret_stall_hit_mixed_longest_stall %0d", longest);
+    check_counters(1, "after the mixed traffic");
+    if (mixed_link_hits < 300 || mixed_misses < 150)
+      fail($sformatf("mixed traffic gave only %0d hits from the return buffer and %0d misses (at least 300 and 150)",
+                     mixed_link_hits, mixed_misses));
+  endtask
+
   // link errors in both directions, error report and training again
   task automatic link_error_case(input string what, input logic [31:0] want_bits, input logic [31:0] allowed_bits);
     logic [31:0] err;
@@ -3562,6 +3671,7 @@ module rvc_tb;
       "evict_hit_stream": test_evict_hit_stream();
       "evict_hit_rate": test_evict_hit_rate();
       "evict_hit_window": test_evict_hit_window();
+      "ret_stall_hit": test_ret_stall_hit();
       "random": test_random(seed);
       "contract": test_contract();
       "lost_rx_half": test_lost_rx_half();
