@@ -539,6 +539,6 @@ has a run that fails on the RTL of commit 3095f5d and passes on the fixed RTL.
    * - D13
      - With the link up and ``ret_ready`` high, evictions at one beat a cycle, a probe in every cycle, and every 6th probe taking back the newest line that waits in the eviction buffer. From cycle 400 to 1,599 of the stream, with the probe table full, ``probe_ready`` was low in 296 cycles against 292 allowed (135 mirror updates and 157 hits from the eviction buffer) at ``PROBE_DEPTH`` 48. A hit that joined the queue of ``rvc_ret`` used that cycle's answer command and gave the return slots no beat, so the port went idle, and its two beats later held both slots and blocked misses. A hit from the return buffer waited for both slots to empty.
      - medium
-     - ``rvc_ret`` keeps a spare register for one miss, which fills the slot left empty in the cycle a hit joins its queue and takes misses while a hit holds the slots. A hit from the return buffer still waits for both slots to empty, so that its second beat is read in the next cycle, before its return-buffer line can go to another probe.
+     - ``rvc_ret`` keeps a spare register for one miss, which fills the slot left empty in the cycle a hit joins its queue and takes misses while a hit holds the slots. A hit from the return buffer still waits for both slots to empty, so that its second beat is read in the next cycle, before its return-buffer line can go to another probe (``+test=ret_stall_hit`` checks every beat under long ``ret_ready`` stalls).
      - ``+test=evict_hit_window``
      - Fails on commit 3095f5d (296 refused against 292 allowed, and 292 against 289 with ``+seed=3``; 275 against 291 with ``+seed=2`` passes), passes on the fixed RTL (169 against 291).
