@@ -203,9 +203,17 @@ for {set round 1} {1} {incr round} {
       $net clearGuides
     }
   }
-  set named [lsort -unique [concat {*}[lmap violation $found {lindex $violation 1}]]]
+  # Leave the supply nets out: their straps and rails have no guides, and the signal net of the pair moves.
+  set named {}
+  foreach name [lsort -unique [concat {*}[lmap violation $found {lindex $violation 1}]]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ([$net isSpecial] || [$net getSigType] in {POWER GROUND})} {
+      continue
+    }
+    lappend named $name
+  }
   if {![llength $named]} {
-    puts "eco_route.tcl: the violations name no net, so no further round runs"
+    puts "eco_route.tcl: the violations name no signal net, so no further round runs"
     break
   }
   foreach name $named {
