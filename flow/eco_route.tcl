@@ -150,7 +150,7 @@ if {$unguided} {
   utl::error FLW 972 "eco_route.tcl: $unguided nets without a wire have no guides"
 }
 
-# Return the router's violations in a report, as a list of {type nets} pairs
+# Return the router's violations in a report, as a list of {type nets box} triples, the box in um
 # The router writes the report at the end even when it is empty; without it the count is unknown.
 proc rvc_route_violations {report} {
   if {![file exists $report]} {
@@ -161,13 +161,15 @@ proc rvc_route_violations {report} {
   foreach line [split [read $handle] "\n"] {
     set line [string trim $line]
     if {[string match "violation type:*" $line]} {
-      lappend violations [list [string trim [string range $line 15 end]] {}]
+      lappend violations [list [string trim [string range $line 15 end]] {} {}]
     } elseif {[string match "srcs:*" $line]} {
       set nets [lmap source [lrange [split $line] 1 end] {
         expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
       }]
       lset violations end 1 $nets
-    } elseif {$line ne "" && ![string match "bbox = *" $line]} {
+    } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lset violations end 2 [list $x0 $y0 $x1 $y1]
+    } elseif {$line ne ""} {
       utl::error FLW 973 "eco_route.tcl: unread line in $report: $line"
     }
   }
@@ -215,6 +217,41 @@ for {set round 1} {1} {incr round} {
   if {![llength $named]} {
     puts "eco_route.tcl: the violations name no signal net, so no further round runs"
     break
+  }
+
+  # Take the neighbours too in the last round, every net with a guide within 0.5 um of a violation
+  # Run 21's second round left the same markers as its first, because the named nets met the same fixed wires.
+  if {$round == 2} {
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach violation $found {
+      lassign [lindex $violation 2] x0 y0 x1 y1
+      lappend boxes [list [expr {round(($x0 - 0.5) * $dbu)}] [expr {round(($y0 - 0.5) * $dbu)}] \
+        [expr {round(($x1 + 0.5) * $dbu)}] [expr {round(($y1 + 0.5) * $dbu)}]]
+    }
+    set neighbours 0
+    dict for {name guides} $saved_guides {
+      if {$name in $named} {
+        continue
+      }
+      foreach guide $guides {
+        set rect [lindex $guide 2]
+        set near 0
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {[$rect xMin] <= $bx1 && [$rect xMax] >= $bx0 && [$rect yMin] <= $by1 && [$rect yMax] >= $by0} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend named $name
+          incr neighbours
+          break
+        }
+      }
+    }
+    puts "eco_route.tcl: round 3 takes $neighbours more nets with a guide within 0.5 um of a violation"
   }
   foreach name $named {
     set net [$block findNet $name]
