@@ -4,7 +4,7 @@ rvc,bench_bank_stride_installs_1,119
 rvc,bench_bank_stride_refused_probes_0,4
 rvc,bench_bank_stride_refused_probes_1,2
 rvc,bench_cancel_flit_latency,5
-rvc,bench_cycles,8135
+rvc,bench_cycles,8155
 rvc,bench_full_rate_bank_installs,120
 rvc,bench_full_rate_bank_periodic_row_probe_installs,120
 rvc,bench_full_rate_bank_row_probe_installs_0,120
@@ -36,10 +36,10 @@ rvc,bench_link_drop_count_installs,242
 rvc,bench_link_drop_count_unaccounted,0
 rvc,bench_probe_flit_latency,4
 rvc,bench_probe_lost_slots,0
-rvc,cell_area_um2,13839.7
+rvc,cell_area_um2,13861.5
 rvc,core_area_um2,34459.7
 rvc,die_area_um2,36044.5
-rvc,excepted_endpoints,1204
+rvc,excepted_endpoints,1280
 rvc,exceptions,16
 rvc,full_rate_take_lines_0,137
 rvc,full_rate_take_lines_1,137
@@ -49,15 +49,15 @@ rvc,full_rate_take_lines_4,134
 rvc,full_rate_take_lines_5,134
 rvc,full_rate_take_lines_6,126
 rvc,full_rate_take_lines_7,126
-rvc,hold_slack_ns,-0.009108
+rvc,hold_slack_ns,-0.011221
 rvc,max_delays_ns,1
 rvc,multicycles,-1
 rvc,period_ns,1
-rvc,power_mw,55.8549
-rvc,setup_slack_ns,-0.02767
-rvc,synth_cells,74298
+rvc,power_mw,56.4189
+rvc,setup_slack_ns,-0.028863
+rvc,synth_cells,74058
 rvc,timed_endpoints,67545
-rvc,wire_length_um,655364
+rvc,wire_length_um,643351
 rvc_eco,bench_bank_stride_installs_0,120
 rvc_eco,bench_bank_stride_installs_1,119
 rvc_eco,bench_bank_stride_refused_probes_0,18
