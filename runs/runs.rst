@@ -237,3 +237,12 @@ after it are in the record Release 1.0 history.
      - 0 router violations, 0 deck violations
      - 23,085 (13,840 in cells, 9,245 in macros; 67.5% utilization)
      - run24.rst
+   * - 25 (one ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` from a clean checkout of 00eef3e, started again at the routed ECO from fb5cdbc: the mended return rule)
+     - GDS, full sign-off and the project's own scripts: SIGNOFF FAIL (slack, electrical; goals open); routed ECO rejected
+     - at SS in sign-off -2.6 on registers and -28.9 on the TX lanes (pending)
+     - -1,698 in sign-off at SS, TX lanes
+     - -11.2 in func and +0.04 in shift (FF, registers), -6.7 on the TX lanes' early side (SS), sign-off
+     - 0
+     - 0 router violations, 0 deck violations
+     - 23,107 (13,862 in cells, 9,245 in macros)
+     - run25.rst

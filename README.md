@@ -8,9 +8,9 @@ forwarded-clock link of two lane groups each way, one 128-bit CRC-protected
 flit per core cycle in each direction. The block is one flat level, `rvc`, in
 ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C), with eight SRAM macros.
 
-![Routed rvc](runs/run24_routed.png)
+![Routed rvc](runs/run25_routed.png)
 
-The picture is the final database of run 24 (die 155.683 x 231.525 um),
+The picture is the final database of run 25 (die 155.683 x 231.525 um),
 drawn by `make image` without the power grid. The macros are named, the
 standard cells are coloured by their top-level unit (cells that repair and
 the tree builder added are grey), the spare cell groups are black with an
@@ -32,36 +32,39 @@ is in reset before `clk_cfg` restarts; and hits from the eviction buffer
 that hold back no other answer and cost one probe cycle each at any take
 rate. Each fix has a run that fails on the commit before it (089706e for D1
 to D5, 6db2316 for D6 to D9, 3095f5d for D10 to D13) and passes at the head.
-Release 2.0 as first laid out stays at commit 089706e (run 20, figures in
-the table below).
+A hit from the return buffer waits for both return slots, so that its second
+beat is read before its return-buffer line can go to another probe; the run
+`ret_stall_hit` fails on commit 248a8ac, where that hit could leave with
+half of another line, and passes at the head. Release 2.0 as first laid out
+stays at commit 089706e (run 20, figures in the table below).
 
-The head is **not signed off**. Its figures come from run 24
-(`runs/run24.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a
-clean clone of commit 0371d98 with an empty build folder (305
-minutes), moved forward during routing to commit aad8438, whose later
-commits change only `tb/pending` and documents. It printed `SIGNOFF FAIL rvc (not
-signed off): 25 passed; failed: slack, goals; open: electrical`. The goals
-failure is a stale pending row of power, which met its goal and is now
-removed from `tb/pending`. With the head's `tb/pending`, which also lists
-the hold miss below, `signoff run --only electrical,slack` on the same
-database read both levels open (`SIGNOFF PARTIAL`, 05:09).
-`runs/signoff.csv` is from that run.
+The head is **not signed off**. Its figures come from run 25
+(`runs/run25.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a
+clean clone of commit 00eef3e with an empty build folder, started again at
+the routed ECO from commit fb5cdbc, whose changes before it touch only
+`flow/eco_route.tcl`, and moved forward before sign-off to commit a51a08d,
+whose later changes touch only the testbench, `tb/pending` and documents
+(271 minutes in all). It printed `SIGNOFF FAIL rvc (not signed off): 24
+passed; failed: slack, electrical; open: goals`. The electrical failure and
+part of the slack failure are pending rows of the spare tie nets and of
+hold in `shift`, which pass now and are removed from `tb/pending`. With the
+head's `tb/pending`, `signoff run --only electrical,slack` on the same
+database read both levels open. `runs/signoff.csv` is from run 25. Run 24
+(commit 0371d98), the layout before it, holds the return-buffer defect.
 
 These items fail or are open:
 
-- **Hold in `shift` at FF**, -1.4 ps on one endpoint, a write pointer bit
-  of RX group 1 into its synchronizer, where `clk_rx1` comes from
-  `clk_core` through its scan mux. The routed ECO's own timing saw no
-  miss there. Listed in `tb/pending`.
-- **Slew** over Liberty's 320 ps on the tie-low net of spare group
-  `core_21`, at SS (322.2 ps), TT and FF (382.2 ps), on constant inputs of
-  unused spare cells that `flow/spares.tcl` marks dont-touch. Listed in
-  `tb/pending`.
-- **Cell area** above release 1.1's (13,840 um2 against 13,021 um2), the
+- **The routed ECO of run 25 was rejected.** Its route left 4 router
+  violations after three rounds, 3 of them at the same places in every
+  round, so the router's database stands without the ECO's cells. Hence
+  **register setup at SS** misses by 2.6 ps on one endpoint, **hold in
+  `func`** by 2.4 ps at SS, 7.3 ps at TT and 11.2 ps at FF (11 input
+  endpoints at FF, worst `probe_addr[29]`), and **one pin's slew** at SS
+  reads 321.5 ps against Liberty's 320 ps. All are listed in `tb/pending`.
+  A scripted ECO on this database has not been run.
+- **Cell area** above release 1.1's (13,862 um2 against 13,021 um2), the
   cost of the line registers and queues of rows D5, D9 and D13 (about
   1,400 more flops, all scan flops). Listed in `tb/pending`.
-- **Per-lane TX skew at SS**, 36.1 ps with 7 lanes over 35 ps; the clock
-  lane hangs at the far end of its leaf (`runs/run19.rst`).
 - **TX lane window**, pending in `tb/pending` on sign-off's output setup
   items of `func` at SS, TT and FF and its output hold item at SS. Every
   other output port passes `scripts/port_slack.tcl` in both modes at every
@@ -84,8 +87,10 @@ These items fail or are open:
 
 Sign-off's comparison of the final netlist with the RTL passes since the
 Gray pointers of `rvc_rx_group` keep no flop that equals another
-(`runs/run23_rtl_check.rst`). Hold in `func` passes (+2.4 ps at FF), and so
-does the clock-pin slew at TT (46.2 ps).
+(`runs/run23_rtl_check.rst`). In run 25, hold in `shift` passes (+0.04 ps at
+FF), every spare group's tie nets meet the slew limit, the per-lane TX skew
+passes at SS (33.9 ps, no lane over 35 ps) and the clock-pin slew at TT
+reads 43.5 ps.
 
 Releases 1.0 and 1.1 stay as run 18 built and judged them at commit
 6bd736e: `SIGNOFF OPEN` for both, on the TX lane window, and for 1.1 also on
@@ -97,30 +102,30 @@ head.
 
 ## Targets and results
 
-The head's figures come from run 24 (commit 0371d98), release 2.0's as first
+The head's figures come from run 25 (commit 00eef3e, ECO stage from fb5cdbc), release 2.0's as first
 laid out from run 20 (commit 8c3df07, `runs/run19.rst`) and release 1.1's
 from run 18 at commit 6fb4768 (`runs/run18.rst`), from `signoff run` unless
 another tool is named. Power, IR drop and any path through an SRAM rest on
 the kit's typical-only SRAM views, so they are estimates.
 
-| Target | Limit | Run 24, head (fixes D1 to D13) | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
+| Target | Limit | Run 25, head (fixes D1 to D13, mended return rule) | Release 2.0, run 20 | Release 1.1, run 18 | Tool |
 |---|---|---|---|---|---|
-| Setup, `func` and `shift`, registers and ports | no negative slack | +2.4 ps on registers at SS in `func`; `shift` +965 ps | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
-| Hold, `func` and `shift` | no negative slack | **missed in `shift`**: +2.4 ps in `func` and -1.4 ps in `shift` at FF (one endpoint) | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
-| TX lane window at the pins | the locked uncertainty's 32 ps window | -27.7 ps late and -9.1 ps early at SS, -12.2 ps late at FF (pending) | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
-| TX lane skew, each lane | 35 ps at SS and FF | **36.1 ps at SS, 7 of 68 lanes over** (missed); 21.8 ps at FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
-| `clk_core` insertion and skew | 350 ps and 80 ps | 331.1 and 71.5 ps at SS, 228.0 and 63.4 ps at FF | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
-| `clk_cfg` insertion from the pin | 420 ps | 270.2 ps at SS, 160.5 ps at FF | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
-| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | passes: 46.2 ps at TT; port registers within 38.8 ps of the mean at SS | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **missed on one spare group's tie net: 322.2 ps at SS, 382.2 ps at FF** (pending) | passes | passes | `signoff`, electrical |
-| Static IR drop | 3% on each rail | 2.41% VDD, 2.77% VSS | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
-| Global-route overflow, router violations | none | 0 and 0, after the routed ECO as well | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
-| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 68,433, buffers and ties aside (88,277 placed, 74,298 synthesized) | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
-| Cell area (own goal: at most release 1.1's) | 13,021 um2 | **13,840 um2** (missed, pending), 67.5% utilization with the macros | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
-| Power at TT on the workload (own goal) | 56.8 mW | 55.9 mW | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
-| Hold cells | | not counted in run 24 (the tables need a build's pre-hold variants); 7,377 in runs 19 and 20 | not counted | 18,457 | `scripts/hold_buffers.sh` |
-| Spare cells | about 1% of the cell area | 1,037 in 17 groups, 137.6 um2 | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
-| SLVT share of cells | at most 32% | 8.3% | 8.6% | 8.1% | `scripts/vt_mix.py` |
+| Setup, `func` and `shift`, registers and ports | no negative slack | **missed at SS in `func`**: -2.6 ps on one register endpoint (routed ECO rejected, pending); `shift` met | met on every register path: +2.9 ps at SS in `func`; `shift` +955 ps at SS | +2.5 ps; `shift` +964 ps | `signoff`, slack |
+| Hold, `func` and `shift` | no negative slack | **missed in `func`** (routed ECO rejected, pending): -2.4 ps at SS, -7.3 ps at TT, -11.2 ps at FF (11 endpoints); `shift` +0.04 ps at FF | met: +2.9 ps in `func` and +3.1 ps in `shift` at FF | +4.0 and +3.1 ps | `signoff`, slack |
+| TX lane window at the pins | the locked uncertainty's 32 ps window | -28.9 ps late and -6.7 ps early at SS, -13.8 ps late at FF (pending) | -30.0 ps late and -9.7 ps early at SS, -13.8 ps late at FF (pending) | -28.0 and -7.9 ps at SS, -13.4 ps at FF (pending) | `signoff`, slack |
+| TX lane skew, each lane | 35 ps at SS and FF | 33.9 ps at SS, no lane over; 19.5 ps at FF | **36.7 ps at SS, 7 of 68 lanes over** (missed); 23.1 ps at FF | 34.9 and 20.6 ps | `scripts/tx_skew.tcl` |
+| `clk_core` insertion and skew | 350 ps and 80 ps | 319.8 and 46.6 ps at SS, 217.8 and 46.7 ps at FF | 330.4 and 58.6 ps at SS, 224.8 and 53.0 ps at FF | 322.2 and 54.1 ps at SS | `scripts/clock_report.tcl` |
+| `clk_cfg` insertion from the pin | 420 ps | 262.3 ps at SS, 155.1 ps at FF | 264.7 ps at SS, 155.2 ps at FF | 256.7 ps at SS | same |
+| Clock-pin slew, port register arrivals | 60 ps at TT, 50 ps from the mean | passes: 43.5 ps at TT; port registers within 26.4 ps of the mean at SS | passes: 57.3 ps, 37.3 ps at SS | passes (44.0 ps, 27.4 ps) | `signoff`, clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | **missed on one pin at SS: 321.5 ps** (routed ECO rejected, pending); spare tie nets pass | passes | passes | `signoff`, electrical |
+| Static IR drop | 3% on each rail | 2.63% VDD, 2.74% VSS | 2.60% VDD, 2.88% VSS | 2.64% and 2.83% | `signoff`, ir |
+| Global-route overflow, router violations | none | 0 and 0; the routed ECO's route left 4 and was rejected | 0 and 0, after the routed ECO as well | 0 and 0 | flow, `signoff` routing |
+| Cells | about 50,000 (an estimate); the size check allows 1.5 times the limits' 100,000 | 68,246, buffers and ties aside (74,058 synthesized) | 62,847, buffers and ties aside (81,072 placed, 68,106 synthesized) | 61,721 (90,074, 66,901) | `signoff`, size |
+| Cell area (own goal: at most release 1.1's) | 13,021 um2 | **13,862 um2** (missed, pending) | 12,734 um2, 64.3% utilization with the macros | 13,021 um2 | `signoff`, placement and goals |
+| Power at TT on the workload (own goal) | 56.8 mW | 56.4 mW | 56.0 mW (29.3 mW in the macros) | 56.8 mW | `signoff`, power and goals |
+| Hold cells | | not counted in run 25 (the tables need a build's pre-hold variants); 7,377 in runs 19 and 20 | not counted | 18,457 | `scripts/hold_buffers.sh` |
+| Spare cells | about 1% of the cell area | 1,190 in 17 groups, 144.3 um2 | 1,098 in 18 groups, 145.7 um2 | none | `flow/spares.tcl` report |
+| SLVT share of cells | at most 32% | 9.4% | 8.6% | 8.1% | `scripts/vt_mix.py` |
 | Scan shift through every chain | passes | 8 chains of 1,998 flops, passes | 8 chains of 1,805 or 1,806 flops, passes | passes | `scripts/scan_shift_sim.py` on the final netlist |
 | No control output unknown after reset | passes | passes, four release orders | passes | passes | `scripts/reset_xsim.sh` |
 | `install_cycles_per_line`, `probe_lost_slots` | at most 5.0; 0 | 5; 0 | 5; 0 | 5; 0 | `signoff`, bench |
@@ -134,7 +139,7 @@ the kit's typical-only SRAM views, so they are estimates.
 | Coverage, lines and branches | 90% | 99.4% and 98.1% | 99.4% and 97.9% (99.1% and 97.0% by design.json's runs) | 99.3% and 97.8% | `signoff`, coverage |
 | Mutants caught, all runs | 26 of 30, 14 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | 27 of 30 and 17 of 20 | `signoff`, mutants |
 | Gate-level simulation, synthesized and final netlists | passes | 24 of 24 | 24 of 24 | 24 of 24 | `signoff`, gatesim |
-| Final netlist against the RTL and the synthesized netlist | proved | rtl 7 of 7 items (25 of 50,016 points on random cycles); equiv 6 of 6 | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
+| Final netlist against the RTL and the synthesized netlist | proved | rtl 7 of 7 items; equiv 6 of 6 | 7 of 7 and 6 of 6 items | 7 of 7; 14 registers undecided (`tool:`) | `signoff`, rtl and equiv |
 | Routing, DRC, LVS, macros, grid | pass | pass: 0 router and 0 deck violations | pass: 0 router and 0 deck violations | pass | `signoff` |
 
 ## Running
@@ -158,14 +163,12 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 | `scripts/hold_buffers.sh` | the hold buffer tables of a build (runs/hold_buffers.rst) |
 | `make model` | the Murphi models (outside CI, about 6 minutes) |
 
-`build/` holds every result and is never committed. Run 24's `make signoff`
-took 305 minutes from a clean checkout at 12 threads on the present machine,
-beside a CI run at 3 threads and two sign-off levels run alone (runs/run24.rst);
-run 23's took 259. `make ci` in a clean clone of commit 0371d98 (the commit
-that run 24 built) with an empty HOME passed 11 of 11 steps in 23 minutes
-34 s at 3 threads beside run 24, and of commit 533aea4 (the last change to
-code, tests and `tb/pending`; later commits change documents) in 22
-minutes 31 s at 3 threads. The other CI times are in the run records.
+`build/` holds every result and is never committed. Run 25's `make signoff`
+took 271 minutes at 12 threads on the present machine, in two starts, the
+second from the routed ECO on (runs/run25.rst); run 24's took 305 from a
+clean checkout. `make ci` in a clean clone of commit 9c9ce15 with an empty
+HOME passed 11 of 11 steps in 14 minutes 11 s at 3 threads beside run 25.
+The other CI times are in the run records.
 
 ## Layout of the repository
 
