@@ -16,13 +16,13 @@ repository: release 2.0, the block's second revision, with the fixes of
 design review rows D1 to D13. It keeps the pins, their order, the outline,
 the macros and their places, the clocks, the resets and the constraints of
 releases 1.0 and 1.1, and changes the RTL, the hold repair and the spare
-cells. Run 24 built it from the RTL at commit 0371d98 (runs/run24.rst), and
-the items of Not checked below and the views are run 24's. The pin
+cells. Run 25 built it from the RTL at commit 00eef3e (runs/run25.rst), and
+the items of Not checked below and the views are run 25's. The pin
 positions and the scan
 chains are run 23's (runs/run23.rst), which built the RTL
 before rows D10 to D13 with the same pins, and the clock insertion, TX
 lane, power and IR figures are those of run 22 (runs/run22.rst). Each
-figure names its run, and run 24's are in its record. Release
+figure names its run, and run 25's are in its record. Release
 2.0 as first laid out is run 20's (runs/run19.rst), and releases 1.0 and
 1.1 stay as run 18 built them at commit 6bd736e (runs/run18.rst).
 Figures that rest on the kit's typical-only SRAM views (power, IR drop and
@@ -371,8 +371,8 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 ``build/views`` and lists them. Each Liberty view is written in its own
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
-For the head, ``make views NUM_CORES=4`` wrote them from run 24's
-database in under 8 minutes, after sign-off (run 20's in about 4). None of them is committed. The netlist holds
+For the head, ``make views NUM_CORES=4`` wrote them from run 25's
+database after sign-off (run 24's in under 8 minutes, run 20's in about 4). None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.
 
@@ -554,18 +554,20 @@ Not checked
   every lane in runs 10 to 18, by 0.1 ps on the worst, and misses it by
   1.7 ps on 7 lanes in runs 19 and 20, by 1.0 ps on 6 lanes in run 21,
   by 0.8 ps on 3 lanes in run 22, by 1.2 ps on 3 lanes in run 23 and by
-  1.1 ps on 7 lanes in run 24.
-* The register paths meet setup with little to spare: +2.4 ps at SS in
-  ``func`` in run 24. Hold in ``func`` meets by 2.4 ps at FF on the
-  ``probe_addr`` inputs in run 24, and hold in ``shift`` misses by 1.4 ps at
-  FF on one RX group 1 write pointer bit into its synchronizer
-  (``tb/pending``). The Vt-swap step repairs
+  1.1 ps on 7 lanes in run 24, and meets it in run 25 (33.9 ps).
+* Run 25's routed ECO was rejected, so its database lacks the ECO's
+  cells. One register path misses setup by 2.6 ps at SS in ``func``, and
+  hold in ``func`` misses on the ``probe_addr`` inputs by up to 11.2 ps at
+  FF (``tb/pending``). Hold in ``shift`` meets by 0.04 ps at FF. In run 24,
+  whose ECO routed clean, setup met by 2.4 ps at SS and hold in ``func`` by
+  2.4 ps at FF. The Vt-swap step repairs
   to a 2 ps margin by the flow's own extraction, which read 0.3 ps more
   hold slack than sign-off on the worst path of run 13. The chip level
   should keep its own margin for the block's port paths.
-* Liberty's 320 ps slew limit is missed in run 24 on the tie-low net of
-  spare group ``core_21``, by up to 2.2 ps at SS, 25.5 ps at TT and 62.2 ps
-  at FF. The pins are constant inputs of unused spare cells.
+* Liberty's 320 ps slew limit is missed in run 25 on one pin at SS by
+  1.5 ps (``_075629_/A``), which the rejected ECO's load-slew step would
+  have read. The spare groups' tie nets, one for each kind of cell, meet
+  it.
 * The Liberty views and the abstract were not read back at a higher level,
   and the views were not timed against flat timing of the block.
 * Power in ``shift`` and at any corner other than typical was not
