@@ -372,7 +372,7 @@ After ``make signoff`` (or ``make final``), ``make views`` writes these to
 session with the functional SDC less its driving cells, so that the chip
 level sets its own.
 For the head, ``make views NUM_CORES=4`` wrote them from run 25's
-database after sign-off (run 24's in under 8 minutes, run 20's in about 4). None of them is committed. The netlist holds
+database in under 4 minutes, after sign-off (run 24's in under 8, run 20's in about 4). None of them is committed. The netlist holds
 RVT cells, which the Vt-swap step takes for hold repair, as well as LVT and
 SLVT cells, so a flow that reads it needs the kit's views of all three.
 

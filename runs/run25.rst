@@ -172,6 +172,15 @@ in four release orders and the scan shift through 8 chains (615 s).
 The TX skew and clock figures moved without a change to the lanes or the
 tree. The cause was not analysed.
 
+After the run, ``signoff run signoff/rvc.toml --only electrical,slack -j 8``
+on the same database with the pending list of commit a51a08d, which lists
+the misses above and drops the rows that pass, read both levels open::
+
+    SIGNOFF PARTIAL rvc (not signed off): 0 passed; open: slack, electrical
+
+``make views NUM_CORES=4`` then wrote the hand-off views from this database
+in 3 minutes 42 s, beside that check and a CI run.
+
 Not run: a scripted ECO on this routed database for the hold and setup
 misses, and the hold buffer tables of runs/hold_buffers.rst, which need the
 pre-hold variants of a build.

@@ -49,7 +49,8 @@ passed; failed: slack, electrical; open: goals`. The electrical failure and
 part of the slack failure are pending rows of the spare tie nets and of
 hold in `shift`, which pass now and are removed from `tb/pending`. With the
 head's `tb/pending`, `signoff run --only electrical,slack` on the same
-database read both levels open. `runs/signoff.csv` is from run 25. Run 24
+database read both levels open (`SIGNOFF PARTIAL`). `runs/signoff.csv` is from run 25, and
+`make views` wrote the hand-off views from its database. Run 24
 (commit 0371d98), the layout before it, holds the return-buffer defect.
 
 These items fail or are open:
