@@ -93,7 +93,12 @@ whose wires ``flow/eco.tcl`` takes off so that they are routed again with
 the new cells' nets. Two markers lie at the west edge beside the eviction
 buffer's pins, and two among the clock nets of the eviction buffer's entry
 address registers. Routing the named nets and 271 neighbours again did not
-clear them. Which new cells crowd these places was not analysed.
+clear them. Within 1.5 um of the marker at (13.197, 117.736) the ECO's
+database holds 16 hold and repair cells, 5 of them (``hold17482`` to
+``hold17506``) added by the ECO's session at FF, on the eviction buffer's
+write data inputs. The two markers among the clock nets lie beside
+clusters of the flow's own ``load_slew`` and hold cells. Which new cell
+blocks each path was not analysed.
 
 What failed
 -----------
