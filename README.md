@@ -168,7 +168,9 @@ command, which is the project's sign-off tool. Nothing else is downloaded.
 took 271 minutes at 12 threads on the present machine, in two starts, the
 second from the routed ECO on (runs/run25.rst); run 24's took 305 from a
 clean checkout. `make ci` in a clean clone of commit 9c9ce15 with an empty
-HOME passed 11 of 11 steps in 14 minutes 11 s at 3 threads beside run 25.
+HOME passed 11 of 11 steps in 14 minutes 11 s at 3 threads beside run 25,
+and of commit 7d75212 (the last change to code, tests and `tb/pending`;
+later commits change documents) in 13 minutes 44 s at 3 threads.
 The other CI times are in the run records.
 
 ## Layout of the repository
