@@ -32,9 +32,9 @@ Commits 08b5a03 and fb5cdbc change ``flow/eco_route.tcl`` alone: a further
 round leaves the supply nets out, and the third round also routes again
 every net with a guide within 0.5 um of a violation. The clone was moved to
 fb5cdbc and ``make signoff`` started again at 23:45, from the routed ECO on.
-The earlier stages' inputs are the same at both commits. The later commits
-that the clone took before sign-off (up to a51a08d) change the testbench, the
-extra bench list, ``tb/pending`` and documents, which no flow stage reads.
+The earlier stages' inputs are the same at both commits. The commits in
+between also add ``ret_stall_hit`` to the testbench and the extra bench
+list, which no flow stage reads, so sign-off read the tree of fb5cdbc.
 Sign-off ended at 02:03 (271 minutes from the first start), with status 2::
 
     SIGNOFF FAIL rvc (not signed off): 24 passed; failed: slack, electrical;
@@ -177,8 +177,9 @@ in four release orders and the scan shift through 8 chains (615 s).
 The TX skew and clock figures moved without a change to the lanes or the
 tree. The cause was not analysed.
 
-After the run, ``signoff run signoff/rvc.toml --only electrical,slack -j 8``
-on the same database with the pending list of commit a51a08d, which lists
+After the run, the clone was moved to commit a51a08d, and
+``signoff run signoff/rvc.toml --only electrical,slack -j 8`` on the same
+database with its pending list, which lists
 the misses above and drops the rows that pass, read both levels open::
 
     SIGNOFF PARTIAL rvc (not signed off): 0 passed; open: slack, electrical

@@ -42,9 +42,8 @@ The head is **not signed off**. Its figures come from run 25
 (`runs/run25.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a
 clean clone of commit 00eef3e with an empty build folder, started again at
 the routed ECO from commit fb5cdbc, which changes no flow file but
-`flow/eco_route.tcl` since 00eef3e, and moved forward before sign-off to
-commit a51a08d, which changes only `tb/pending` and documents after that
-(271 minutes in all). It printed `SIGNOFF FAIL rvc (not signed off): 24
+`flow/eco_route.tcl` since 00eef3e (271 minutes in all). Sign-off read the
+tree of fb5cdbc, whose testbench holds `ret_stall_hit`. It printed `SIGNOFF FAIL rvc (not signed off): 24
 passed; failed: slack, electrical; open: goals`. The electrical failure and
 part of the slack failure are pending rows of the spare tie nets and of
 hold in `shift`, which pass now and are removed from `tb/pending`. With the
